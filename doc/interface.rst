@@ -1,0 +1,423 @@
+.. ===========================================================================
+.. interface.rst : ports, registers, results and ordering rules
+.. ===========================================================================
+
+========================================
+Yuhina-SUBID interface specification
+========================================
+
+Yuhina-SUBID identifies the subscriber of each upstream IPoE packet. It takes
+one 576-bit descriptor per packet from the packet parser, looks the packet up
+in a 16,384-entry exact-match table and returns one 80-bit result per packet to
+the policer. Packets of unknown subscribers are punted to the host path at a
+rate that 64 per-port token buckets limit. Software reaches the registers and
+the table over the chip's register ring. This document gives every rule that
+is seen at the ports, so that the block can be verified from it.
+
+1 Conventions
+=============
+
+Bit 0 is the least significant bit of every field. A field written ``x[a:b]``
+takes bits a down to b. Every data port except the ring is a valid/ready
+interface on core_clk: a transfer takes place on a rising edge of core_clk at
+which valid and ready are both high. Once valid is high, the data and valid are
+held until the transfer. Ready may rise and fall freely. "Cycle" means a
+core_clk cycle unless the ring is named.
+
+2 Top-level ports
+=================
+
+The ports of subid_top are listed in the table below. Parameters:
+ENGINES_PER_SLICE (1 to 3, default 2) and NODE_ID (the ring node number,
+default 6'h01).
+
+.. table:: Ports of subid_top
+
+   ================  =====  =========  ==========  ===========================================
+   Port              Dir    Width      Clock       Function
+   ================  =====  =========  ==========  ===========================================
+   core_clk          in     1          ..          core clock, 1.41 GHz
+   ring_clk          in     1          ..          register ring clock, 250 MHz, asynchronous
+   core_rst_n        in     1          async       core reset, active low
+   ring_rst_n        in     1          async       ring reset, active low
+   desc_valid        in     1          core_clk    descriptor valid
+   desc_ready        out    1          core_clk    descriptor ready
+   desc_data         in     576        core_clk    descriptor (section 3)
+   result_valid      out    1          core_clk    result valid
+   result_ready      in     1          core_clk    result ready
+   result_data       out    80         core_clk    result (section 4)
+   punt_valid        out    1          core_clk    punt record valid
+   punt_ready        in     1          core_clk    punt record ready
+   punt_data         out    96         core_clk    punt record (section 5)
+   ring_in_valid     in     1          ring_clk    a flit occupies the incoming slot
+   ring_in_data      in     64         ring_clk    incoming flit (section 8)
+   ring_out_valid    out    1          ring_clk    a flit occupies the outgoing slot
+   ring_out_data     out    64         ring_clk    outgoing flit
+   scan_en           in     1          ..          scan shift enable, 0 in functional mode
+   scan_in           in     34         ..          scan chain inputs
+   scan_out          out    34         ..          scan chain outputs
+   ================  =====  =========  ==========  ===========================================
+
+Scan chain 0 is the top's core_clk chain and chain 1 its ring_clk chain. Chain
+2 + 4s + c is chain c of slice s. In the RTL every scan output is driven low.
+The chains are stitched in the layout.
+
+3 Descriptor
+============
+
+The descriptor fields are listed in the table below. An identifier that is
+shorter than its field is zero-padded at the end. Byte i of the circuit ID is
+``desc_data[114+8i+7 : 114+8i]``, and byte i of the remote ID is
+``desc_data[370+8i+7 : 370+8i]``.
+
+.. table:: Descriptor fields
+
+   ===============  ============  ================================================
+   Field            Bits          Meaning
+   ===============  ============  ================================================
+   tag              [15:0]        packet tag, returned in the result and punt record
+   port             [21:16]       access port
+   flags            [29:22]       0 outer tag, 1 inner tag, 2 DHCP, 3 option 82 present, 7:4 reserved
+   outer_vlan       [41:30]       outer VLAN ID
+   inner_vlan       [53:42]       inner VLAN ID
+   mac              [101:54]      source MAC address
+   circuit_len      [107:102]     circuit ID length in bytes
+   remote_len       [113:108]     remote ID length in bytes
+   circuit_id       [369:114]     option-82 circuit ID, 32 bytes
+   remote_id        [561:370]     option-82 remote ID, 24 bytes
+   reserved         [575:562]     ignored
+   ===============  ============  ================================================
+
+desc_ready is low while the core is in reset, while the table is not ready
+(section 7) and while no engine can take the descriptor. A descriptor that is
+accepted always produces exactly one result, unless a core reset comes first.
+
+4 Result
+========
+
+Every accepted descriptor produces one result, with the fields below.
+Reserved bits are zero.
+
+.. table:: Result fields
+
+   ===============  ============  ================================================
+   Field            Bits          Meaning
+   ===============  ============  ================================================
+   tag              [15:0]        tag of the descriptor
+   action           [17:16]       0 forward, 1 punt, 2 drop
+   template         [20:18]       tag of the matching entry, 7 when none matched
+   port             [26:21]       access port
+   subscriber       [46:27]       subscriber index of the matching entry, else 0
+   profile          [61:47]       profile of the matching entry, else 0
+   reason           [63:62]       punt or drop reason (section 6), 0 on forward
+   reserved         [79:64]       zero
+   ===============  ============  ================================================
+
+Results leave in completion order, not in descriptor order, and the policer
+matches them by tag. The order of two results is free whenever their
+descriptors are in flight together.
+
+5 Punt record
+=============
+
+A result with action punt is accompanied by one punt record. The record is
+queued in a 16-entry punt queue, and leaves on the punt port in the order of
+the results. A punt record never stalls the result port.
+
+.. table:: Punt record fields
+
+   ===============  ============  ================================================
+   Field            Bits          Meaning
+   ===============  ============  ================================================
+   tag              [15:0]        tag of the descriptor
+   port             [21:16]       access port
+   reason           [23:22]       1 unknown interface, 2 unknown subscriber, 3 strict
+   outer_vlan       [35:24]       outer VLAN ID
+   inner_vlan       [47:36]       inner VLAN ID
+   mac              [95:48]       source MAC address
+   ===============  ============  ================================================
+
+A punt record leaves no earlier than the cycle in which its result leaves.
+
+6 Classification
+================
+
+6.1 Table entries
+-----------------
+
+A table entry is 128 bits wide, as listed below. The compare word is
+``entry[127:36]``: the valid bit, the template tag and the key.
+
+.. table:: Table entry fields
+
+   ===============  ============  ================================================
+   Field            Bits          Meaning
+   ===============  ============  ================================================
+   valid            [127]         entry in use
+   template         [126:124]     template tag, 0 to 3
+   key              [123:36]      key, left-aligned and zero-filled
+   subscriber       [35:16]       subscriber index; interface index for tag 0
+   profile          [15:1]        profile; for tag 0 the template enables
+   spare            [0]           reserved for the generation bit of ECO B, 0
+   ===============  ============  ================================================
+
+The profile of an access-interface entry (tag 0) is defined below. Bits 14:4
+are reserved and are returned unchanged in the result.
+
+.. table:: Access-interface profile bits
+
+   ======  ==============  ======================================================
+   Bit     Name            Meaning
+   ======  ==============  ======================================================
+   0       digest          look the digest template up
+   1       mac_vlans       look the MAC plus VLANs template up
+   2       vlans           look the VLANs alone template up
+   3       strict          reserved for ECO A; it has no effect in the base
+   ======  ==============  ======================================================
+
+6.2 Templates and keys
+----------------------
+
+The four templates and their keys are given below. A key is written as a
+concatenation, most significant field first, and padded with zeros to 88 bits.
+
+.. table:: Templates
+
+   ===  ==================  =================================================  ====
+   Tag  Template            Key                                                Bits
+   ===  ==================  =================================================  ====
+   0    access interface    {port, outer_vlan, 70'b0}                          18
+   1    digest              {port, digest[63:0], 18'b0}                        70
+   2    MAC plus VLANs      {port, mac, outer_vlan, inner_vlan, 10'b0}         78
+   3    VLANs alone         {port, outer_vlan, inner_vlan, 58'b0}              30
+   ===  ==================  =================================================  ====
+
+6.3 Digest
+----------
+
+The digest is the CRC-64/WE of a 64-byte message: polynomial
+0x42F0E1EBA9EA3693, initial value all ones, no reflection, final XOR all ones.
+Message byte i is circuit ID byte i for i below 32, remote ID byte i - 32 for
+32 to 55, zero for 56 to 61, ``{2'b0, circuit_len}`` for 62 and
+``{2'b0, remote_len}`` for 63. The check value of CRC-64/WE for the ASCII
+string "123456789" is 0x62EC59E3F1A4F00A.
+
+The CRC is linear, so two messages that differ in one bit never have the same
+digest, and neither do two that differ in any two bits or in any burst of up
+to 64 bits. A rotate-and-XOR fold would give the same digest to identifiers
+that differ by one digit in two places (design review, finding D2).
+
+6.4 Hashes
+----------
+
+The hash input is ``x = {template[2:0], key[87:0]}``, 91 bits. The bank of a
+key is a 3-bit hash, and each of the four ways of a bank has its own 9-bit
+index hash. Every hash bit is the parity of x masked by a constant:
+``bit = ^(x & mask[n])``. Bank bit j uses n = j, and index bit j of way w uses
+n = 3 + 9w + j.
+
+The masks come from an xorshift64 generator. The state starts at
+0x9E3779B97F4A7C15, and one step applies, in order,
+``s ^= s << 13; s ^= s >> 7; s ^= s << 17`` on 64 bits. Draw k is the state
+after k steps (k = 1, 2, ...). Mask n is ``{draw(2n+1)[26:0], draw(2n+2)}``.
+
+Way w of a key with index hash h (9 bits) is word ``h[7:0]`` of SRAM
+``4*h[8] + w`` of its bank. An access-interface entry (tag 0) is looked up in
+the engine's own slice's bank, whatever the bank hash gives, and is written to
+every bank with one broadcast write.
+
+6.5 Chain
+---------
+
+An engine walks the chain below for each descriptor. Each step is one lookup.
+
+1. Access interface (tag 0) in the engine's own bank. A miss ends the chain
+   as unknown with reason 1.
+2. Digest (tag 1), if profile bit 0 is set and the descriptor's option-82
+   flag is set. Without option 82 the step is skipped with no lookup.
+3. MAC plus VLANs (tag 2), if profile bit 1 is set.
+4. VLANs alone (tag 3), if profile bit 2 is set.
+
+The first hit among steps 2 to 4 ends the chain with action forward, the
+template and subscriber index of the hit, and its profile. If every enabled
+step misses, or none is enabled, the chain ends as unknown with reason 2.
+
+A lookup hits when a way's stored compare word equals
+``{1'b1, template, key}``. Software never writes two valid entries with the
+same compare word into one bank. If it does, the lowest way that matches is
+returned.
+
+6.6 Unknown packets
+-------------------
+
+An unknown packet is punted when the token bucket of its port holds at least
+one packet's worth (1024 units) and the punt queue is not full. It is then
+given action punt, its bucket loses 1024 units, and a punt record is queued.
+Otherwise it is given action drop and the drop counter is incremented. The
+result carries the reason in both cases.
+
+Each of the 64 buckets has a level (24 bits), a rate (16 bits) and a burst
+size (24 bits), in units of 1/1024 packet. One bucket is refilled in each
+cycle, in turn (port 0, 1, ..., 63, 0, ...), to ``min(level + rate, burst)``.
+When a refill and a punt meet on one bucket in one cycle, the punt's 1024
+units are taken first and the refill is applied to the rest, so both take
+effect. A write of the burst register takes effect at the next refill of that
+bucket.
+
+6.7 ECO reservations
+--------------------
+
+ECO A will use profile bit 3 (strict) of the access-interface entry. With
+strict set, a digest lookup that misses will end the chain as unknown with
+reason 3. A digest step that is skipped because the option-82 flag is clear
+is not a miss, and the chain goes on to the next template. ECO B will use the
+entry's spare bit as a generation bit that must equal the generation register
+of the bank (section 9). In the base both bits are stored and have no effect.
+
+7 Table access and ordering
+===========================
+
+Software writes the table through the registers ENTRY_DATA0 to ENTRY_DATA3,
+ENTRY_LOCATION and TABLE_WRITE (section 9). A write of TABLE_WRITE reserves
+the lookup slot of the named bank (every bank for a broadcast) in the request
+crossbar. In that cycle no lookup is granted to the bank, and the write takes
+the bank's SRAM cycle that the lookup would have taken. A lookup that was
+granted is never delayed by a write, so lookup round trips are fixed once
+granted. The register access completes once the write has been issued.
+
+The table has no read port for software, which keeps its own copy.
+
+.. table:: Outcome where requests meet
+
+   ===============================================  =======================================================
+   Case                                             Outcome
+   ===============================================  =======================================================
+   table write and lookup of the same bucket        the write takes its reserved slot; a lookup granted
+                                                    before that slot sees the old entry, one granted after
+                                                    sees the new entry, never a mix
+   two lookups for one bank in one cycle            round-robin grant between the requesting slices; the
+                                                    other waits
+   results of several engines in one cycle          order free
+   refill and punt on one bucket in one cycle       both take effect (section 6.6)
+   punt queue full, or bucket empty                 action drop, drop counter incremented
+   ring request while one is pending                answered at once with status busy
+   ring request while core in reset or table        answered at once with status error
+   not ready
+   ===============================================  =======================================================
+
+Usable capacity. Each key has one bank and four places in it. Software inserts
+an entry in any free place of its four and may move entries between their
+places (cuckoo insertion). The access-interface entries must be inserted
+first, since a broadcast write needs the same place free in all eight banks.
+The usable capacity is the number of random entries that fit with
+probability 0.99 before the first insertion fails. It is measured by the
+reference model's fill test and stated in the model's report.
+
+8 Register ring
+===============
+
+The ring is slotted and has no back-pressure. In each ring_clk cycle one slot
+passes the node. A flit has the fields below.
+
+.. table:: Ring flit fields
+
+   ===============  ============  ================================================
+   Field            Bits          Meaning
+   ===============  ============  ================================================
+   kind             [1:0]         0 idle, 1 read request, 2 write request, 3 response
+   node             [7:2]         addressed node; the responding node on a response
+   status           [9:8]         0 ok, 1 error, 2 busy (responses)
+   address          [25:10]       16-bit register word address
+   data             [57:26]       32-bit write or read data
+   sequence         [63:58]       returned unchanged in the response
+   ===============  ============  ================================================
+
+A flit whose valid is high, whose kind is read or write and whose node equals
+NODE_ID is taken off the ring. Every other flit is passed on one ring cycle
+later, unchanged. The node completes a request in the core domain through a
+four-phase handshake and puts the response into the next free slot: one whose
+incoming valid is low, or one whose request it takes off. A response has kind
+3, node NODE_ID, the request's address and sequence, and the read data (or
+the write data for a write).
+
+A second request that arrives while one is pending is answered in its own
+slot with status busy and has no effect. A request that arrives while the
+core is in reset or the table is not ready is answered in its own slot with
+status error and has no effect. A read or write of an unmapped address
+completes with status error and has no effect.
+
+The core side of the handshake takes a request only after it has seen the
+request low since its own reset, so no access is performed twice. The held
+request and response payloads are not reset. They are loaded only by the
+handshake, so they stay stable until the other domain has seen a reset.
+
+9 Registers
+===========
+
+Addresses are 16-bit word addresses. Each register is 32 bits; unused bits
+read as zero and are ignored on write. All registers are in the core domain
+and are cleared by a core reset.
+
+.. table:: Register map
+
+   ===============  ===============  ======  ================================================
+   Address          Name             Access  Function
+   ===============  ===============  ======  ================================================
+   0x0000           ID               RO      0x5B1D_0001
+   0x0001           STATUS           RO      bit 0 table ready
+   0x0002           DESC_COUNT       RO      descriptors accepted, wraps
+   0x0003           RESULT_COUNT     RO      results sent, wraps
+   0x0004           PUNT_COUNT       RO      punt records sent, wraps
+   0x0005           DROP_COUNT       RO      unknown packets dropped, wraps
+   0x0010..0x0013   ENTRY_DATA0..3   RW      staged entry, DATA0 = entry[31:0]
+   0x0014           ENTRY_LOCATION   RW      [7:0] word, [8] h8, [10:9] way, [13:11] bank,
+                                             [16] broadcast
+   0x0015           TABLE_WRITE      WO      any write issues the staged table write; reads 0
+   0x0100 + 2p      BUCKET_RATE[p]   RW      [15:0] rate of port p's bucket
+   0x0101 + 2p      BUCKET_BURST[p]  RW      [23:0] burst size of port p's bucket
+   0x0180 + p       BUCKET_LEVEL[p]  RO      [23:0] level of port p's bucket
+   0x0200 + b       GENERATION[b]    RW      reserved for ECO B; reads 0, writes ignored
+   ===============  ===============  ======  ================================================
+
+Table-entry SRAM s = 4*h8 + way of the named bank is written at the word.
+With broadcast set, the bank field is ignored and all eight banks are
+written at the same place.
+
+10 Resets
+=========
+
+10.1 Core reset alone
+---------------------
+
+core_rst_n is synchronized into core_clk and stretched to at least 32 cycles,
+so that a pulse of any length reaches every slice and the ring domain. While
+it lasts, and until the table is ready, desc_ready, result_valid and
+punt_valid are low. Descriptors accepted before the reset produce no result
+and no punt record. The core registers, the token buckets and the punt queue
+are cleared. The banks then write zero to every word of their SRAMs, all in
+parallel (256 cycles). desc_ready rises, and the table becomes ready, only
+after every bank's done flag has been seen low and then high. The ring node
+keeps forwarding flits and answers every request for this node with status
+error until the table is ready. On the core reset synchronized into ring_clk,
+a pending request is answered with status error, unless its completion has
+already been seen, in which case it is answered with its true status and
+data.
+
+10.2 Ring reset alone
+---------------------
+
+ring_rst_n is synchronized into ring_clk. During the ring reset the node
+forwards no flit (ring_out_valid is low). Classification goes on. The core
+side of the handshake is cleared from the ring reset synchronized into
+core_clk. A register access in flight is completed or not, its response is
+lost, and it is never repeated.
+
+11 Performance
+==============
+
+The block accepts one descriptor a cycle when every chain runs four lookups
+and keys are spread over the banks. A lookup's round trip, from the slice's
+request register to the next request of the same slot, is 9 cycles without
+contention, and at most 10. Traffic that repeats one key loads one bank with
+every lookup. That bank serves one lookup a cycle, so such traffic runs at
+most 0.25 descriptors a cycle with four lookups each.
