@@ -240,12 +240,14 @@ An engine walks the chain below for each descriptor. Each step is one lookup.
 
 The first hit among steps 2 to 4 ends the chain with action forward, the
 template and subscriber index of the hit, and its profile. If every enabled
-step misses, or none is enabled, the chain ends as unknown with reason 2.
+step misses, or none is enabled, the chain ends as unknown with reason 2. An
+unknown packet's result carries template 7, subscriber 0 and profile 0,
+whatever the access-interface entry held.
 
 A lookup hits when a way's stored compare word equals
-``{1'b1, template, key}``. Software never writes two valid entries with the
-same compare word into one bank. If it does, the lowest way that matches is
-returned.
+``{1'b1, template, key}``. Software writes two valid entries with the same
+compare word into one bank only while it moves an entry, when both copies are
+equal. In every case the lowest way that matches is returned.
 
 6.6 Unknown packets
 -------------------
@@ -309,9 +311,12 @@ Usable capacity. Each key has one bank and four places in it. Software inserts
 an entry in any free place of its four and may move entries between their
 places (cuckoo insertion). The access-interface entries must be inserted
 first, since a broadcast write needs the same place free in all eight banks.
-The usable capacity is the number of random entries that fit with
-probability 0.99 before the first insertion fails. It is measured by the
-reference model's fill test and stated in the model's report.
+A move writes the entry to its new place before its old place is
+overwritten, so a lookup that races the moves always finds it. The usable
+capacity is the number of random entries that fit, with probability 0.99,
+before the first insertion fails, with a breadth-first search of at most
+1,024 places for each insertion. The reference model's fill test measured
+14,905 of 16,384 entries (91%) over 1,000 trials.
 
 8 Register ring
 ===============
@@ -343,8 +348,10 @@ the write data for a write).
 A second request that arrives while one is pending is answered in its own
 slot with status busy and has no effect. A request that arrives while the
 core is in reset or the table is not ready is answered in its own slot with
-status error and has no effect. A read or write of an unmapped address
-completes with status error and has no effect.
+status error and has no effect. Busy takes precedence over error. A busy or
+error answer carries the write data of a write and zero for a read. A read or
+write of an unmapped address completes with status error and has no effect.
+A write of a read-only register completes with status ok and has no effect.
 
 The core side of the handshake takes a request only after it has seen the
 request low since its own reset, so no access is performed twice. The held
@@ -390,7 +397,8 @@ written at the same place.
 ---------------------
 
 core_rst_n is synchronized into core_clk and stretched to at least 32 cycles,
-so that a pulse of any length reaches every slice and the ring domain. While
+so that a pulse of at least one core_clk period reaches every slice and the
+ring domain. A shorter pulse may be missed. While
 it lasts, and until the table is ready, desc_ready, result_valid and
 punt_valid are low. Descriptors accepted before the reset produce no result
 and no punt record. The core registers, the token buckets and the punt queue
@@ -400,8 +408,9 @@ after every bank's done flag has been seen low and then high. The ring node
 keeps forwarding flits and answers every request for this node with status
 error until the table is ready. On the core reset synchronized into ring_clk,
 a pending request is answered with status error, unless its completion has
-already been seen, in which case it is answered with its true status and
-data.
+already been seen (also in the same ring cycle), in which case it is answered
+with its true status and data. An access answered with error for this reason
+may or may not have taken effect, and it is never performed twice.
 
 10.2 Ring reset alone
 ---------------------
@@ -410,7 +419,7 @@ ring_rst_n is synchronized into ring_clk. During the ring reset the node
 forwards no flit (ring_out_valid is low). Classification goes on. The core
 side of the handshake is cleared from the ring reset synchronized into
 core_clk. A register access in flight is completed or not, its response is
-lost, and it is never repeated.
+lost, and it is never repeated. A table write in flight is completed.
 
 11 Performance
 ==============
@@ -418,6 +427,6 @@ lost, and it is never repeated.
 The block accepts one descriptor a cycle when every chain runs four lookups
 and keys are spread over the banks. A lookup's round trip, from the slice's
 request register to the next request of the same slot, is 9 cycles without
-contention, and at most 10. Traffic that repeats one key loads one bank with
-every lookup. That bank serves one lookup a cycle, so such traffic runs at
-most 0.25 descriptors a cycle with four lookups each.
+contention, and at most 10. Traffic that repeats one key sends three of its
+four lookups to one bank, which serves one lookup a cycle, so such traffic
+runs at about 0.33 descriptors a cycle.

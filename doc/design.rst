@@ -1,0 +1,236 @@
+.. ===========================================================================
+.. design.rst : architecture, floorplan, clocking and budgets
+.. ===========================================================================
+
+========================================
+Yuhina-SUBID design specification
+========================================
+
+1 Design
+========
+
+Yuhina-SUBID is the IPoE subscriber classifier of an access-edge forwarding
+chip. It takes one descriptor a cycle from the packet parser, walks a priority
+chain of exact-match lookups for each packet and returns one result a packet
+to the policer. The block is built in ASAP7 with the kit's fakeram_256x128
+SRAM (16.72 x 84.0 um, pins on one long edge on M4). The core clock runs at
+1.41 GHz (709 ps) at the slow corner (SS, 0.63 V, 100 C) and the register ring
+at 250 MHz. Ports, registers and every rule seen at them are given in the
+interface specification.
+
+The block has two levels. The eight slices are one hardened block placed
+eight times. A slice is instantiated with no parameter override, and its
+position arrives on the tied input slice_id.
+
+.. table:: Levels
+
+   =============  ============  =====================================================  ======
+   Level          Module        Contents                                               Copies
+   =============  ============  =====================================================  ======
+   subid_slice    subid_slice   ENGINES_PER_SLICE lookup engines, one bank of 8 SRAMs  8
+   subid_top      subid_top     dispatch, crossbars, result chains and merge, token    1
+                                buckets, punt queue, ring node, registers, resets
+   =============  ============  =====================================================  ======
+
+2 Units
+=======
+
+The RTL units are listed below, one module a file.
+
+.. table:: RTL units
+
+   ==========================  =====================================================================
+   Module                      Function
+   ==========================  =====================================================================
+   subid_engine                four packet slots, digest fold, chain walker, request and result offer
+   subid_digest                CRC-64/WE over eight 64-bit words, one word a cycle
+   subid_bank                  bank input register, way indices, SRAMs, read registers, compares, sweep
+   subid_slice                 tap register, engines, request and result merges, port registers, bank
+   subid_top                   top level of the block
+   subid_dispatch              descriptor input register, engine credits, round-robin dispatch, broadcast
+   subid_request_crossbar      per-slice input queues, per-bank arbitration, table-write reservation
+   subid_response_crossbar     bank responses to the requesting slices
+   subid_result_chain          two-way merge register of a column's result chain
+   subid_result_merge          merge of the two chains, token bucket test, result and punt record
+   subid_token_buckets         64 per-port token buckets
+   subid_punt_queue            16-entry punt record queue
+   subid_ring_node             ring slot handling and the ring side of the handshake
+   subid_reg_file              core side of the handshake and the register map
+   subid_reset                 reset synchronizers, core reset stretch and distribution
+   subid_sram                  wrapper of fakeram_256x128
+   subid_clock_gate            wrapper of the kit's ICG cell
+   subid_sync                  two-stage synchronizer
+   subid_key_hash              parity hash of template tag and key
+   ==========================  =====================================================================
+
+3 Lookup pipeline
+=================
+
+A lookup's round trip is counted from the edge that loads the slice's request
+register. The registers are listed below. Every slice port is registered
+inside the slice at its edge.
+
+.. table:: Round trip of one lookup
+
+   ====  ========================================================  =====================
+   Edge  Register loaded                                           Place
+   ====  ========================================================  =====================
+   0     slice request (next-template decision, key, bank hash,    slice, inner edge
+         engine merge)
+   1     crossbar input queue (transport along the spine)          spine
+   2     crossbar output (arbitration, 8-way select)               spine
+   3     bank input                                                slice, inner edge
+   4     SRAM address latch (four way indices)                     SRAM
+   5     read data of the addressed SRAM of each way               compare channels
+   6     bank response (four compares, way select)                 slice, inner edge
+   7     response crossbar (select by the requesting slice)        spine
+   8     slice response                                            slice, inner edge
+   9     next request of the same slot                             slice, inner edge
+   ====  ========================================================  =====================
+
+The round trip is therefore 9 cycles without contention, against the limit
+of 10. The tenth cycle is kept in reserve for a stage that fails timing.
+
+A table write reserves its bank's slot in the request crossbar. In that
+cycle no lookup is granted to the bank, and the write travels on the bank
+request port with its data on the cfg_ bus. Once a lookup is granted, its
+latency to the bank and back is fixed, so two responses never reach one slice
+in the same cycle and the response crossbar needs no queue.
+
+The digest fold takes 8 cycles, one message word a cycle, and runs while the
+access-interface lookup is under way. The access-interface response arrives
+at edge 8, so the digest is ready before the digest step needs it. Because
+an engine folds one message at a time, the dispatcher gives an engine at most
+one descriptor in any 8 consecutive cycles. Sixteen engines then accept up to
+two descriptors a cycle, twice the target.
+
+4 Throughput
+============
+
+Each descriptor needs at most four lookups. At one descriptor a cycle the
+eight banks see four lookups a cycle, 0.5 a bank, and each slice port sends
+0.5 a cycle. A packet spends about 2 cycles in dispatch, 4 x 9 in lookups and
+about 6 in the result chain and merge, some 44 cycles. By Little's law one
+descriptor a cycle needs 44 packets in flight. Sixteen engines of four slots
+hold 64, so contention may add about 20 cycles a packet before the input
+stalls. With one engine a slice, 32 slots give 32 / 44, about 0.73
+descriptors a cycle.
+
+Traffic that repeats one key sends three of its four lookups to one bank,
+which serves one a cycle, so such traffic runs at about 0.33 descriptors a
+cycle.
+
+5 Clocks and resets
+===================
+
+The clocks of the two modes are listed below. The two clocks are
+asynchronous.
+
+.. table:: Clocks
+
+   ==========  ========  =======
+   Clock       func      shift
+   ==========  ========  =======
+   core_clk    709 ps    10 ns
+   ring_clk    4 ns      10 ns
+   ==========  ========  =======
+
+Every register that holds control state has a synchronous reset, because the
+kit's scan flip-flops have no asynchronous one. Payload registers that a valid
+bit qualifies have none. Each reset input is synchronized in its own domain
+by the synchronizer wrapper. The core reset is stretched to at least 32 core
+cycles, longer than its two-stage distribution to the slices and longer than
+five ring cycles (20 ns = 28 core cycles), so that a short pulse reaches every
+slice and the ring domain.
+
+The core domain crosses to the ring domain only in the ring node, through a
+four-phase handshake with held data. The request, the acknowledge, the
+table-ready flag and each domain's reset cross through the synchronizer
+wrapper. The request and response payloads are held stable by the handshake
+and are not reset.
+
+Scan chains stay inside one clock domain and never end on a synchronizer's
+first stage. Each slice has four chains, and the top has one core chain and
+one ring chain. Clock gates are the kit's ICG cell behind a wrapper, with the
+test enable driven by scan_en.
+
+6 Floorplan
+===========
+
+The slices stand in two columns of four, as drawn below. The left column is
+placed R0 and the right column MY, so that every slice's inner edge faces the
+central spine. All crossbar ports are on the inner edge, so traffic between
+the columns crosses the 12 um spine and never runs east-west in a channel.
+
+::
+
+   north band: desc_* pins, input register, dispatcher
+   +---------+ spine +---------+
+   | slice 0 |  12   | slice 1 |   row 1      R0 | MY
+   +---------+  um   +---------+   channel 12 um, result merge registers
+   | slice 2 |       | slice 3 |   row 2
+   +---------+ xbar  +---------+   centre channel 12 um
+   | slice 4 |       | slice 5 |   row 3
+   +---------+       +---------+   channel 12 um
+   | slice 6 |       | slice 7 |   row 4
+   +---------+       +---------+
+   south band: merge, token buckets, punt queue, result_* punt_* pins
+   west edge: ring_* and scan_* pins, ring node at the south band's west end
+
+The SRAMs of a slice stand in four columns of two on the slice's outer side.
+Column w holds the two SRAMs of way w (SRAM w below SRAM 4 + w). The columns
+face each other in pairs (MY, channel, R0), so that the read registers and
+comparators of ways 0 and 1, and of ways 2 and 3, sit in two channels against
+the SRAM pins. The engines and the bank control take the inner side. The
+descriptor tap is on the slice's north edge and the engine result port on its
+south edge.
+
+The slice's size follows from its contents. Eight SRAMs take
+8 x 16.72 x 84.0 = 11,236 um2. Two stacked SRAMs (168 um) set the height. The
+slice's outline is chosen so that cells and macros fill 56% of its core.
+
+Slices route on M1 to M6 and the top on M1 to M7. The top crosses a slice
+only on M7, which runs north-south, and places its repeaters in the channels,
+bands and spine. The descriptor bus is carried on M7 over each column, one
+copy a column, and drops into each slice from the channel above it. The
+result chain of each column also runs on M7 over the slices.
+
+Each slice port carries 99 request bits out (valid, bank and 95 data bits),
+100 bank request bits in, 45 bank response bits out and 42 response bits in,
+286 wires. The boundary between rows 1 and 2, the worst place above the
+centre, is crossed by the wires below. The same holds below the centre.
+
+.. table:: Wires across the boundary of rows 1 and 2
+
+   ============================  ======================================  =====  =============
+   Route                         Bus                                     Wires  Tracks
+   ============================  ======================================  =====  =============
+   spine (M3, M5, M7, 12 um)     crossbar ports of row 2, both columns   572    about 770
+   M7 over a row-2 slice         crossbar ports of row 1, one column     286    about 2,000
+   M7 over a row-2 slice         descriptor copy, result chain, table    about
+                                 write bus                               840
+   ============================  ======================================  =====  =============
+
+7 Power
+=======
+
+Each slice has M1 and M2 rails, M5 and M6 straps, and M5 straps over each
+SRAM to its M4 supply pins. Its supply pins are its M6 straps. The top has M7
+straps over the whole die, which feed the slices' M6 pins, and its own cells
+in the channels and bands take the same M1 to M6 pattern. Each SRAM is taken
+at 2.5 mW. The 3% limit on static drop is shared as 1.5% for the slice and
+1.5% for the top, since the drops of the two levels add.
+
+8 Preparation for the ECOs
+==========================
+
+ECO A uses the strict bit of the access-interface profile and changes the
+engine's next-template decision. Each slot keeps the strict bit in a
+flip-flop in the base, and synthesis keeps every register. ECO B uses the
+entry's spare bit as a generation bit, compared in the bank against a
+per-bank register written over the ring. The bit positions and the register
+addresses (GENERATION at 0x0200 to 0x0207) are reserved in the interface
+specification. Each slice will carry spare cells placed after global
+placement: scan flip-flops, at least four an engine and two a compare
+channel, which stay free for the clock-tree builder, and combinational spares
+(NAND, NOR, inverters, multiplexers) with inputs tied and dont_touch set.

@@ -1,0 +1,80 @@
+.. ===========================================================================
+.. design_review.rst : review findings and the tests that cover them
+.. ===========================================================================
+
+========================================
+Yuhina-SUBID design review
+========================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. The table below lists each fault that was
+shown, its severity, the fix that the plan carries, and the test or run that
+covers it. Findings R1 to R10 come from the first review and D1 to D5 from a
+second review of the plan. The column "Status" names the run that covers each
+finding as it stands in this revision; runs are listed in ``runs/``.
+
+.. table:: Review findings
+
+   ====  ========  ============================================  ============================================  ============================================
+   Id    Severity  Failing case                                  Fix or reason for none                        Test or run that covers it
+   ====  ========  ============================================  ============================================  ============================================
+   R1    high      Crossbar registers in the 12 um centre        Crossbar ports on every slice's inner edge,   First global route of the top, congestion
+                   channel: some 1,300 to 2,100 east-west wires  so traffic between the columns crosses the    map and overflow figure (runs/).
+                   would cross in a channel with about 750       spine; each slice merges its engines'
+                   tracks, since M7 runs north-south.            requests into one port, so the crossbars are
+                                                                 8 by 8 with 289 wires a slice port.
+   R2    high      One fixed hash into 4,096 four-way buckets    A bank hash, then an index hash for each way  Reference-model fill test (usable capacity
+                   fills about 80% of 16,384 entries; a          with cuckoo insertion by software. The        figure); bench run ``test=fill``, which
+                   broadcast write at 50% load finds a free way  specification states the usable capacity.     fills part of a bank and looks every entry
+                   in all eight banks 29% of the time.           Interface entries are inserted first.         up.
+   R3    medium    Packets without option 82 fold to one         The digest step is taken only with the        Bench run ``test=workload``, window B
+                   digest and load one bucket, so one port's     option-82 flag set, and is otherwise skipped  (option-82-free traffic on one port).
+                   traffic holds throughput to 800 per 1,000     with no lookup.
+                   cycles.
+   R4    high      A ring table write during the reset sweep is  A table-ready flag synchronized into the      Bench run ``test=ring``: a write during the
+                   zeroed by the sweep while software sees a     ring domain; every access gets status error   sweep is answered with error, one in the
+                   good status.                                  until it is set.                              first cycle after ready takes effect.
+   R5    high      A core reset between the core's acknowledge   Four-phase handshake; the core side takes a   Bench run ``test=ring``: core reset in the
+                   and the ring side seeing it leaves the        request only after it has seen the request    middle of a ring write, the write happens at
+                   request raised, and the access runs twice.    low since its own reset.                      most once.
+   R6    medium    A one- or two-cycle core reset ends in the    The core reset is stretched to at least 32    Bench run ``test=pulse``: one-cycle core
+                   top before the slices see it; credits are     cycles; desc_ready waits for every done flag  reset in mid-traffic, then full throughput
+                   lost.                                         seen low and then high.                       with all 64 slots.
+   R7    medium    Spare flip-flops with dont_touch stop the     Spare flip-flops are scan flip-flops without  Clock-tree run of the slice with spares, and
+                   clock-tree builder, and plain flip-flops      dont_touch; only combinational spares carry   the ECO's scan shift run. Open: spares are
+                   cannot join scan chains in the ECO.           it.                                           placed with the ECO preparation.
+   R8    low       A core reset clears 64 packets in flight,     The specification states that descriptors     Bench run ``test=reset``.
+                   whose tags never get a result.                accepted before a core reset produce no
+                                                                 result, and that result_valid and punt_valid
+                                                                 drop.
+   R9    medium    Results carried in the spine: 16 x 130 wires  Each slice merges its engines' results, and   First global route of the top.
+                   against about 770 vertical tracks.            each column carries one result chain on M7
+                                                                 with a merge register in each channel.
+   R10   medium    Transport and 16-way arbitration in one       A transport register at the crossbar input,   Placed timing of the top at SS (runs/), and
+                   cycle need about 730 ps at SS against 709.    arbitration in the next cycle, 8-way after    the bench's round-trip check
+                                                                 the slice merge.                              (``test=latency``).
+   D1    high      A table write delays a granted lookup by one  A write reserves its bank's slot in the       Bench run ``test=race``: writes during heavy
+                   cycle, so two responses reach one slice in    request-crossbar arbiter (all banks for a     lookup traffic on the written bank; every
+                   the same cycle and one is lost with its       broadcast) and takes that empty slot, so a    tag gets one result. An assertion in the
+                   credit.                                       granted lookup never waits.                   response crossbar flags two responses for
+                                                                                                               one slice in one cycle.
+   D2    high      A rotate-and-XOR fold gives similar circuit   The digest is CRC-64/WE, computed 64 bits a   The model's check value and the bench's
+                   IDs one digest: one digit changed in two      cycle over 8 cycles behind the nine-cycle     digest hits with IDs that differ in two
+                   words flips one digest bit twice.             access-interface lookup.                      digits (``test=random``).
+   D3    medium    ECO A is undefined for packets without        The specification states that a skipped       Bench run ``test=random`` with strict set,
+                   option 82 on a strict interface and may punt  digest step is not a miss; strict applies     with and without option 82 (no effect in
+                   all data traffic.                             only to a digest lookup that misses.          the base). ECO A itself is not built yet.
+   D4    medium    The throughput run mixes three-lookup         The figure comes from a window in which       Bench run ``test=workload``, window A.
+                   packets into its figure and can report 1000   every packet has option 82 and runs four
+                   while four-lookup traffic misses it.          lookups; option-82-free traffic runs in a
+                                                                 second window.
+   D5    medium    A core reset clears the core's held read      Held payload registers on both sides of the   Bench run ``test=ring``: core reset during a
+                   data while the ring side still sees the       handshake have no reset and are loaded only   ring read.
+                   acknowledge, so a read returns zero with      by the handshake.
+                   good status.
+   ====  ========  ============================================  ============================================  ============================================
+
+No requirement was eased in either round.
