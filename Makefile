@@ -1,0 +1,162 @@
+# ============================================================================
+# Makefile : synthesis, layout stages, block views and pictures
+# ============================================================================
+
+include tools/flow.mk
+
+BUILD    ?= build
+PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+SYNTHDIR := $(BUILD)/synth
+SLICE    := $(BUILD)/subid_slice
+TOP      := $(BUILD)/subid_top
+
+SLICE_NETLIST ?= $(SYNTHDIR)/subid_slice/synth.v
+TOP_NETLIST   ?= $(SYNTHDIR)/subid_top/synth.v
+SLICE_SDC     := constraints/subid_slice/func.sdc
+TOP_SDC       := constraints/subid_top/func.sdc
+
+CORNERS     := slow fast typical
+SLICE_VIEWS := $(SLICE)/subid_slice.lef $(foreach corner,$(CORNERS),$(SLICE)/subid_slice_$(corner).lib)
+
+COMMON_FLOW := $(sort $(wildcard flow/common/*.tcl)) tools/flow.mk
+SLICE_FLOW  := $(COMMON_FLOW) flow/subid_slice/setup.tcl $(wildcard constraints/subid_slice/*.sdc)
+TOP_FLOW    := $(COMMON_FLOW) flow/subid_top/setup.tcl $(wildcard constraints/subid_top/*.sdc)
+
+export FLOW_PLATFORM := $(PLATFORM)
+
+.PHONY: all synth slice-floorplan slice-place slice-views top-floorplan top-place
+.PHONY: pictures check clean FORCE
+
+all: slice-views top-place pictures check
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+# A key holds the checksums of all that a stage reads and the tool versions.
+# It is rewritten only when one of them changes, so a stage is redone on a
+# change of content and never on a file date alone.
+define write_key
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@echo "$(TOOL_VERSIONS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+# A stage runs in one layout session, with its log beside its results.
+define run_layout
+	@echo "layout: $(1) $(2)"
+	@$(LAYOUT) -log $(BUILD)/$(1)/$(2).log flow/$(1)/$(2).tcl > /dev/null 2>&1 || \
+	  (tail -n 30 $(BUILD)/$(1)/$(2).log; exit 1)
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(SLICE_NETLIST) $(TOP_NETLIST)
+
+$(SYNTHDIR)/subid_slice/synth.key: FORCE
+	$(call write_key,tools/synth.tcl designs/subid_slice.json $(wildcard rtl/*.sv) $(wildcard constraints/subid_slice/*.sdc))
+
+$(SYNTHDIR)/subid_slice/synth.v: $(SYNTHDIR)/subid_slice/synth.key
+	@echo "synthesis: subid_slice"
+	@$(SYNTH) subid_slice > $(SYNTHDIR)/subid_slice/synth.log 2>&1 || \
+	  (tail -n 30 $(SYNTHDIR)/subid_slice/synth.log; exit 1)
+
+$(SYNTHDIR)/subid_top/synth.key: $(SLICE)/subid_slice_slow.lib FORCE
+	$(call write_key,tools/synth.tcl designs/subid_top.json $(wildcard rtl/*.sv) $(wildcard constraints/subid_top/*.sdc) $(SLICE)/subid_slice_slow.lib)
+
+$(SYNTHDIR)/subid_top/synth.v: $(SYNTHDIR)/subid_top/synth.key
+	@echo "synthesis: subid_top"
+	@$(SYNTH) subid_top $(SLICE)/subid_slice_slow.lib > $(SYNTHDIR)/subid_top/synth.log 2>&1 || \
+	  (tail -n 30 $(SYNTHDIR)/subid_top/synth.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+slice-floorplan: $(SLICE)/floorplan.odb
+slice-place:     $(SLICE)/place.odb
+slice-views:     $(SLICE_VIEWS)
+
+$(SLICE)/%: export FLOW_RESULTS := $(SLICE)
+$(SLICE)/%: export FLOW_NETLIST := $(SLICE_NETLIST)
+$(SLICE)/%: export FLOW_SDC     := $(SLICE_SDC)
+
+$(SLICE)/floorplan.key: $(SLICE_NETLIST) FORCE
+	$(call write_key,$(SLICE_NETLIST) $(SLICE_FLOW) flow/subid_slice/floorplan.tcl)
+
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.key
+	$(call run_layout,subid_slice,floorplan)
+
+$(SLICE)/place.key: $(SLICE)/floorplan.odb FORCE
+	$(call write_key,$(SLICE)/floorplan.odb $(SLICE_FLOW) flow/subid_slice/place.tcl)
+
+$(SLICE)/place.odb: $(SLICE)/place.key
+	$(call run_layout,subid_slice,place)
+
+# One session a corner, since a session with several corners loaded writes
+# the slow corner's delays into the fast view.
+$(SLICE)/views.key: $(SLICE)/place.odb FORCE
+	$(call write_key,$(SLICE)/place.odb $(SLICE_FLOW) flow/subid_slice/abstract.tcl)
+
+$(SLICE)/subid_slice_%.lib: $(SLICE)/views.key
+	@echo "layout: subid_slice abstract $*"
+	@FLOW_CORNER=$* $(LAYOUT) -log $(SLICE)/abstract_$*.log flow/subid_slice/abstract.tcl > /dev/null 2>&1 || \
+	  (tail -n 30 $(SLICE)/abstract_$*.log; exit 1)
+
+$(SLICE)/subid_slice.lef: $(SLICE)/subid_slice_slow.lib
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+top-floorplan: $(TOP)/floorplan.odb
+top-place:     $(TOP)/place.odb
+
+$(TOP)/%: export FLOW_RESULTS := $(TOP)
+$(TOP)/%: export FLOW_NETLIST := $(TOP_NETLIST)
+$(TOP)/%: export FLOW_SDC     := $(TOP_SDC)
+$(TOP)/%: export FLOW_BLOCKS  := $(SLICE)
+
+$(TOP)/floorplan.key: $(TOP_NETLIST) $(SLICE_VIEWS) FORCE
+	$(call write_key,$(TOP_NETLIST) $(SLICE_VIEWS) $(TOP_FLOW) flow/subid_top/floorplan.tcl)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.key
+	$(call run_layout,subid_top,floorplan)
+
+$(TOP)/place.key: $(TOP)/floorplan.odb FORCE
+	$(call write_key,$(TOP)/floorplan.odb $(SLICE_VIEWS) $(TOP_FLOW) flow/subid_top/place.tcl)
+
+$(TOP)/place.odb: $(TOP)/place.key
+	$(call run_layout,subid_top,place)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+PICTURES := $(SLICE)/floorplan.png $(SLICE)/place.png $(TOP)/floorplan.png $(TOP)/place.png
+
+pictures: $(PICTURES)
+
+$(BUILD)/%/floorplan.png: export FLOW_VIEW := grid
+$(BUILD)/%/place.png:     export FLOW_VIEW := cells
+$(TOP)/%.png:             export FLOW_BLOCK_LEFS := $(SLICE)/subid_slice.lef
+
+$(BUILD)/%.png: $(BUILD)/%.odb
+	@echo "picture: $@"
+	@FLOW_DEF=$(BUILD)/$*.def FLOW_IMAGE=$@ $(PICTURE) flow/common/picture.tcl > $(BUILD)/$*.picture.log 2>&1 || \
+	  (tail -n 20 $(BUILD)/$*.picture.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+check: $(SLICE)/place.check $(TOP)/place.check
+
+$(BUILD)/%/place.check: $(BUILD)/%/place.odb tests/check_floorplan.tcl
+	@echo "check: $*"
+	@FLOW_RESULTS=$(BUILD)/$* FLOW_LEVEL=$* FLOW_BLOCKS=$(SLICE) \
+	  $(LAYOUT) -log $@.log tests/check_floorplan.tcl > /dev/null 2>&1 || \
+	  (grep -E "^(FAIL|PASS)" $@.log; exit 1)
+	@grep -E "^(FAIL|PASS)" $@.log | tee $@
+
+clean:
+	rm -rf $(SLICE) $(TOP)
+
+FORCE:

@@ -1,0 +1,26 @@
+# ============================================================================
+# shift.sdc : slice constraints, scan shift mode
+# ============================================================================
+
+set constraint_folder [file dirname [info script]]
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Scan enable is held high, so every flip-flop takes its scan input and every
+# clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join $constraint_folder margins.sdc]
+source [file join $constraint_folder interface.sdc]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+set scan_budget 5000
+source [file join $constraint_folder scan.sdc]
