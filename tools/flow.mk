@@ -1,0 +1,31 @@
+# ============================================================================
+# flow.mk : tool names and command lines for synthesis and layout
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# gatesyn tools/synth.tcl LEVEL [BLOCK_LIB] writes build/synth/LEVEL/.
+SYNTH_TOOL     := gatesyn
+SYNTH          := $(SYNTH_TOOL) tools/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# laypnr runs the OpenROAD scripts of flow/ in one session each.
+LAYOUT_TOOL    := laypnr
+LAYOUT_THREADS := 4
+LAYOUT         := $(LAYOUT_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# laypnr draws no pictures: OpenROAD reads the DEF and draws it offscreen.
+PICTURE_TOOL   := openroad
+PICTURE        := QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -threads 1 -exit
+
+# ----------------------------------------------------------------------------
+# Versions
+# ----------------------------------------------------------------------------
+# Part of every stage key, so that a new tool redoes the stages it runs.
+TOOL_VERSIONS   = $(shell $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version)
