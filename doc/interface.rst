@@ -380,11 +380,15 @@ and are cleared by a core reset.
    0x0014           ENTRY_LOCATION   RW      [7:0] word, [8] h8, [10:9] way, [13:11] bank,
                                              [16] broadcast
    0x0015           TABLE_WRITE      WO      any write issues the staged table write; reads 0
-   0x0100 + 2p      BUCKET_RATE[p]   RW      [15:0] rate of port p's bucket
-   0x0101 + 2p      BUCKET_BURST[p]  RW      [23:0] burst size of port p's bucket
+   0x0100 + 2p      BUCKET_RATE[p]   WO      [15:0] rate of port p's bucket; reads 0
+   0x0101 + 2p      BUCKET_BURST[p]  WO      [23:0] burst size of port p's bucket; reads 0
    0x0180 + p       BUCKET_LEVEL[p]  RO      [23:0] level of port p's bucket
    0x0200 + b       GENERATION[b]    RW      reserved for ECO B; reads 0, writes ignored
    ===============  ===============  ======  ================================================
+
+The bucket rates and burst sizes are write-only, like the table, and
+software keeps its own copy of them. Reading them back would need a second
+64-way read multiplexer of 40 bits beside the level's in the south band.
 
 Table-entry SRAM s = 4*h8 + way of the named bank is written at the word.
 With broadcast set, the bank field is ignored and all eight banks are

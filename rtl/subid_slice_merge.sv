@@ -98,6 +98,6 @@ module subid_slice_merge #(
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  credit_bound : assert property (@(posedge core_clk) disable iff (!rst_n) credits <= COUNT_W'(CREDITS));
+  credit_bound : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) credits <= COUNT_W'(CREDITS));
 
 endmodule

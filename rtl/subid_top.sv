@@ -1,0 +1,552 @@
+// ============================================================================
+// subid_top.sv : subscriber identification block, top level
+// ============================================================================
+
+module subid_top #(
+  parameter int         ENGINES_PER_SLICE = 3,
+  parameter logic [5:0] NODE_ID           = 6'h01
+) (
+  input  logic                          core_clk,
+  input  logic                          ring_clk,
+  input  logic                          core_rst_n,
+  input  logic                          ring_rst_n,
+
+  input  logic                          desc_valid,
+  output logic                          desc_ready,
+  input  logic [subid_pkg::DESC_W-1:0]  desc_data,
+
+  output logic                          result_valid,
+  input  logic                          result_ready,
+  output logic [subid_pkg::RESULT_W-1:0] result_data,
+
+  output logic                          punt_valid,
+  input  logic                          punt_ready,
+  output logic [subid_pkg::PUNT_W-1:0]  punt_data,
+
+  input  logic                          ring_in_valid,
+  input  logic [subid_pkg::FLIT_W-1:0]  ring_in_data,
+  output logic                          ring_out_valid,
+  output logic [subid_pkg::FLIT_W-1:0]  ring_out_data,
+
+  input  logic                          scan_en,
+  input  logic [33:0]                   scan_in,
+  output logic [33:0]                   scan_out
+);
+
+  import subid_pkg::*;
+
+  localparam int ENGINES = SLICES * ENGINES_PER_SLICE;
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  logic              core_reset;
+  logic [SLICES-1:0] slice_rst_n;
+  logic              ring_reset;
+  logic              ring_reset_in_core;
+  logic              core_reset_in_ring;
+
+  subid_reset u_reset (
+    .core_clk           (core_clk),
+    .ring_clk           (ring_clk),
+    .core_rst_n         (core_rst_n),
+    .ring_rst_n         (ring_rst_n),
+    .core_reset         (core_reset),
+    .slice_rst_n        (slice_rst_n),
+    .ring_reset         (ring_reset),
+    .ring_reset_in_core (ring_reset_in_core),
+    .core_reset_in_ring (core_reset_in_ring)
+  );
+
+  // Each datapath unit takes the core reset through a register of its own,
+  // so that every reset tree stays within the area of its unit. The units
+  // leave reset one cycle after the register file and one before the slices.
+  logic       dispatch_reset;
+  logic       request_reset;
+  logic       response_reset;
+  logic [1:0] chain_reset;
+  logic       merge_reset;
+
+  always_ff @(posedge core_clk) begin
+    dispatch_reset <= core_reset;
+    request_reset  <= core_reset;
+    response_reset <= core_reset;
+    chain_reset    <= {2{core_reset}};
+    merge_reset    <= core_reset;
+  end
+
+  // --------------------------------------------------------------------------
+  // Register ring node and register file
+  // --------------------------------------------------------------------------
+  logic                  ring_request;
+  logic [49:0]           ring_request_payload;
+  logic                  ring_acknowledge;
+  logic [33:0]           ring_response_payload;
+  logic                  table_ready_out;
+  logic                  table_ready;
+  logic                  count_descriptor;
+  logic                  count_result;
+  logic                  count_punt;
+  logic                  count_drop;
+  logic                  bucket_write_valid;
+  logic                  bucket_write_burst;
+  logic [5:0]            bucket_write_port;
+  logic [23:0]           bucket_write_data;
+  logic [5:0]            bucket_read_port;
+  logic [23:0]           bucket_read_level;
+  logic                  table_write_valid;
+  logic                  table_write_broadcast;
+  logic [2:0]            table_write_bank;
+  logic [ENTRY_W-1:0]    table_write_entry;
+  logic [LOCATION_W-1:0] table_write_location;
+  logic                  table_write_done;
+
+  subid_ring_node #(
+    .NODE_ID (NODE_ID)
+  ) u_ring_node (
+    .ring_clk            (ring_clk),
+    .ring_reset          (ring_reset),
+    .core_reset_in_ring  (core_reset_in_ring),
+    .ring_in_valid       (ring_in_valid),
+    .ring_in_data        (ring_in_data),
+    .ring_out_valid      (ring_out_valid),
+    .ring_out_data       (ring_out_data),
+    .table_ready_in_ring (table_ready_out),
+    .request             (ring_request),
+    .request_payload     (ring_request_payload),
+    .acknowledge         (ring_acknowledge),
+    .response_payload    (ring_response_payload)
+  );
+
+  subid_reg_file u_reg_file (
+    .core_clk              (core_clk),
+    .core_reset            (core_reset),
+    .ring_reset_in_core    (ring_reset_in_core),
+    .scan_en               (scan_en),
+    .request               (ring_request),
+    .request_payload       (ring_request_payload),
+    .acknowledge           (ring_acknowledge),
+    .response_payload      (ring_response_payload),
+    .table_ready_out       (table_ready_out),
+    .table_ready           (table_ready),
+    .count_descriptor      (count_descriptor),
+    .count_result          (count_result),
+    .count_punt            (count_punt),
+    .count_drop            (count_drop),
+    .bucket_write_valid    (bucket_write_valid),
+    .bucket_write_burst    (bucket_write_burst),
+    .bucket_write_port     (bucket_write_port),
+    .bucket_write_data     (bucket_write_data),
+    .bucket_read_port      (bucket_read_port),
+    .bucket_read_level     (bucket_read_level),
+    .table_write_valid     (table_write_valid),
+    .table_write_broadcast (table_write_broadcast),
+    .table_write_bank      (table_write_bank),
+    .table_write_entry     (table_write_entry),
+    .table_write_location  (table_write_location),
+    .table_write_done      (table_write_done)
+  );
+
+  // --------------------------------------------------------------------------
+  // Descriptor dispatch
+  // --------------------------------------------------------------------------
+  logic [1:0]                  tap_valid;
+  logic [1:0][ENGINE_ID_W-1:0] tap_engine;
+  logic [1:0][TAP_W-1:0]       tap_data;
+  logic [ENGINES-1:0]          credit_return;
+  logic [SLICES-1:0]           sweep_done;
+
+  subid_dispatch #(
+    .ENGINES_PER_SLICE (ENGINES_PER_SLICE)
+  ) u_dispatch (
+    .core_clk         (core_clk),
+    .core_reset       (dispatch_reset),
+    .scan_en          (scan_en),
+    .desc_valid       (desc_valid),
+    .desc_ready       (desc_ready),
+    .desc_data        (desc_data),
+    .credit_return    (credit_return),
+    .sweep_done       (sweep_done),
+    .table_ready      (table_ready),
+    .count_descriptor (count_descriptor),
+    .tap_valid        (tap_valid),
+    .tap_engine       (tap_engine),
+    .tap_data         (tap_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Request and response crossbars
+  // --------------------------------------------------------------------------
+  logic [SLICES-1:0]                   lookup_req_valid;
+  logic [SLICES-1:0][2:0]              lookup_req_bank;
+  logic [SLICES-1:0][LOOKUP_REQ_W-1:0] lookup_req_data;
+  logic [SLICES-1:0]                   lookup_req_credit;
+  logic [SLICES-1:0]                   lookup_rsp_valid;
+  logic [SLICES-1:0][LOOKUP_RSP_W-1:0] lookup_rsp_data;
+  logic [BANKS-1:0]                    bank_req_valid;
+  logic [BANKS-1:0]                    bank_req_write;
+  logic [BANKS-1:0][2:0]               bank_req_slice;
+  logic [BANKS-1:0][LOOKUP_REQ_W-1:0]  bank_req_data;
+  logic [BANKS-1:0]                    bank_rsp_valid;
+  logic [BANKS-1:0][2:0]               bank_rsp_slice;
+  logic [BANKS-1:0][LOOKUP_RSP_W-1:0]  bank_rsp_data;
+  logic [ENTRY_W-1:0]                  cfg_entry;
+  logic [LOCATION_W-1:0]               cfg_location;
+
+  subid_request_crossbar u_request_crossbar (
+    .core_clk              (core_clk),
+    .core_reset            (request_reset),
+    .scan_en               (scan_en),
+    .lookup_req_valid      (lookup_req_valid),
+    .lookup_req_bank       (lookup_req_bank),
+    .lookup_req_data       (lookup_req_data),
+    .lookup_req_credit     (lookup_req_credit),
+    .bank_req_valid        (bank_req_valid),
+    .bank_req_write        (bank_req_write),
+    .bank_req_slice        (bank_req_slice),
+    .bank_req_data         (bank_req_data),
+    .cfg_entry             (cfg_entry),
+    .cfg_location          (cfg_location),
+    .table_write_valid     (table_write_valid),
+    .table_write_broadcast (table_write_broadcast),
+    .table_write_bank      (table_write_bank),
+    .table_write_entry     (table_write_entry),
+    .table_write_location  (table_write_location),
+    .table_write_done      (table_write_done)
+  );
+
+  subid_response_crossbar u_response_crossbar (
+    .core_clk         (core_clk),
+    .core_reset       (response_reset),
+    .bank_rsp_valid   (bank_rsp_valid),
+    .bank_rsp_slice   (bank_rsp_slice),
+    .bank_rsp_data    (bank_rsp_data),
+    .lookup_rsp_valid (lookup_rsp_valid),
+    .lookup_rsp_data  (lookup_rsp_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Result chains, one a column, and result merge
+  // --------------------------------------------------------------------------
+  logic [SLICES-1:0]                      engine_result_valid;
+  logic [SLICES-1:0][ENGINE_RESULT_W-1:0] engine_result_data;
+  logic [SLICES-1:0]                      engine_result_credit;
+  logic [1:0]                             chain_valid;
+  logic [1:0][ENGINE_RESULT_W-1:0]        chain_data;
+  logic [1:0]                             chain_ready;
+
+  // Column c holds slices c, c + 2, c + 4 and c + 6 from north to south.
+  for (genvar c = 0; c < 2; c++) begin : g_column
+    logic [3:0]                      column_valid;
+    logic [3:0][ENGINE_RESULT_W-1:0] column_data;
+    logic [3:0]                      column_credit;
+
+    for (genvar r = 0; r < 4; r++) begin : g_row
+      assign column_valid[r]                 = engine_result_valid[2 * r + c];
+      assign column_data[r]                  = engine_result_data[2 * r + c];
+      assign engine_result_credit[2 * r + c] = column_credit[r];
+    end
+
+    subid_result_chain #(
+      .ROWS (4)
+    ) u_chain (
+      .core_clk     (core_clk),
+      .core_reset   (chain_reset[c]),
+      .scan_en      (scan_en),
+      .slice_valid  (column_valid),
+      .slice_data   (column_data),
+      .slice_credit (column_credit),
+      .out_valid    (chain_valid[c]),
+      .out_data     (chain_data[c]),
+      .out_ready    (chain_ready[c])
+    );
+  end
+
+  subid_result_merge u_result_merge (
+    .core_clk           (core_clk),
+    .core_reset         (merge_reset),
+    .scan_en            (scan_en),
+    .chain_valid        (chain_valid),
+    .chain_data         (chain_data),
+    .chain_ready        (chain_ready),
+    .result_valid       (result_valid),
+    .result_ready       (result_ready),
+    .result_data        (result_data),
+    .punt_valid         (punt_valid),
+    .punt_ready         (punt_ready),
+    .punt_data          (punt_data),
+    .count_result       (count_result),
+    .count_punt         (count_punt),
+    .count_drop         (count_drop),
+    .bucket_write_valid (bucket_write_valid),
+    .bucket_write_burst (bucket_write_burst),
+    .bucket_write_port  (bucket_write_port),
+    .bucket_write_data  (bucket_write_data),
+    .bucket_read_port   (bucket_read_port),
+    .bucket_read_level  (bucket_read_level)
+  );
+
+  // --------------------------------------------------------------------------
+  // Slices
+  // --------------------------------------------------------------------------
+  // The top's own chains are stitched in the layout, so their outputs are
+  // driven low here.
+  assign scan_out[1:0] = 2'b00;
+
+  subid_slice u_slice0 (
+    .core_clk             (core_clk),
+    .rst_n                (slice_rst_n[0]),
+    .slice_id             (3'd0),
+    .tap_valid            (tap_valid[0]),
+    .tap_engine           (tap_engine[0]),
+    .tap_data             (tap_data[0]),
+    .credit_return        (credit_return[0 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
+    .lookup_req_valid     (lookup_req_valid[0]),
+    .lookup_req_bank      (lookup_req_bank[0]),
+    .lookup_req_data      (lookup_req_data[0]),
+    .lookup_req_credit    (lookup_req_credit[0]),
+    .lookup_rsp_valid     (lookup_rsp_valid[0]),
+    .lookup_rsp_data      (lookup_rsp_data[0]),
+    .bank_req_valid       (bank_req_valid[0]),
+    .bank_req_write       (bank_req_write[0]),
+    .bank_req_slice       (bank_req_slice[0]),
+    .bank_req_data        (bank_req_data[0]),
+    .bank_rsp_valid       (bank_rsp_valid[0]),
+    .bank_rsp_slice       (bank_rsp_slice[0]),
+    .bank_rsp_data        (bank_rsp_data[0]),
+    .engine_result_valid  (engine_result_valid[0]),
+    .engine_result_data   (engine_result_data[0]),
+    .engine_result_credit (engine_result_credit[0]),
+    .cfg_entry            (cfg_entry),
+    .cfg_location         (cfg_location),
+    .cfg_sweep_done       (sweep_done[0]),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in[2 +: 4]),
+    .scan_out             (scan_out[2 +: 4])
+  );
+
+  subid_slice u_slice1 (
+    .core_clk             (core_clk),
+    .rst_n                (slice_rst_n[1]),
+    .slice_id             (3'd1),
+    .tap_valid            (tap_valid[1]),
+    .tap_engine           (tap_engine[1]),
+    .tap_data             (tap_data[1]),
+    .credit_return        (credit_return[1 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
+    .lookup_req_valid     (lookup_req_valid[1]),
+    .lookup_req_bank      (lookup_req_bank[1]),
+    .lookup_req_data      (lookup_req_data[1]),
+    .lookup_req_credit    (lookup_req_credit[1]),
+    .lookup_rsp_valid     (lookup_rsp_valid[1]),
+    .lookup_rsp_data      (lookup_rsp_data[1]),
+    .bank_req_valid       (bank_req_valid[1]),
+    .bank_req_write       (bank_req_write[1]),
+    .bank_req_slice       (bank_req_slice[1]),
+    .bank_req_data        (bank_req_data[1]),
+    .bank_rsp_valid       (bank_rsp_valid[1]),
+    .bank_rsp_slice       (bank_rsp_slice[1]),
+    .bank_rsp_data        (bank_rsp_data[1]),
+    .engine_result_valid  (engine_result_valid[1]),
+    .engine_result_data   (engine_result_data[1]),
+    .engine_result_credit (engine_result_credit[1]),
+    .cfg_entry            (cfg_entry),
+    .cfg_location         (cfg_location),
+    .cfg_sweep_done       (sweep_done[1]),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in[6 +: 4]),
+    .scan_out             (scan_out[6 +: 4])
+  );
+
+  subid_slice u_slice2 (
+    .core_clk             (core_clk),
+    .rst_n                (slice_rst_n[2]),
+    .slice_id             (3'd2),
+    .tap_valid            (tap_valid[0]),
+    .tap_engine           (tap_engine[0]),
+    .tap_data             (tap_data[0]),
+    .credit_return        (credit_return[2 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
+    .lookup_req_valid     (lookup_req_valid[2]),
+    .lookup_req_bank      (lookup_req_bank[2]),
+    .lookup_req_data      (lookup_req_data[2]),
+    .lookup_req_credit    (lookup_req_credit[2]),
+    .lookup_rsp_valid     (lookup_rsp_valid[2]),
+    .lookup_rsp_data      (lookup_rsp_data[2]),
+    .bank_req_valid       (bank_req_valid[2]),
+    .bank_req_write       (bank_req_write[2]),
+    .bank_req_slice       (bank_req_slice[2]),
+    .bank_req_data        (bank_req_data[2]),
+    .bank_rsp_valid       (bank_rsp_valid[2]),
+    .bank_rsp_slice       (bank_rsp_slice[2]),
+    .bank_rsp_data        (bank_rsp_data[2]),
+    .engine_result_valid  (engine_result_valid[2]),
+    .engine_result_data   (engine_result_data[2]),
+    .engine_result_credit (engine_result_credit[2]),
+    .cfg_entry            (cfg_entry),
+    .cfg_location         (cfg_location),
+    .cfg_sweep_done       (sweep_done[2]),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in[10 +: 4]),
+    .scan_out             (scan_out[10 +: 4])
+  );
+
+  subid_slice u_slice3 (
+    .core_clk             (core_clk),
+    .rst_n                (slice_rst_n[3]),
+    .slice_id             (3'd3),
+    .tap_valid            (tap_valid[1]),
+    .tap_engine           (tap_engine[1]),
+    .tap_data             (tap_data[1]),
+    .credit_return        (credit_return[3 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
+    .lookup_req_valid     (lookup_req_valid[3]),
+    .lookup_req_bank      (lookup_req_bank[3]),
+    .lookup_req_data      (lookup_req_data[3]),
+    .lookup_req_credit    (lookup_req_credit[3]),
+    .lookup_rsp_valid     (lookup_rsp_valid[3]),
+    .lookup_rsp_data      (lookup_rsp_data[3]),
+    .bank_req_valid       (bank_req_valid[3]),
+    .bank_req_write       (bank_req_write[3]),
+    .bank_req_slice       (bank_req_slice[3]),
+    .bank_req_data        (bank_req_data[3]),
+    .bank_rsp_valid       (bank_rsp_valid[3]),
+    .bank_rsp_slice       (bank_rsp_slice[3]),
+    .bank_rsp_data        (bank_rsp_data[3]),
+    .engine_result_valid  (engine_result_valid[3]),
+    .engine_result_data   (engine_result_data[3]),
+    .engine_result_credit (engine_result_credit[3]),
+    .cfg_entry            (cfg_entry),
+    .cfg_location         (cfg_location),
+    .cfg_sweep_done       (sweep_done[3]),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in[14 +: 4]),
+    .scan_out             (scan_out[14 +: 4])
+  );
+
+  subid_slice u_slice4 (
+    .core_clk             (core_clk),
+    .rst_n                (slice_rst_n[4]),
+    .slice_id             (3'd4),
+    .tap_valid            (tap_valid[0]),
+    .tap_engine           (tap_engine[0]),
+    .tap_data             (tap_data[0]),
+    .credit_return        (credit_return[4 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
+    .lookup_req_valid     (lookup_req_valid[4]),
+    .lookup_req_bank      (lookup_req_bank[4]),
+    .lookup_req_data      (lookup_req_data[4]),
+    .lookup_req_credit    (lookup_req_credit[4]),
+    .lookup_rsp_valid     (lookup_rsp_valid[4]),
+    .lookup_rsp_data      (lookup_rsp_data[4]),
+    .bank_req_valid       (bank_req_valid[4]),
+    .bank_req_write       (bank_req_write[4]),
+    .bank_req_slice       (bank_req_slice[4]),
+    .bank_req_data        (bank_req_data[4]),
+    .bank_rsp_valid       (bank_rsp_valid[4]),
+    .bank_rsp_slice       (bank_rsp_slice[4]),
+    .bank_rsp_data        (bank_rsp_data[4]),
+    .engine_result_valid  (engine_result_valid[4]),
+    .engine_result_data   (engine_result_data[4]),
+    .engine_result_credit (engine_result_credit[4]),
+    .cfg_entry            (cfg_entry),
+    .cfg_location         (cfg_location),
+    .cfg_sweep_done       (sweep_done[4]),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in[18 +: 4]),
+    .scan_out             (scan_out[18 +: 4])
+  );
+
+  subid_slice u_slice5 (
+    .core_clk             (core_clk),
+    .rst_n                (slice_rst_n[5]),
+    .slice_id             (3'd5),
+    .tap_valid            (tap_valid[1]),
+    .tap_engine           (tap_engine[1]),
+    .tap_data             (tap_data[1]),
+    .credit_return        (credit_return[5 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
+    .lookup_req_valid     (lookup_req_valid[5]),
+    .lookup_req_bank      (lookup_req_bank[5]),
+    .lookup_req_data      (lookup_req_data[5]),
+    .lookup_req_credit    (lookup_req_credit[5]),
+    .lookup_rsp_valid     (lookup_rsp_valid[5]),
+    .lookup_rsp_data      (lookup_rsp_data[5]),
+    .bank_req_valid       (bank_req_valid[5]),
+    .bank_req_write       (bank_req_write[5]),
+    .bank_req_slice       (bank_req_slice[5]),
+    .bank_req_data        (bank_req_data[5]),
+    .bank_rsp_valid       (bank_rsp_valid[5]),
+    .bank_rsp_slice       (bank_rsp_slice[5]),
+    .bank_rsp_data        (bank_rsp_data[5]),
+    .engine_result_valid  (engine_result_valid[5]),
+    .engine_result_data   (engine_result_data[5]),
+    .engine_result_credit (engine_result_credit[5]),
+    .cfg_entry            (cfg_entry),
+    .cfg_location         (cfg_location),
+    .cfg_sweep_done       (sweep_done[5]),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in[22 +: 4]),
+    .scan_out             (scan_out[22 +: 4])
+  );
+
+  subid_slice u_slice6 (
+    .core_clk             (core_clk),
+    .rst_n                (slice_rst_n[6]),
+    .slice_id             (3'd6),
+    .tap_valid            (tap_valid[0]),
+    .tap_engine           (tap_engine[0]),
+    .tap_data             (tap_data[0]),
+    .credit_return        (credit_return[6 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
+    .lookup_req_valid     (lookup_req_valid[6]),
+    .lookup_req_bank      (lookup_req_bank[6]),
+    .lookup_req_data      (lookup_req_data[6]),
+    .lookup_req_credit    (lookup_req_credit[6]),
+    .lookup_rsp_valid     (lookup_rsp_valid[6]),
+    .lookup_rsp_data      (lookup_rsp_data[6]),
+    .bank_req_valid       (bank_req_valid[6]),
+    .bank_req_write       (bank_req_write[6]),
+    .bank_req_slice       (bank_req_slice[6]),
+    .bank_req_data        (bank_req_data[6]),
+    .bank_rsp_valid       (bank_rsp_valid[6]),
+    .bank_rsp_slice       (bank_rsp_slice[6]),
+    .bank_rsp_data        (bank_rsp_data[6]),
+    .engine_result_valid  (engine_result_valid[6]),
+    .engine_result_data   (engine_result_data[6]),
+    .engine_result_credit (engine_result_credit[6]),
+    .cfg_entry            (cfg_entry),
+    .cfg_location         (cfg_location),
+    .cfg_sweep_done       (sweep_done[6]),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in[26 +: 4]),
+    .scan_out             (scan_out[26 +: 4])
+  );
+
+  subid_slice u_slice7 (
+    .core_clk             (core_clk),
+    .rst_n                (slice_rst_n[7]),
+    .slice_id             (3'd7),
+    .tap_valid            (tap_valid[1]),
+    .tap_engine           (tap_engine[1]),
+    .tap_data             (tap_data[1]),
+    .credit_return        (credit_return[7 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
+    .lookup_req_valid     (lookup_req_valid[7]),
+    .lookup_req_bank      (lookup_req_bank[7]),
+    .lookup_req_data      (lookup_req_data[7]),
+    .lookup_req_credit    (lookup_req_credit[7]),
+    .lookup_rsp_valid     (lookup_rsp_valid[7]),
+    .lookup_rsp_data      (lookup_rsp_data[7]),
+    .bank_req_valid       (bank_req_valid[7]),
+    .bank_req_write       (bank_req_write[7]),
+    .bank_req_slice       (bank_req_slice[7]),
+    .bank_req_data        (bank_req_data[7]),
+    .bank_rsp_valid       (bank_rsp_valid[7]),
+    .bank_rsp_slice       (bank_rsp_slice[7]),
+    .bank_rsp_data        (bank_rsp_data[7]),
+    .engine_result_valid  (engine_result_valid[7]),
+    .engine_result_data   (engine_result_data[7]),
+    .engine_result_credit (engine_result_credit[7]),
+    .cfg_entry            (cfg_entry),
+    .cfg_location         (cfg_location),
+    .cfg_sweep_done       (sweep_done[7]),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in[30 +: 4]),
+    .scan_out             (scan_out[30 +: 4])
+  );
+
+endmodule
