@@ -181,12 +181,19 @@ pdngen
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# The crossbar ports, configuration and clock face the spine on the east
-# edge. Descriptor tap, credits, reset, position and scan stand on the north
-# edge, in bit order and evenly spread over the SRAM columns, so that the top
-# carries the descriptor copy on M7 over the outer part of each slice column
-# and keeps M7 beside the spine for the crossbar ports. The engine result, 136
-# pins, stands on the south edge over the logic, close to its output register.
+# The crossbar ports, the table write bus and the clock face the spine on
+# the east edge. The top's crossbars stand as three lanes of bits in the
+# channels beside the middle rows, so the pins are spread over the whole
+# edge in the order of their lanes from north to south, each bus by bit
+# within its lane, and the control pins with the centre lane. From any row
+# the bits of the outer lanes then leave the spine at the nearer end of the
+# slice, and no stretch of the spine carries all the ports of a row.
+# Descriptor tap, credits, reset, position and scan stand on the north
+# edge, in bit order and evenly spread over the SRAM columns, so that the
+# top carries the descriptor copy on M7 over the outer part of each slice
+# column. The engine result stands on the south edge over the outer end of
+# the logic, close to its output register, since its budget inside the
+# slice holds little more than clock-to-output.
 proc port_names {block patterns} {
   set names {}
   foreach port [$block getBTerms] {
@@ -220,8 +227,18 @@ foreach name $north {
   set x [expr {$x + $step}]
 }
 
-set_io_pin_constraint -pin_names $south -region bottom:$logic_x-$die_width
-set_io_pin_constraint -pin_names $east -region right:*
+set result_band 30.0
+set_io_pin_constraint -pin_names $south -region bottom:[expr {$logic_x + 1.0}]-[expr {$logic_x + 1.0 + $result_band}]
+
+set m4_offset 0.012
+set ordered [lsort -integer -index 0 [lmap name $east { list [port_lane $name] $name }]]
+set step [expr {floor(($die_height - 2.0) / [llength $ordered] / $m4_pitch) * $m4_pitch}]
+set y [expr {floor(($die_height - 1.0) / $m4_pitch) * $m4_pitch + $m4_offset}]
+foreach pair $ordered {
+  place_pin -pin_name [lindex $pair 1] -layer $pin_layer_horizontal -location [list $die_width $y] -force_to_die_boundary
+  set y [expr {$y - $step}]
+}
+
 place_pins \
   -hor_layers       $pin_layer_horizontal \
   -ver_layers       $pin_layer_vertical \

@@ -18,6 +18,7 @@ set block_libs [dict create slow {} fast {}]
 source $common/platform.tcl
 source $common/scan.tcl
 source $common/stage.tcl
+source $common/lanes.tcl
 
 # ----------------------------------------------------------------------------
 # Layers

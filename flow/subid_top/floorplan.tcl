@@ -12,38 +12,21 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Slices and band areas
+# Slices and units
 # ----------------------------------------------------------------------------
-# Slice s stands in row s/2 from the north and in column s%2. The cells of the
-# band units are summed at their scan twins' size.
-set north_units {u_dispatch*}
-set south_units {u_result_merge* u_token_buckets* u_punt_queue* u_reg_file* u_ring_node* u_reset*}
+# Slice s stands in row s/2 from the north and in column s%2. Each unit of
+# the top has its place in the plan: dispatch in the north band, the
+# crossbars at the die centre, the result chain stage of each row in the
+# channel below it (the last one in the south band), and merge, buckets,
+# punt queue, registers and reset in the south band, with the ring node at
+# its west end.
 set slices [dict create]
-set north_area 0.0
-set south_area 0.0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] eq "subid_slice"} {
+  if {[[$inst getMaster] getName] eq "subid_slice"} {
     if {![regexp {([0-7])\D*$} [$inst getName] -> index]} {
       error "floorplan: slice [$inst getName] has no index"
     }
     dict set slices $index $inst
-    continue
-  }
-  set twin [scan_twin $master]
-  if {$twin ne ""} {
-    set master $twin
-  }
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  foreach pattern $north_units {
-    if {[string match $pattern [$inst getName]]} {
-      set north_area [expr {$north_area + $area}]
-    }
-  }
-  foreach pattern $south_units {
-    if {[string match $pattern [$inst getName]]} {
-      set south_area [expr {$south_area + $area}]
-    }
   }
 }
 if {[dict size $slices] != 8} {
@@ -52,6 +35,24 @@ if {[dict size $slices] != 8} {
 set slice_master [[dict get $slices 0] getMaster]
 set slice_width  [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+
+set units [dict create \
+  dispatch  {{^u_dispatch\.} {^dispatch_reset}} \
+  chain_0_0 {{^g_column\[0\]\.u_chain\.g_row\[0\]\.}} \
+  chain_1_0 {{^g_column\[1\]\.u_chain\.g_row\[0\]\.}} \
+  chain_0_1 {{^g_column\[0\]\.u_chain\.g_row\[1\]\.}} \
+  chain_1_1 {{^g_column\[1\]\.u_chain\.g_row\[1\]\.}} \
+  chain_0_2 {{^g_column\[0\]\.u_chain\.g_row\[2\]\.}} \
+  chain_1_2 {{^g_column\[1\]\.u_chain\.g_row\[2\]\.}} \
+  chain_0_3 {{^g_column\[0\]\.u_chain\.g_row\[3\]\.}} \
+  chain_1_3 {{^g_column\[1\]\.u_chain\.g_row\[3\]\.}} \
+  south     {{^u_result_merge\.} {^u_reset\.(u_|(?!slice_rst_n)[^.]*\$)} {^merge_reset}} \
+  registers {{^u_reg_file\.}} \
+  ring      {{^u_ring_node\.}}]
+set unit_areas [dict create]
+dict for {unit patterns} $units {
+  dict set unit_areas $unit [unit_area $block $patterns]
+}
 
 # ----------------------------------------------------------------------------
 # Pin groups
@@ -83,8 +84,9 @@ set ring  [port_names $block {ring_* scan_in?0? scan_in?1? scan_out?0? scan_out?
 # Outline
 # ----------------------------------------------------------------------------
 # Two columns of four slices around a 12 um spine, with 12 um channels
-# between the rows. The bands hold their units at half density, and never
-# less than 40 rows. The north band also carries both descriptor copies out
+# between the rows. The north band holds the dispatcher at half density and
+# the south band its units at 40%, which leaves room for the repairs, and
+# neither is less than 40 rows. The north band also carries both descriptor copies out
 # to the columns, at about 37 free horizontal tracks a micron on M2, M4 and
 # M6 after rails, straps and the routing margin, and the south band takes
 # the west pins at every second M4 track. Slices stand on M4 and M5 tracks,
@@ -112,8 +114,13 @@ foreach mterm [$slice_master getMTerms] {
     incr tap_pins
   }
 }
+set north_area  [dict get $unit_areas dispatch]
+set south_area  0.0
+foreach unit {south registers ring chain_0_3 chain_1_3} {
+  set south_area [expr {$south_area + [dict get $unit_areas $unit]}]
+}
 set north_band  [expr {max($band_floor, $north_area / 0.5 / $core_width, 2 * $tap_pins / 37.0)}]
-set south_band  [expr {max($band_floor, $south_area / 0.5 / $core_width, 2 * $m4_pitch * [llength $ring] + 2 * $halo)}]
+set south_band  [expr {max($band_floor, $south_area / 0.4 / $core_width, 2 * $m4_pitch * [llength $ring] + 2 * $halo)}]
 
 set row_y [list [expr {ceil(($margin_y + $south_band) / $m4_pitch) * $m4_pitch}]]
 for {set row 1} {$row < 4} {incr row} {
@@ -221,6 +228,146 @@ place_pins \
 # Scan flip-flops
 # ----------------------------------------------------------------------------
 puts "floorplan: [swap_scan_flops $block scan_en] flip-flops swapped to scan"
+
+# ----------------------------------------------------------------------------
+# Placement regions
+# ----------------------------------------------------------------------------
+# Each unit is fenced to its place, so that the spine away from the centre
+# holds only repeaters. Fences keep half a micron off the slices. The result
+# chain stage of each row stands at the outer end of the channel below it,
+# where the column's chain comes down on M7, and the descriptor repeaters
+# join it there. That of the last row stands at the end of the south band,
+# beside the ring node in the west. The register file stands in the middle
+# of the south band, with the merge, buckets and punt queue on both sides,
+# since its reads of the counters and buckets are deep and were pulled apart
+# over the whole band. Only the registers of the reset unit are fenced, so
+# that its gates follow the registers that drive them.
+#
+# The request crossbar is one timing loop: a queue head is arbitrated, and
+# the grant pops that queue and decides every other queue's next cycle. Its
+# switch alone, 8 queue heads of 103 bits into 8 bank selects, needs about
+# 800 wires across any cut, more than a 12 um channel or the spine holds.
+# The crossbars are therefore placed as three lanes of bits, each a whole
+# switch for a third of the bits, in the centre channel and in the
+# channels beside the middle rows, next to the spine. Arbiters, pointers
+# and the other control stand in the centre lane, and only their selects
+# and pointers run to the outer lanes. The lanes follow the bits of the
+# request (95), the response (41 for each slice) and the table write bus
+# (139). Queue entries hold the request bits and then a one-hot bank, and
+# output registers the request bits and then the requesting slice.
+set crossbar_scope {^(u_request_crossbar\.|u_response_crossbar\.|request_reset|response_reset)}
+set lane_count [llength $lane_shares]
+proc crossbar_lane {name} {
+  foreach {pattern width} {{u_entry\.q\[([0-9]+)\]} 95 {u_output\.q\[([0-9]+)\]} 95 {u_cfg\.q\[([0-9]+)\]} 139} {
+    if {[regexp $pattern $name -> bit]} {
+      return [expr {$bit < $width ? [lane_of_bit $bit $width] : "control"}]
+    }
+  }
+  if {[regexp {lookup_rsp_data\[([0-9]+)\]} $name -> index]} {
+    return [lane_of_bit [expr {$index % 41}] 41]
+  }
+  return control
+}
+set lanes [bit_lanes $block $crossbar_scope crossbar_lane]
+dict lappend lanes 1 {*}[dict get $lanes control]
+dict unset lanes control
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set area 0.0
+  foreach inst [dict get $lanes $lane] {
+    set twin [scan_twin [$inst getMaster]]
+    set area [expr {$area + ($twin ne "" ? [cell_area $inst $twin] : [cell_area $inst])}]
+  }
+  dict set unit_areas crossbar_$lane $area
+}
+
+set stage_density 0.6
+
+set core_x0  $margin_x
+set core_x1  [expr {$margin_x + $core_width}]
+set core_y0  $margin_y
+set core_y1  [expr {$margin_y + $core_height}]
+set spine_x0 [expr {$left_x + $slice_width + $halo}]
+set spine_x1 [expr {$right_x - $halo}]
+set north_y0 [expr {[lindex $row_y 0] + $slice_height + $halo}]
+set south_y1 [expr {[lindex $row_y 3] - $halo}]
+
+proc channel_below {row} {
+  global row_y slice_height halo
+  return [list [expr {[lindex $row_y [expr {$row + 1}]] + $slice_height + $halo}] [expr {[lindex $row_y $row] - $halo}]]
+}
+
+proc fence_length {unit density width} {
+  global unit_areas
+  return [expr {ceil([dict get $unit_areas $unit] / $density / $width)}]
+}
+
+lassign [channel_below 0] y0 y1
+set channel_height [expr {$y1 - $y0}]
+set spine_width    [expr {$spine_x1 - $spine_x0}]
+
+set band_height [expr {$south_y1 - $core_y0}]
+set ring_x1     [expr {$core_x0 + [fence_length ring 0.4 $band_height]}]
+set last_x0     [expr {$ring_x1 + [fence_length chain_0_3 $stage_density $band_height]}]
+set last_x1     [expr {$core_x1 - [fence_length chain_1_3 $stage_density $band_height]}]
+set file_half   [expr {ceil([fence_length registers 0.5 $band_height] / 2.0)}]
+set file_x0     [expr {($core_x0 + $core_x1) / 2 - $file_half}]
+set file_x1     [expr {($core_x0 + $core_x1) / 2 + $file_half}]
+set fences [dict create \
+  dispatch  [list [list $core_x0 $north_y0 $core_x1 $core_y1]] \
+  ring      [list [list $core_x0 $core_y0 $ring_x1 $south_y1]] \
+  chain_0_3 [list [list $ring_x1 $core_y0 $last_x0 $south_y1]] \
+  south     [list [list $last_x0 $core_y0 $file_x0 $south_y1] [list $file_x1 $core_y0 $last_x1 $south_y1]] \
+  registers [list [list $file_x0 $core_y0 $file_x1 $south_y1]] \
+  chain_1_3 [list [list $last_x1 $core_y0 $core_x1 $south_y1]]]
+
+foreach row {0 1 2} {
+  lassign [channel_below $row] y0 y1
+  dict set fences chain_0_$row [list [list $core_x0 $y0 [expr {$core_x0 + [fence_length chain_0_$row $stage_density $channel_height]}] $y1]]
+  dict set fences chain_1_$row [list [list [expr {$core_x1 - [fence_length chain_1_$row $stage_density $channel_height]}] $y0 $core_x1 $y1]]
+}
+
+# All three lanes take the width that the centre channel leaves between its
+# chain stages, so that the lanes line up over each other.
+set lane_x0 [lindex [lindex [dict get $fences chain_0_1] 0] 2]
+set lane_x1 [lindex [lindex [dict get $fences chain_1_1] 0] 0]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  lassign [channel_below $lane] y0 y1
+  dict set fences crossbar_$lane [list [list $lane_x0 $y0 $lane_x1 $y1]]
+}
+
+dict for {unit boxes} $fences {
+  set group [create_region $block $unit $boxes]
+  if {[string match crossbar_* $unit]} {
+    foreach inst [dict get $lanes [string range $unit 9 end]] {
+      $group addInst $inst
+    }
+  } else {
+    add_units $block $group [dict get $units $unit]
+  }
+}
+
+# Slice resets leave the south band through two registers for each slice.
+# The second stands in the channel or band above its slice, at the outer
+# end, beside the slice's reset pin, and the first halfway there. The reset
+# of each result chain starts at the chain's middle stage.
+foreach slice [dict keys $slices] {
+  set row    [expr {$slice / 2}]
+  set column [expr {$slice % 2}]
+  set last   [expr {$row == 0 ? "dispatch" : "chain_${column}_[expr {$row - 1}]"}]
+  set first  [lindex {chain_0_1 chain_0_1 chain_0_2 south} $row]
+  if {$first ne "south"} {
+    set first chain_${column}_[string index $first end]
+  }
+  foreach {pattern fence} [list "^u_reset\\.slice_rst_n\\\[$slice\\\]" $last "^u_reset\\.slice_rst_n_stage\\\[$slice\\\]" $first] {
+    set group [[$block findRegion $fence] getGroups]
+    add_units $block [lindex $group 0] [list $pattern]
+  }
+}
+foreach column {0 1} {
+  add_units $block [lindex [[$block findRegion chain_${column}_1] getGroups] 0] [list "^chain_reset\\\[$column\\\]"]
+}
+puts "floorplan: [add_followers $block] cells join the unit that drives them"
+report_regions $block
 
 # ----------------------------------------------------------------------------
 # Results

@@ -13,10 +13,13 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-# The top's cells fill about a third of the bands, channels and spine, and
-# the slices block the rest.
+# Each unit stays in its fence from the floorplan. Cells that the steps
+# below add outside every unit join the fence they stand in, so that the
+# legalizer keeps them there. The placer adds no buffers of its own, since
+# the long nets get theirs by plan below.
 set_dont_touch [get_nets scan_en]
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0
+puts "place: [adopt_new_cells $block] new cells join their fences"
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -61,15 +64,63 @@ foreach inst $slices {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Planned repeaters
+# ----------------------------------------------------------------------------
+# Nets between the bands and channels, such as the descriptor copies, the
+# table write bus, the result chains, resets and credits, get a repeater in
+# each band or channel that they cross, and their stretches are routed and
+# estimated on M6 and M7, since M7 is all they have over a slice. A pin up
+# to 60 um from a slice's corner counts to the channel there. A net between
+# two pins far apart along one channel or band gets a repeater every 120 um,
+# and runs on M6 as well.
+set dbu       [$block getDbUnitsPerMicron]
+set strips    [free_strips $block]
+set repeater  [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set reach     [expr {round(60.0 * $dbu)}]
+set spacing   [expr {round(120.0 * $dbu)}]
+set trunks    {}
+set runs      {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set planned [plan_repeaters $block $net $strips $repeater $reach 4]
+  if {[llength $planned] > 0} {
+    lappend trunks {*}$planned
+  } else {
+    lappend runs {*}[plan_run $block $net $strips $repeater $reach $spacing]
+  }
+}
+foreach net [concat $trunks $runs] {
+  $net setDoNotTouch 1
+}
+set_net_routing -layers M6-M7 [get_nets [lmap net [concat $trunks $runs] { $net getName }]]
+puts "place: [llength $trunks] planned stretches, [llength $runs] along a channel or band"
+puts "place: [adopt_new_cells $block] new cells join their fences"
+
 unset_dont_touch [get_nets scan_en]
 puts "place: [buffer_tree $block scan_en BUFx4f_ASAP7_75t_R 16] buffers on scan_en"
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
+# Where the worst ends stay out of reach, the repair would stop early and
+# leave easy ends, such as weak drivers of long nets, as they are.
+set_opt_config -close_reachable 1
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+puts "place: [adopt_new_cells $block] new cells join their fences"
+detailed_placement
+
+# The timing repair moves cells along their paths, and the legalizer moves
+# what stands over a slice or in a full fence, so drivers can end up far
+# from their loads. A second round repairs from the legal placement.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+puts "place: [adopt_new_cells $block] new cells join their fences"
 detailed_placement
 improve_placement
 check_placement
@@ -81,14 +132,21 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -format end > $results/place.endpoints.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $results/place.timing.rpt
 write_figures $results place
+report_regions $block
 save_stage $results place
 
 # ----------------------------------------------------------------------------
 # First global route
 # ----------------------------------------------------------------------------
-# A trial route for congestion alone: the spine and the centre channel carry
-# the crossbar ports of all eight slices.
-set_global_routing_layer_adjustment M2-M7 0.25
+# A trial route for congestion alone, above all beside the middle rows,
+# where the spine and M7 over the slices carry the crossbar ports between
+# the lanes. M2 holds the rails and the pins of the cells and keeps the
+# widest margin for detailed routing. M5 to M7 hold few pins and the grid's
+# straps are counted as blockages already, so a tenth is kept on them.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5-M7 0.10
 global_route \
   -allow_congestion \
   -congestion_report_file $results/place.congestion.rpt

@@ -23,6 +23,9 @@ foreach corner $corners {
 source $common/platform.tcl
 source $common/scan.tcl
 source $common/stage.tcl
+source $common/regions.tcl
+source $common/repeaters.tcl
+source $common/lanes.tcl
 
 # ----------------------------------------------------------------------------
 # Layers
