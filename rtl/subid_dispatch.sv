@@ -59,6 +59,8 @@ module subid_dispatch #(
   logic [2:0]         hold   [ENGINES];
   logic [ENGINES-1:0] take;
   logic [ENGINES-1:0] eligible;
+  logic [ENGINES-1:0] ready_next;
+  logic [ENGINES-1:0] ready_q;
 
   logic                       input_valid;
   logic [TAP_W-1:0]           input_data;
@@ -76,25 +78,41 @@ module subid_dispatch #(
   end
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
-    always_ff @(posedge core_clk) begin
-      if (core_reset) begin
-        credit[e] <= SLOT_COUNT;
-        hold[e]   <= '0;
-      end else begin
-        if (credit_returned[e] && !take[e]) begin
-          credit[e] <= credit[e] + 1'b1;
-        end else if (take[e] && !credit_returned[e]) begin
-          credit[e] <= credit[e] - 1'b1;
-        end
-        if (take[e]) begin
-          hold[e] <= HOLD_START;
-        end else if (hold[e] != '0) begin
-          hold[e] <= hold[e] - 1'b1;
-        end
+    logic [2:0] credit_next;
+    logic [2:0] hold_next;
+
+    always_comb begin
+      credit_next = credit[e];
+      if (credit_returned[e] && !take[e]) begin
+        credit_next = credit[e] + 1'b1;
+      end else if (take[e] && !credit_returned[e]) begin
+        credit_next = credit[e] - 1'b1;
+      end
+      hold_next = hold[e];
+      if (take[e]) begin
+        hold_next = HOLD_START;
+      end else if (hold[e] != '0) begin
+        hold_next = hold[e] - 1'b1;
       end
     end
 
-    assign eligible[e] = (credit[e] != '0) && (hold[e] == '0) && !take[e];
+    assign ready_next[e] = (credit_next != '0) && (hold_next == '0);
+
+    // The credit and hold tests are registered a cycle ahead, which keeps
+    // them off the 24-way choice.
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        credit[e]  <= SLOT_COUNT;
+        hold[e]    <= '0;
+        ready_q[e] <= 1'b1;
+      end else begin
+        credit[e]  <= credit_next;
+        hold[e]    <= hold_next;
+        ready_q[e] <= ready_next[e];
+      end
+    end
+
+    assign eligible[e] = ready_q[e] && !take[e];
 
     always_ff @(posedge core_clk) begin
       if (!core_reset) begin
@@ -116,8 +134,6 @@ module subid_dispatch #(
   logic [ENGINES-1:0]     last_taken;
   logic [ENGINES-1:0]     idle_choice;
   logic [ENGINES-1:0]     taken_choice;
-  logic [ENGINE_ID_W-1:0] idle_index;
-  logic [ENGINE_ID_W-1:0] taken_index;
   logic                   transfer;
   logic                   load_enable;
 
@@ -135,12 +151,12 @@ module subid_dispatch #(
     .grant   (taken_choice)
   );
 
+  // The engine number is encoded from the registered choice, a cycle
+  // before the input register takes it.
   always_comb begin
-    idle_index  = '0;
-    taken_index = '0;
+    next_index = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      idle_index  = idle_index  | (idle_choice[e]  ? ENGINE_ID_W'(e) : '0);
-      taken_index = taken_index | (taken_choice[e] ? ENGINE_ID_W'(e) : '0);
+      next_index = next_index | (next_onehot[e] ? ENGINE_ID_W'(e) : '0);
     end
   end
 
@@ -151,7 +167,6 @@ module subid_dispatch #(
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       next_onehot <= '0;
-      next_index  <= '0;
       last_onehot <= '0;
       desc_ready  <= 1'b0;
       load_enable <= 1'b0;
@@ -159,12 +174,10 @@ module subid_dispatch #(
       last_onehot <= last_taken;
       if (transfer) begin
         next_onehot <= taken_choice;
-        next_index  <= taken_index;
         desc_ready  <= table_ready && (|taken_choice);
         load_enable <= table_ready && (|taken_choice);
       end else begin
         next_onehot <= idle_choice;
-        next_index  <= idle_index;
         desc_ready  <= table_ready && (|idle_choice);
         load_enable <= table_ready && (|idle_choice);
       end
