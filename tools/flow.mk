@@ -29,3 +29,10 @@ PICTURE        := QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -threads 
 # ----------------------------------------------------------------------------
 # Part of every stage key, so that a new tool redoes the stages it runs.
 TOOL_VERSIONS   = $(shell $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# The reference model's fill test runs in the four-state simulator.
+SIM_TOOL       := poppy
+SIM            := $(SIM_TOOL) sim
