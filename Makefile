@@ -25,7 +25,7 @@ TOP_FLOW    := $(COMMON_FLOW) flow/subid_top/setup.tcl $(wildcard constraints/su
 export FLOW_PLATFORM := $(PLATFORM)
 
 .PHONY: all synth slice-floorplan slice-place slice-views top-floorplan top-place
-.PHONY: pictures check clean FORCE
+.PHONY: pictures check clean fill-test ci FORCE
 
 all: slice-views top-place pictures check
 
@@ -155,6 +155,18 @@ $(BUILD)/%/place.check: $(BUILD)/%/place.odb tests/check_floorplan.tcl
 	  $(LAYOUT) -log $@.log tests/check_floorplan.tcl > /dev/null 2>&1 || \
 	  (grep -E "^(FAIL|PASS)" $@.log; exit 1)
 	@grep -E "^(FAIL|PASS)" $@.log | tee $@
+
+# ----------------------------------------------------------------------------
+# Reference model and integration checks
+# ----------------------------------------------------------------------------
+fill-test:
+	@mkdir -p $(BUILD)/model
+	$(SIM) model/subid_model_pkg.sv model/subid_fill_test.sv --top subid_fill_test \
+	  > $(BUILD)/model/fill_test.log 2>&1 || (tail -n 20 $(BUILD)/model/fill_test.log; exit 1)
+	@grep -E "^FIGURE|FILL TEST" $(BUILD)/model/fill_test.log
+
+ci:
+	bash tests/ci.sh
 
 clean:
 	rm -rf $(SLICE) $(TOP)

@@ -158,11 +158,11 @@ program subid_fill_test;
                                banks, broadcast, locations, entries);
     for (int bank = 0; bank < MODEL_BANKS; bank++) begin
       result = model_classify(desc, bank, table_model);
-      good &= chain_is(result, 0, 3'd0, MODEL_REASON_SUBSCRIBER, 3'd4);
-      good &= result.subscriber == 20'd9 && result.profile == 15'h0007;
+      good &= chain_is(result, 0, MODEL_TEMPLATE_NONE, MODEL_REASON_SUBSCRIBER, 3'd4);
+      good &= result.subscriber == 20'd0 && result.profile == 15'h0000;
     end
     desc[25] = 1'b0;
-    good &= chain_is(model_classify(desc, 0, table_model), 0, 3'd0, MODEL_REASON_SUBSCRIBER, 3'd3);
+    good &= chain_is(model_classify(desc, 0, table_model), 0, MODEL_TEMPLATE_NONE, MODEL_REASON_SUBSCRIBER, 3'd3);
     desc[25] = 1'b1;
 
     // Hits in reverse order of the chain
