@@ -42,21 +42,30 @@ The RTL units are listed below, one module a file.
    ==========================  =====================================================================
    Module                      Function
    ==========================  =====================================================================
-   subid_engine                four packet slots, digest fold, chain walker, request and result offer
+   subid_engine                slot control, chain walker, request and result offer
+   subid_engine_slot           payload registers of one packet slot
    subid_digest                CRC-64/WE over eight 64-bit words, one word a cycle
-   subid_bank                  bank input register, way indices, SRAMs, read registers, compares, sweep
-   subid_slice                 tap register, engines, request and result merges, port registers, bank
+   subid_bank                  bank input register, way indices, SRAMs, compare select, sweep
+   subid_bank_channel          read registers and compares of two ways
+   subid_slice                 tap register, engines, response routing, bank
+   subid_slice_merge           round-robin merge with credits into a port register
    subid_top                   top level of the block
    subid_dispatch              descriptor input register, engine credits, round-robin dispatch, broadcast
    subid_request_crossbar      per-slice input queues, per-bank arbitration, table-write reservation
    subid_response_crossbar     bank responses to the requesting slices
-   subid_result_chain          two-way merge register of a column's result chain
+   subid_result_chain          a column's result chain
+   subid_result_chain_stage    two-way merge register of one channel
+   subid_result_chain_skid     credit buffer of a slice's results
    subid_result_merge          merge of the two chains, token bucket test, result and punt record
    subid_token_buckets         64 per-port token buckets
    subid_punt_queue            16-entry punt record queue
    subid_ring_node             ring slot handling and the ring side of the handshake
    subid_reg_file              core side of the handshake and the register map
    subid_reset                 reset synchronizers, core reset stretch and distribution
+   subid_event_counter         32-bit event counter in two halves
+   subid_queue                 small register queue
+   subid_payload_register      clock-gated payload register
+   subid_round_robin           round-robin choice
    subid_sram                  wrapper of fakeram_256x128
    subid_clock_gate            wrapper of the kit's ICG cell
    subid_sync                  two-stage synchronizer
@@ -101,8 +110,10 @@ The digest fold takes 8 cycles, one message word a cycle, and runs while the
 access-interface lookup is under way. The access-interface response arrives
 at edge 8, so the digest is ready before the digest step needs it. Because
 an engine folds one message at a time, the dispatcher gives an engine at most
-one descriptor in any 8 consecutive cycles. Sixteen engines then accept up to
-two descriptors a cycle, twice the target.
+one descriptor in any 8 consecutive cycles. Twenty-four engines then accept
+up to three descriptors a cycle, three times the target. The dispatcher's
+credit and spacing tests are registered a cycle ahead of the 24-way
+round-robin choice, which keeps that choice within the period.
 
 4 Throughput
 ============
@@ -114,7 +125,9 @@ about 6 in the result chain and merge, some 44 cycles. By Little's law one
 descriptor a cycle needs 44 packets in flight. Sixteen engines of four slots
 hold 64, so contention may add about 20 cycles a packet before the input
 stalls. With one engine a slice, 32 slots give 32 / 44, about 0.73
-descriptors a cycle.
+descriptors a cycle. The block is built with three engines a slice (96
+slots), the value whose slice comes nearest the planned size, so contention
+may add about 50 cycles.
 
 Traffic that repeats one key sends three of its four lookups to one bank,
 which serves one a cycle, so such traffic runs at about 0.33 descriptors a
@@ -188,12 +201,25 @@ south edge.
 The slice's size follows from its contents. Eight SRAMs take
 8 x 16.72 x 84.0 = 11,236 um2. Two stacked SRAMs (168 um) set the height. The
 slice's outline is chosen so that cells and macros fill 56% of its core.
+With three engines a slice this gives 158.11 x 169.29 um (26,451 um2 of
+core, of which 11,236 um2 SRAM and 3,809 um2 cells after placement). Two
+columns with the 12 um spine, and four rows with three 12 um channels and
+the two bands, give a die of 329.08 x 780.30 um (run 03 of the run records).
 
 Slices route on M1 to M6 and the top on M1 to M7. The top crosses a slice
 only on M7, which runs north-south, and places its repeaters in the channels,
 bands and spine. The descriptor bus is carried on M7 over each column, one
 copy a column, and drops into each slice from the channel above it. The
 result chain of each column also runs on M7 over the slices.
+
+The crossbars are split by bit into three lanes, placed in the channel
+between rows 1 and 2, the centre channel and the channel between rows 3 and
+4, beside the spine. The arbiters and queue pointers sit in the centre lane
+and steer all three. The switch needs about 800 wires across any cut through
+it, more than one 12 um channel holds (about 700 horizontal tracks), so a
+single switch at the centre cannot be wired. The slice's crossbar pins are
+spread along its whole inner edge and ordered by lane from north to south.
+Every net that crosses a row of slices has a repeater in each channel.
 
 Each slice port carries 99 request bits out (valid, bank and 95 data bits),
 100 bank request bits in, 45 bank response bits out and 42 response bits in,

@@ -13,8 +13,9 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. The table below lists each fault that was
 shown, its severity, the fix that the plan carries, and the test or run that
 covers it. Findings R1 to R10 come from the first review and D1 to D5 from a
-second review of the plan. The column "Status" names the run that covers each
-finding as it stands in this revision; runs are listed in ``runs/``.
+second review of the plan. The last column names the test or run that
+covers each finding in this revision; runs are recorded in ``runs/``, and
+section 2 gives the state of each.
 
 .. table:: Review findings
 
@@ -78,3 +79,37 @@ finding as it stands in this revision; runs are listed in ``runs/``.
    ====  ========  ============================================  ============================================  ============================================
 
 No requirement was eased in either round.
+
+2 State in this revision
+========================
+
+The state of each finding is listed below.
+
+.. table:: State of the findings
+
+   ====  ===========  =====================================================================
+   Id    State        Evidence
+   ====  ===========  =====================================================================
+   R1    open         Run 03: placed WNS -1.35 ps, but the first global route overflows
+                      115,096 tracks (5.95% of gcells) at the die centre.
+   R2    covered      Fill test: 14,905 entries with probability 0.99; ``test=fill`` fills
+                      1,300 entries and looks each up.
+   R3    covered      ``test=workload`` window B: 1000 descriptors per 1,000 cycles.
+   R4    covered      ``test=ring`` passes.
+   R5    covered      ``test=ring`` passes (write of ENTRY_DATA0 cut by core resets).
+   R6    covered      ``test=pulse`` passes.
+   R7    not built    Spare cells are placed with the ECO preparation.
+   R8    covered      ``test=reset`` passes.
+   R9    open         Result chains are placed in their channels (run 03); routing open
+                      with R1.
+   R10   covered      Run 03: crossbar paths meet at placement with 61 to 158 ps to spare;
+                      ``test=latency`` measures a 9-cycle round trip.
+   D1    fixed        Writes reserve the crossbar slot; ``test=race`` passes and the
+                      response crossbar's assertion never fired.
+   D2    fixed        CRC-64/WE digest; ``test=random`` looks up IDs that differ in two
+                      digits.
+   D3    settled      Interface specification 6.7; strict set at random with and without
+                      option 82 in ``test=random`` (no effect in the base). ECO A not built.
+   D4    fixed        The figure comes from window A of ``test=workload``.
+   D5    fixed        Held payloads have no reset; ``test=ring`` reads across core resets.
+   ====  ===========  =====================================================================

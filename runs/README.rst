@@ -1,0 +1,43 @@
+.. ===========================================================================
+.. README.rst : table of runs
+.. ===========================================================================
+
+====================
+Yuhina-SUBID runs
+====================
+
+1 Table of runs
+===============
+
+Each run that decided something is listed below, with its record. Timing is
+setup at SS (0.63 V, 100 C) with 5% OCV and 21 ps uncertainty, hold with
+ideal clocks before the clock tree. Overflow is the global router's, in
+tracks over capacity. DRC is the detailed router's count; a dash means the
+stage was not reached.
+
+.. table:: Runs
+
+   ===  ====================================  ===========  =========  ==========  ========  ============  =====  ==============
+   Run  Change                                Stage        WNS (ps)   TNS (ns)    Hold      Overflow      DRC    Cell area
+                                                                                  (ps)                           (um2)
+   ===  ====================================  ===========  =========  ==========  ========  ============  =====  ==============
+   01   first synthesis, both levels,         synthesis    met (est.) ..          ..        ..            ..     slice 2,385,
+        ENGINES_PER_SLICE = 2                                                                                    top 8,830
+   02   first placement, slice                placement    -4.6       -0.005      -9.0      768           ..     2,889
+   02   first placement, top                  global       -219       -111.5      -6.6      790,889       ..     13,214
+                                              route
+   03   top units in regions, crossbar        global       -1.35      -0.001      -6.8      115,096       ..     12,795
+        lanes, three engines a slice          route
+   03   slice, three engines, pins by lane    placement    -12.95     -0.043      -6.5      540           ..     3,809
+   ===  ====================================  ===========  =========  ==========  ========  ============  =====  ==============
+
+2 Records
+=========
+
+* ``01_first_synthesis.rst``: cell counts and the choice of ENGINES_PER_SLICE.
+* ``02_first_placement.rst``: both levels placed on the designed floorplan;
+  the top's first global route overflows in the spine.
+* ``03_top_regions.rst``: the top's units placed where the plan puts them,
+  the crossbars split into three lanes and the dispatcher's choice
+  registered; placed timing meets the aim at both levels, and the top's
+  global route still overflows 5.95% of its gcells at the die centre.
