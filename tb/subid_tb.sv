@@ -121,6 +121,7 @@ module subid_tb;
   real         ring_period_ns   = 4.0;
   int          error_count      = 0;
   longint      watchdog_cycles  = 200000;
+  longint      core_cycle       = 0;
 
   // ==========================================================================
   // Errors and random numbers
@@ -401,7 +402,6 @@ module subid_tb;
   // Scoreboard
   // ==========================================================================
 
-  longint       core_cycle         = 0;
   logic [575:0] flight_desc [int];
   int           flight_first [int];
   longint       flight_cycle [int];
@@ -1581,7 +1581,7 @@ module subid_tb;
   endtask
 
   task automatic test_random();
-    load_random_table(40);
+    load_random_table(96);
     for (int port = 0; port < 3; port++)
       bucket_configure(port, 16'hFFFF, 24'hFF_FFFF, BUCKET_RICH);
     bucket_configure(6, 16'hFFFF, 24'hFF_FFFF, BUCKET_RICH);
@@ -2266,7 +2266,7 @@ module subid_tb;
     longint       start;
     int           bank;
 
-    target = 1300;
+    target = 1100;
     void'($value$plusargs("fill=%d", target));
     bank = 5;
     for (int outer = 0; outer < 4; outer++)
