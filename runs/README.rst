@@ -41,3 +41,5 @@ stage was not reached.
   the crossbars split into three lanes and the dispatcher's choice
   registered; placed timing meets the aim at both levels, and the top's
   global route still overflows 5.95% of its gcells at the die centre.
+* ``04_mutants.rst``: the mutant bars at both levels, after a testbench
+  change, and the survivors.

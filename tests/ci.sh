@@ -58,6 +58,14 @@ step top_function signoff_step "$out/top_function" signoff/subid_top.toml \
   --only lock,design,bench --out "$out/signoff_top_function"
 
 # ----------------------------------------------------------------------------
+# Mutants of both levels
+# ----------------------------------------------------------------------------
+step slice_mutants signoff_step "$out/slice_mutants" signoff/subid_slice.toml \
+  --only mutants --out "$out/signoff_slice_mutants" -j 8
+step top_mutants signoff_step "$out/top_mutants" signoff/subid_top.toml \
+  --only mutants --out "$out/signoff_top_mutants" -j 8
+
+# ----------------------------------------------------------------------------
 # Flow at full size, as far as it goes
 # ----------------------------------------------------------------------------
 step flow make -j 2 slice-views top-place pictures

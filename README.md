@@ -19,9 +19,9 @@ The block is not signed off. This revision is the trial netlist: the whole
 RTL at full size, its testbench and reference model, constraints by mode,
 and both levels placed on the designed floorplan. Clock trees, routing, GDS,
 the hand-off views and the full sign-off runs are not done yet. The figures
-below come from the build and sign-off runs of commit 59c090b (later commits
-change only documents and the integration run); each names its run in
-`runs/`.
+below come from the build of commit 59c090b and the sign-off runs of commit
+eb53e93 (later commits change only documents and the integration run); each
+names its run in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -31,6 +31,7 @@ change only documents and the integration run); each names its run in
 | descriptor, result, punt, ring port budgets | 461, 320, 285, 2,000 ps | in the SDC; `signoff --early` passes | CI | constrained; slack judged only after routing |
 | throughput, four lookups a chain | 1000 per 1,000 cycles | 1000 (window A), 1000 without option 82 (window B) | bench `test=workload` | met |
 | lookup round trip without contention | at most 10 cycles | 9 cycles | bench `test=latency` | met |
+| mutants caught | 26 of 30, 14 of 20 in control | both levels pass; top 26 of 30 | run 04 | met |
 | usable table capacity | stated by the model | 14,905 of 16,384 entries, p = 0.99 | `make fill-test` | stated |
 | SLVT share | at most 35% per level | slice 14.2%, top 14.1% (placed) | run 03 | met |
 | slice utilization | 56% | 56.9% placed (sized at 56%) | run 03 | met |
@@ -43,11 +44,11 @@ change only documents and the integration run); each names its run in
 Closed in this revision: the specification and review table, the reference
 model and fill test, the full RTL with three engines a slice, the testbench
 (9 runs, all passing in the sign-off command's `bench` check at both
-levels), constraints for both modes, synthesis, floorplan, scan insertion and
+levels, and its mutant bars at both levels), constraints for both modes, synthesis, floorplan, scan insertion and
 placement of both levels, and the integration run (`make ci`).
 
 Open: the top's routing overflow at the die centre (finding R1), clock trees,
-detailed routing, GDS and hand-off views, coverage and mutants, equivalence,
+detailed routing, GDS and hand-off views, coverage, equivalence,
 IR drop, the full sign-off runs in both modes, and the two ECOs. The top's
 core scan chain holds 20,072 flip-flops in one chain, as the plan gives the
 top one core chain.
