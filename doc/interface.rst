@@ -28,7 +28,7 @@ core_clk cycle unless the ring is named.
 =================
 
 The ports of subid_top are listed in the table below. Parameters:
-ENGINES_PER_SLICE (1 to 3, default 2) and NODE_ID (the ring node number,
+ENGINES_PER_SLICE (1 to 3, default 3) and NODE_ID (the ring node number,
 default 6'h01).
 
 .. table:: Ports of subid_top
@@ -61,6 +61,51 @@ default 6'h01).
 Scan chain 0 is the top's core_clk chain and chain 1 its ring_clk chain. Chain
 2 + 4s + c is chain c of slice s. In the RTL every scan output is driven low.
 The chains are stitched in the layout.
+
+2.1 Slice ports
+---------------
+
+Each slice (subid_slice) is a hardened block placed eight times. Its ports
+are listed below; E is ENGINES_PER_SLICE. Every data port is registered
+inside the slice at its edge. The credit ports start with 4 credits after
+rst_n.
+
+.. table:: Ports of subid_slice
+
+   =====================  ===  =====  ============================================================
+   Port                   Dir  Width  Function
+   =====================  ===  =====  ============================================================
+   core_clk               in   1      core clock
+   rst_n                  in   1      reset, synchronous to core_clk, from the top's registers
+   slice_id               in   3      tied position 0 to 7
+   tap_valid              in   1      descriptor broadcast valid
+   tap_engine             in   5      global engine number, slice_id * E + local engine
+   tap_data               in   562    descriptor bits 561:0
+   credit_return          out  E      one-cycle pulse for each freed slot, by local engine
+   lookup_req_valid       out  1      lookup request to the request crossbar
+   lookup_req_bank        out  3      target bank
+   lookup_req_data        out  95     {id[3:0] = {local engine, slot}, template[2:0], key[87:0]}
+   lookup_req_credit      in   1      one entry of the slice's crossbar queue freed
+   lookup_rsp_valid       in   1      lookup response
+   lookup_rsp_data        in   41     {id[3:0], hit, subscriber[19:0], profile[14:0], spare}
+   bank_req_valid         in   1      lookup or table write for this slice's bank
+   bank_req_write         in   1      with bank_req_valid: write cfg_entry at cfg_location
+   bank_req_slice         in   3      requesting slice
+   bank_req_data          in   95     as lookup_req_data
+   bank_rsp_valid         out  1      bank response, 3 cycles after bank_req is registered
+   bank_rsp_slice         out  3      requesting slice
+   bank_rsp_data          out  41     as lookup_rsp_data, of the lowest matching way
+   engine_result_valid    out  1      a finished packet
+   engine_result_data     out  134    tag, port, VLANs, MAC, known, template, reason,
+                                      subscriber, profile
+   engine_result_credit   in   1      one entry of the result chain's buffer freed
+   cfg_entry              in   128    table write data
+   cfg_location           in   11     {index[8:0], way[1:0]}
+   cfg_sweep_done         out  1      low from reset until every SRAM word is zero
+   scan_en                in   1      scan shift enable
+   scan_in                in   4      scan chain inputs
+   scan_out               out  4      scan chain outputs, driven low in the RTL
+   =====================  ===  =====  ============================================================
 
 3 Descriptor
 ============
