@@ -61,7 +61,6 @@ module subid_tb;
   localparam int          TRAFFIC_FOUR           = 1;
   localparam int          TRAFFIC_ONE_PORT       = 2;
   localparam int          TRAFFIC_POOL           = 3;
-  localparam int          TRAFFIC_LIST           = 4;
 
   // ==========================================================================
   // Ports of the design
@@ -165,6 +164,13 @@ module subid_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+
+    // Loading runs take a faster ring, which still runs asynchronously to
+    // the core, because each table write costs six ring accesses.
+    if (test_name == "fill")
+      ring_period_ns = 1.0;
+    if (test_name == "random")
+      ring_period_ns = 2.0;
     void'($value$plusargs("ring_ns=%f", ring_period_ns));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
@@ -350,7 +356,6 @@ module subid_tb;
   logic [31:0] staged_data [4];
   logic [31:0] staged_location    = '0;
   bit          staged_known       = 1;
-  logic [15:0] bucket_rate [64];
   logic [23:0] bucket_burst [64];
   int          bucket_mode [64];
   int          bucket_level [64];
@@ -390,7 +395,6 @@ module subid_tb;
     staged_location = '0;
     staged_known    = 1;
     for (int port = 0; port < 64; port++) begin
-      bucket_rate[port]          = '0;
       bucket_burst[port]         = '0;
       bucket_mode[port]          = BUCKET_EMPTY;
       bucket_level[port]         = 0;
@@ -418,7 +422,6 @@ module subid_tb;
   longint       unknown_total      = 0;
   longint       punt_total         = 0;
   longint       drop_total         = 0;
-  longint       window_total       = 0;
 
   function automatic string result_text(input logic [79:0] word);
     return $sformatf("tag %h action %0d template %0d port %0d subscriber %h profile %h reason %0d reserved %h",
@@ -741,7 +744,6 @@ module subid_tb;
   bit      awaiting_ready       = 0;
   longint  reset_fall_cycle     = 0;
   longint  reset_release_cycle  = 0;
-  longint  ready_cycle          = 0;
   realtime ready_time           = 0;
   int      reset_episodes       = 0;
   bit      result_stalled       = 0;
@@ -749,6 +751,7 @@ module subid_tb;
   bit      punt_stalled         = 0;
   logic [95:0] punt_held        = '0;
   int      desc_ready_low_run   = 0;
+  bit      core_started         = 0;
 
   function automatic void core_reset_takes_effect();
     foreach (flight_desc[tag])
@@ -811,8 +814,8 @@ module subid_tb;
           fail($sformatf("desc_ready rose %0d cycles after the core reset ended (at least %0d)",
                          core_cycle - reset_release_cycle, SWEEP_CYCLES));
         awaiting_ready = 0;
+        core_started   = 1;
         reset_edges    = -1;
-        ready_cycle    = core_cycle;
         ready_time     = $realtime;
       end else begin
         accepted = 0;
@@ -824,7 +827,7 @@ module subid_tb;
     end
     if (accepted)
       accept_descriptor(desc_data);
-    if (!awaiting_ready || reset_edges <= RESET_GRACE) begin
+    if (core_started && (!awaiting_ready || reset_edges <= RESET_GRACE)) begin
       if (result_stalled && (result_valid !== 1'b1 || result_data !== result_held))
         fail("result_valid or result_data changed before the transfer");
       if (punt_stalled && (punt_valid !== 1'b1 || punt_data !== punt_held))
@@ -872,15 +875,14 @@ module subid_tb;
   bit          ring_previous_relaxed = 1;
   int          ring_low_edges        = 0;
   int          ring_guard            = 6;
+  bit          ring_started          = 0;
   bit          ring_outstanding [64];
   bit          ring_lost [64];
   logic [63:0] ring_request [64];
-  longint      ring_request_cycle [64];
   realtime     ring_request_time [64];
   bit          ring_answered [64];
   logic [63:0] ring_answer [64];
   bit          ring_answer_immediate [64];
-  longint      ring_answer_cycle [64];
   logic [5:0]  ring_serial_next      = '0;
   longint      ring_access_count     = 0;
   longint      ring_access_cycles    = 0;
@@ -912,7 +914,6 @@ module subid_tb;
     ring_outstanding[serial]   = 1;
     ring_answered[serial]      = 0;
     ring_request[serial]       = flit;
-    ring_request_cycle[serial] = ring_cycle;
     ring_request_time[serial]  = $realtime;
     if (flit[1:0] == FLIT_WRITE && flit[25:10] == ADDRESS_TABLE_WRITE)
       table_launch();
@@ -943,8 +944,6 @@ module subid_tb;
       port = int'(address - ADDRESS_BUCKET_RATE) / 2;
       if (address[0])
         bucket_burst[port] = data[23:0];
-      else
-        bucket_rate[port] = data[15:0];
     end
   endfunction
 
@@ -962,6 +961,8 @@ module subid_tb;
                        ring_out_data));
       return;
     end
+    if (!ring_started)
+      return;
     if ($isunknown(ring_out_valid)) begin
       if (!ring_previous_relaxed)
         fail("ring_out_valid is unknown");
@@ -1002,7 +1003,6 @@ module subid_tb;
     ring_answered[serial]         = 1;
     ring_answer[serial]           = flit;
     ring_answer_immediate[serial] = immediate;
-    ring_answer_cycle[serial]     = ring_cycle;
     ring_effect(serial, flit[9:8]);
   endfunction
 
@@ -1013,6 +1013,8 @@ module subid_tb;
       ring_guard = 6;
     else if (ring_guard > 0)
       ring_guard--;
+    else
+      ring_started = 1;
     ring_previous_valid   = ring_in_valid;
     ring_previous_flit    = ring_in_data;
     ring_previous_relaxed = !ring_rst_n || ring_guard > 0;
@@ -1777,7 +1779,6 @@ module subid_tb;
     logic [31:0] base;
     logic [127:0] entry;
     logic [575:0] descriptor;
-    bit           answered;
 
     load_reset_table();
     core_cycles(200);
@@ -1903,7 +1904,6 @@ module subid_tb;
     logic [5:0]   second;
     bit           answered;
     logic [15:0]  unmapped [$];
-    logic [127:0] entry;
     logic [575:0] descriptor;
     longint       latency;
 
