@@ -54,7 +54,8 @@
       "+test=ring",
       "+test=bucket",
       "+test=latency",
-      "+test=fill"
+      "+test=fill",
+      "+test=table"
     ]
   },
   "spec": "doc/interface.rst",

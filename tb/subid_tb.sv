@@ -169,7 +169,7 @@ module subid_tb;
     // the core, because each table write costs six ring accesses.
     if (test_name == "fill")
       ring_period_ns = 1.0;
-    if (test_name == "random")
+    if (test_name == "random" || test_name == "bucket" || test_name == "table")
       ring_period_ns = 2.0;
     void'($value$plusargs("ring_ns=%f", ring_period_ns));
     void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -217,6 +217,7 @@ module subid_tb;
   int                table_version    = 0;
   int                settled_version  = 0;
   int                table_epoch      = 0;
+  bit                interface_banks_differ = 0;
   logic [7:0]        log_mask [$];
   logic [10:0]       log_location [$];
   logic [7:0][127:0] log_old [$];
@@ -268,6 +269,7 @@ module subid_tb;
     log_old.delete();
     table_version   = 0;
     settled_version = 0;
+    interface_banks_differ = 0;
     table_epoch++;
   endfunction
 
@@ -285,9 +287,19 @@ module subid_tb;
     int            step;
     model_result_t result;
     bit            known;
+    int            interface_banks;
     candidates.delete();
+    interface_banks = interface_banks_differ ? 8 : 1;
     if (first >= table_version) begin
-      candidates.push_back(model_classify(descriptor, 0, live));
+      for (int own = 0; own < interface_banks; own++) begin
+        result = model_classify(descriptor, own, live);
+        known  = 0;
+        foreach (candidates[i])
+          if (candidates[i] == result)
+            known = 1;
+        if (!known)
+          candidates.push_back(result);
+      end
       return;
     end
     count = table_version - first + 1;
@@ -297,19 +309,27 @@ module subid_tb;
       count = VERSION_WINDOW;
     end
 
-    // Lookups of every template at every version
+    // Lookups of every template at every version. The engine's own bank is
+    // not seen at the ports, so every bank's interface entry is a candidate
+    // once they differ.
     digest = descriptor[25] ? model_digest(descriptor) : 64'd0;
-    for (int template_tag = 0; template_tag < 4; template_tag++) begin
+    for (int own = 0; own < interface_banks; own++) begin
+    for (int template_tag = (own == 0 ? 0 : 4); template_tag < 4; template_tag++) begin
       if (template_tag == 1 && !descriptor[25]) begin
         for (int v = 0; v < count; v++)
           hit[template_tag][v] = 0;
         continue;
       end
       key  = model_key(template_tag, descriptor, digest);
-      bank = template_tag == 0 ? 3'd0 : model_bank(3'(template_tag), key);
+      bank = template_tag == 0 ? 3'(own) : model_bank(3'(template_tag), key);
       for (int v = 0; v < count; v++)
         hit[template_tag][v] = lookup_version(int'(bank), 3'(template_tag), key, first + v,
                                               found[template_tag][v]);
+    end
+    if (own > 0) begin
+      key = model_key(0, descriptor, digest);
+      for (int v = 0; v < count; v++)
+        hit[0][v] = lookup_version(own, 3'd0, key, first + v, found[0][v]);
     end
 
     // Chains over ordered versions
@@ -347,6 +367,7 @@ module subid_tb;
             if (!known)
               candidates.push_back(result);
           end
+    end
   endfunction
 
   // ==========================================================================
@@ -376,6 +397,9 @@ module subid_tb;
     mask     = staged_location[16] ? 8'hFF : 8'(1 << staged_location[13:11]);
     for (int bank = 0; bank < 8; bank++)
       words[bank] = entry;
+    if (!staged_location[16] && (entry[127:124] == 4'b1000 ||
+                                 live.read(int'(staged_location[13:11]), int'(location)) >> 124 == 128'h8))
+      interface_banks_differ = 1;
     launch_epoch = table_epoch;
     launch_index = table_version;
     table_apply(mask, location, words);
@@ -999,6 +1023,14 @@ module subid_tb;
       fail($sformatf("request %h answered with status ok in its own slot", ring_previous_flit));
     if (!immediate && flit[9:8] == STATUS_BUSY)
       fail($sformatf("busy answer %h outside the request's own slot", flit));
+
+    // An older request still unanswered is pending, so busy wins over error
+    if (immediate && flit[9:8] == STATUS_ERROR)
+      for (int other = 0; other < 64; other++)
+        if (other != serial && ring_outstanding[other] &&
+            ring_request_time[other] < ring_request_time[serial])
+          fail($sformatf("request %h answered error while request %0d was pending (busy comes first)",
+                         ring_previous_flit, other));
     ring_outstanding[serial]      = 0;
     ring_answered[serial]         = 1;
     ring_answer[serial]           = flit;
@@ -1979,6 +2011,38 @@ module subid_tb;
       fail($sformatf("ID reads %h", data));
     reg_expect(ADDRESS_ENTRY_DATA + 16'd3, 32'h1357_9BDF);
 
+    // Busy before error: requests in every slot keep the first one pending
+    // through a core reset, because its answer needs a free slot
+    begin
+      logic [5:0] crowd [$];
+      first = ring_take_serial();
+      ring_inject(make_flit(FLIT_WRITE, NODE_ID, 2'b00, ADDRESS_ENTRY_DATA + 16'd2, 32'h0BAD_0001, first));
+      fork
+        core_reset(6);
+        for (int i = 0; i < 24; i++) begin
+          crowd.push_back(ring_take_serial());
+          ring_inject(make_flit(FLIT_READ, NODE_ID, 2'b00, ADDRESS_ID, random_word(), crowd[i]));
+        end
+      join
+      foreach (crowd[i]) begin
+        ring_wait_answer(crowd[i], answered);
+        if (!answered)
+          fail("no answer to a request behind a pending one");
+        else
+          ring_check_answer(crowd[i], ALLOW_BUSY, status, data);
+      end
+      ring_wait_answer(first, answered);
+      if (!answered)
+        fail("no answer to the pending write cut by a core reset");
+      else
+        ring_check_answer(first, ALLOW_OK | ALLOW_ERROR, status, data);
+      ring_access(FLIT_READ, ADDRESS_ID, '0, ALLOW_ERROR, status, data);
+      wait_ring_ready();
+      staged_data[2] = '0;
+      staged_data[3] = '0;
+      reg_expect(ADDRESS_ENTRY_DATA + 16'd2, 32'h0);
+    end
+
     // Accesses during the sweep fail, the first one after it takes effect
     core_reset(30);
     ring_access(FLIT_WRITE, ADDRESS_ENTRY_DATA, 32'hCAFE_0001, ALLOW_ERROR, status, data);
@@ -2014,6 +2078,29 @@ module subid_tb;
       reg_expect(ADDRESS_ENTRY_DATA, 32'h0);
     end
 
+    // A 10 ns ring, the scan shift rate, is slower than the core reset's
+    // stretch, so the ring side's request can still be up when the core
+    // leaves reset. The core must not perform it again.
+    ring_high = 5.0;
+    ring_low  = 5.0;
+    for (int offset = 0; offset < 12; offset++) begin
+      first = ring_take_serial();
+      ring_inject(make_flit(FLIT_WRITE, NODE_ID, 2'b00, ADDRESS_ENTRY_DATA + 16'd1, 32'h0000_2000 + 32'(offset),
+                            first));
+      core_cycles(offset);
+      core_reset(2 + random_below(30));
+      ring_wait_answer(first, answered);
+      if (!answered)
+        fail("no answer to a write cut by a core reset on the slow ring");
+      else
+        ring_check_answer(first, ALLOW_OK | ALLOW_ERROR, status, data);
+      wait_ring_ready();
+      staged_data[1] = '0;
+      reg_expect(ADDRESS_ENTRY_DATA + 16'd1, 32'h0);
+    end
+    ring_high = $floor(ring_period_ns * 500.0) / 1000.0;
+    ring_low  = ring_period_ns - ring_high;
+
     // Core reset in the middle of a read: zero only with status error
     for (int offset = 0; offset < 12; offset++) begin
       first = ring_take_serial();
@@ -2043,6 +2130,98 @@ module subid_tb;
     drain(5000);
   endtask
 
+  // Every bucket with its own odd rate and a burst between multiples of
+  // it. Each level must grow by whole refills of its own rate and stop at
+  // its own burst, whatever was written to the other buckets since.
+  task automatic every_bucket();
+    logic [15:0] rate [64];
+    longint      rate_sent [64];
+    longint      rate_answered [64];
+    longint      sent;
+    longint      answered_cycle;
+    longint      low;
+    longint      high;
+    int          level;
+    for (int port = 0; port < 64; port++) begin
+      rate[port]         = 16'(random_word()) | 16'h8001;
+      bucket_burst[port] = 24'(rate[port]) * 24'(200 + random_below(55)) + 24'(random_below(int'(rate[port])));
+      bucket_mode[port]  = BUCKET_LOOSE;
+      reg_write(ADDRESS_BUCKET_BURST + 16'(2 * port), 32'(bucket_burst[port]));
+      rate_sent[port] = core_cycle;
+      reg_write(ADDRESS_BUCKET_RATE + 16'(2 * port), 32'(rate[port]));
+      rate_answered[port] = core_cycle;
+    end
+
+    // Growth, read before any bucket is full
+    for (int port = 0; port < 64; port++) begin
+      sent = core_cycle;
+      bucket_level_read(port, level);
+      answered_cycle = core_cycle;
+      low  = (sent - rate_answered[port]) / 64 - 1;
+      high = (answered_cycle - rate_sent[port]) / 64 + 1;
+      if (level % int'(rate[port]) != 0 || level / int'(rate[port]) < low || level / int'(rate[port]) > high)
+        fail($sformatf("BUCKET_LEVEL[%0d] reads %0d, expected %0d to %0d refills of %0d", port, level, low, high,
+                       rate[port]));
+    end
+
+    // Every level at its burst
+    core_cycles(64 * 256);
+    for (int port = 0; port < 64; port++) begin
+      bucket_level_read(port, level);
+      if (level != int'(bucket_burst[port]))
+        fail($sformatf("BUCKET_LEVEL[%0d] reads %0d, expected its burst %0d", port, level, bucket_burst[port]));
+    end
+
+    // Empty again before the directed cases
+    for (int port = 0; port < 64; port++) begin
+      reg_write(ADDRESS_BUCKET_RATE + 16'(2 * port), 32'h0);
+      reg_write(ADDRESS_BUCKET_BURST + 16'(2 * port), 32'h0);
+      bucket_burst[port] = '0;
+      bucket_mode[port]  = BUCKET_EMPTY;
+    end
+    core_cycles(130);
+  endtask
+
+  // A refill and a punt on one bucket in one cycle both take effect. With
+  // a decision in nearly every cycle, every refill of the bucket meets one,
+  // and the level must account for every refill and every punt.
+  task automatic refill_meets_punt(input int port);
+    longint      rate;
+    longint      first_sent;
+    longint      first_answered;
+    longint      second_sent;
+    longint      second_answered;
+    longint      punts_before;
+    longint      low;
+    longint      high;
+    longint      change;
+    int          first_level;
+    int          level;
+    bucket_configure(port, 16'hFFFF, 24'hFF_FFFF, BUCKET_LOOSE);
+    core_cycles(64 * 20);
+    rate = 1029;
+    reg_write(ADDRESS_BUCKET_RATE + 16'(2 * port), 32'(rate));
+    core_cycles(130);
+    first_sent = core_cycle;
+    bucket_level_read(port, first_level);
+    first_answered = core_cycle;
+    punts_before = punt_total;
+    for (int i = 0; i < 1200; i++)
+      directed.push_back(descriptor_fields(6'(port), random_flags(0), 12'hEEE, 12'(random_word()), random_mac(),
+                                           6'd0, '0, 6'd0, '0));
+    drain(20000);
+    second_sent = core_cycle;
+    bucket_level_read(port, level);
+    second_answered = core_cycle;
+    change = longint'(level) - longint'(first_level) + MODEL_PUNT_COST * (punt_total - punts_before);
+    low  = (second_sent - first_answered) / 64 - 1;
+    high = (second_answered - first_sent) / 64 + 1;
+    $display("bucket: %0d punts on port %0d, level %0d to %0d", punt_total - punts_before, port, first_level, level);
+    if (change % rate != 0 || change / rate < low || change / rate > high)
+      fail($sformatf("BUCKET_LEVEL[%0d] went from %0d to %0d with %0d punts: %0d units refilled, expected %0d to %0d refills of %0d",
+                     port, first_level, level, punt_total - punts_before, change, low, high, rate));
+  endtask
+
   task automatic test_bucket();
     int     level;
     int     first_level;
@@ -2055,6 +2234,8 @@ module subid_tb;
     int     low;
     int     high;
     int     waited;
+
+    every_bucket();
 
     // Empty bucket
     drops_before = drop_total;
@@ -2148,6 +2329,8 @@ module subid_tb;
     if (punt_total - punts_before < 98 || punt_total - punts_before > 103)
       fail($sformatf("%0d punts in 6400 cycles of traffic with a refill of one packet every 64 cycles",
                      punt_total - punts_before));
+
+    refill_meets_punt(17);
 
     // Punt queue full: the first 16 are punted, the rest dropped, and
     // results keep flowing
@@ -2248,6 +2431,153 @@ module subid_tb;
                        longest[longer]));
     end
     $display("FIGURE lookup_round_trip_cycles %0d", worst);
+  endtask
+
+  // ==========================================================================
+  // table: every SRAM, the engine's own bank, and the chain's enables
+  // ==========================================================================
+
+  // Interface entry of one port written to each bank alone, with other
+  // enables in each, so the result shows which bank was read
+  task automatic own_bank_interfaces();
+    logic [575:0] descriptor;
+    logic [127:0] entry;
+    logic [10:0]  location;
+    logic [14:0]  enables [8];
+    logic [19:0]  subscriber;
+    longint       latency;
+    bit           seen [8];
+    int           classes;
+    int           outcome;
+    descriptor = descriptor_fields(6'd50, 8'h08, 12'h532, 12'h533, random_mac(), 6'd9, random_bytes(9), 6'd5,
+                                   random_bytes(5)[191:0]);
+    enables = '{15'h0000, 15'h0000, 15'h0001, 15'h0002, 15'h0004, 15'h0006, 15'h0003, 15'h0005};
+    entry    = interface_entry(6'd50, 12'h532, 20'h00532, 15'h0000);
+    location = model_location(0, model_index(0, 3'd0, entry[123:36]));
+    for (int bank = 1; bank < 8; bank++) begin
+      entry = interface_entry(6'd50, 12'h532, 20'h00530 + 20'(bank), enables[bank]);
+      table_put(entry, 3'(bank), 1'b0, location);
+    end
+    for (int template_tag = 1; template_tag < 4; template_tag++)
+      table_insert_checked(subscriber_entry(template_tag, descriptor, 20'hB0000 + 20'(template_tag),
+                                            15'(random_word())));
+
+    // Sent alone, so each goes to the next engine in turn
+    for (int i = 0; i < 8; i++)
+      seen[i] = 0;
+    for (int round = 0; round < 3 * 24; round++) begin
+      send_alone(descriptor, latency);
+      if (last_result[17:16] == MODEL_ACTION_FORWARD)
+        outcome = int'(last_result[20:18]);
+      else
+        outcome = 4 + int'(last_result[63:62]);
+      seen[outcome] = 1;
+    end
+    classes = 0;
+    foreach (seen[i])
+      classes += int'(seen[i]);
+    $display("table: %0d of 5 outcomes seen for a port whose interface entry differs by bank", classes);
+    if (classes < 5)
+      fail($sformatf("only %0d of 5 outcomes seen: interface lookups do not reach every slice's own bank", classes));
+  endtask
+
+  // Two entries in every SRAM of every bank, with complementary data
+  task automatic every_sram();
+    logic [575:0] descriptor;
+    logic [575:0] twin;
+    logic [87:0]  key;
+    logic [87:0]  twin_key;
+    logic [8:0]   index;
+    logic [19:0]  subscriber;
+    logic [14:0]  profile;
+    logic [10:0]  location;
+    logic [575:0] placed [$];
+    int           port;
+    for (int p = 0; p < 2; p++)
+      table_insert_checked(interface_entry(6'(30 + p), 12'h5A0 + 12'(p), 20'h005A0 + 20'(p), 15'h0002));
+    for (int bank = 0; bank < 8; bank++)
+      for (int sram = 0; sram < 8; sram++) begin
+        for (int tries = 0; tries < 100000; tries++) begin
+          port       = 30 + random_below(2);
+          descriptor = descriptor_fields(6'(port), random_flags(random_chance(50)), 12'h5A0 + 12'(port - 30),
+                                         12'(random_word()), random_mac(), 6'd0, '0, 6'd0, '0);
+          twin             = descriptor;
+          twin[53:42]      = ~descriptor[53:42];
+          twin[101:54]     = ~descriptor[101:54];
+          key      = model_key(2, descriptor, 64'd0);
+          twin_key = model_key(2, twin, 64'd0);
+          if (model_bank(3'd2, key) != 3'(bank) || model_bank(3'd2, twin_key) != 3'(bank))
+            continue;
+          if (model_index(sram % 4, 3'd2, key)[8] != sram / 4 || model_index(sram % 4, 3'd2, twin_key)[8] != sram / 4)
+            continue;
+          if (planner.held(bank, int'(model_location(sram % 4, model_index(sram % 4, 3'd2, key)))) ||
+              planner.held(bank, int'(model_location(sram % 4, model_index(sram % 4, 3'd2, twin_key)))) ||
+              model_index(sram % 4, 3'd2, key) == model_index(sram % 4, 3'd2, twin_key))
+            continue;
+          break;
+        end
+        subscriber = 20'(random_word());
+        profile    = 15'(random_word());
+        index      = model_index(sram % 4, 3'd2, key);
+        table_put(model_entry(3'd2, key, subscriber, profile), 3'(bank), 1'b0, model_location(sram % 4, index));
+        index      = model_index(sram % 4, 3'd2, twin_key);
+        table_put(model_entry(3'd2, twin_key, ~subscriber, ~profile), 3'(bank), 1'b0,
+                  model_location(sram % 4, index));
+        placed.push_back(descriptor);
+        placed.push_back(twin);
+      end
+
+    // Each entry looked up once, then all of them in random order
+    foreach (placed[i])
+      directed.push_back(placed[i]);
+    drain(20000);
+    if (lookup_histogram[2] < 128)
+      fail($sformatf("%0d two-lookup hits after 128 lookups of MAC plus VLANs entries", lookup_histogram[2]));
+    pool.delete();
+    foreach (placed[i])
+      pool.push_back(placed[i]);
+  endtask
+
+  // Interfaces of ports 20 to 27 with every set of enables. Each identity
+  // has entries for the disabled templates and the last enabled one, so a
+  // step taken out of turn finds a different entry.
+  task automatic chain_enables();
+    logic [575:0] descriptor;
+    logic [2:0]   enables;
+    int           last;
+    for (int port = 20; port < 28; port++) begin
+      enables = 3'(port - 20);
+      table_insert_checked(interface_entry(6'(port), 12'h620 + 12'(port), 20'h00620 + 20'(port),
+                                           {12'(random_word()), enables}));
+      last = 0;
+      for (int template_tag = 1; template_tag < 4; template_tag++)
+        if (enables[template_tag - 1])
+          last = template_tag;
+      for (int i = 0; i < 4; i++) begin
+        descriptor = descriptor_fields(6'(port), random_flags(1), 12'h620 + 12'(port), 12'(random_word()),
+                                       random_mac(), 6'(1 + random_below(32)), random_bytes(32), 6'(random_below(25)),
+                                       random_bytes(24)[191:0]);
+        descriptor[369:114] = descriptor[369:114] & ((256'd1 << (8 * int'(descriptor[107:102]))) - 256'd1);
+        descriptor[561:370] = descriptor[561:370] & ((192'd1 << (8 * int'(descriptor[113:108]))) - 192'd1);
+        for (int template_tag = 1; template_tag < 4; template_tag++)
+          if (!enables[template_tag - 1] || template_tag == last)
+            table_insert_checked(subscriber_entry(template_tag, descriptor, 20'(random_word()), 15'(random_word())));
+        pool.push_back(descriptor);
+        descriptor[25] = 1'b0;
+        pool.push_back(descriptor);
+      end
+    end
+  endtask
+
+  task automatic test_table();
+    own_bank_interfaces();
+    every_sram();
+    chain_enables();
+    pool_mutate = 0;
+    result_ready_percent = 80;
+    traffic_mode = TRAFFIC_POOL;
+    core_cycles(5000);
+    drain(20000);
   endtask
 
   // ==========================================================================
@@ -2355,6 +2685,7 @@ module subid_tb;
       "bucket":   watchdog_cycles = 80000;
       "latency":  watchdog_cycles = 40000;
       "fill":     watchdog_cycles = 400000;
+      "table":    watchdog_cycles = 200000;
       default:    watchdog_cycles = 1000;
     endcase
     $display("run %s: seed %0d, core_clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, core_period_ns,
@@ -2377,6 +2708,7 @@ module subid_tb;
       "bucket":   test_bucket();
       "latency":  test_latency();
       "fill":     test_fill();
+      "table":    test_table();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
