@@ -2,9 +2,9 @@
 .. 08_coverage.rst : testbench revision and coverage of both levels
 .. ===========================================================================
 
-==================================
+====================================
 Run 08: testbench revision, coverage
-==================================
+====================================
 
 1 Runs
 ======
