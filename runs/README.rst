@@ -43,3 +43,5 @@ stage was not reached.
   global route still overflows 5.95% of its gcells at the die centre.
 * ``04_mutants.rst``: the mutant bars at both levels, after a testbench
   change, and the survivors.
+* ``08_coverage.rst``: the testbench revision with the table run, and line
+  and branch coverage of both levels from the sign-off command.

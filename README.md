@@ -32,6 +32,7 @@ names its run in `runs/`.
 | throughput, four lookups a chain | 1000 per 1,000 cycles | 1000 (window A), 1000 without option 82 (window B) | bench `test=workload` | met |
 | lookup round trip without contention | at most 10 cycles | 9 cycles | bench `test=latency` | met |
 | mutants caught | 26 of 30, 14 of 20 in control | both levels pass; top 26 of 30 | run 04 | met |
+| line and branch coverage | 90% each | top 99.3% / 99.1%, slice 100% / 100% | run 08 | met |
 | usable table capacity | stated by the model | 14,905 of 16,384 entries, p = 0.99 | `make fill-test` | stated |
 | SLVT share | at most 35% per level | slice 14.2%, top 14.1% (placed) | run 03 | met |
 | slice utilization | 56% | 56.9% placed (sized at 56%) | run 03 | met |
@@ -48,7 +49,8 @@ levels, and its mutant bars at both levels), constraints for both modes, synthes
 placement of both levels, and the integration run (`make ci`).
 
 Open: the top's routing overflow at the die centre (finding R1), clock trees,
-detailed routing, GDS and hand-off views, coverage, equivalence,
+detailed routing, GDS and hand-off views, equivalence, mutants with the
+newest testbench (runs 04 and 08),
 IR drop, the full sign-off runs in both modes, and the two ECOs. The top's
 core scan chain holds 20,072 flip-flops in one chain, as the plan gives the
 top one core chain.
