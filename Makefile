@@ -157,6 +157,57 @@ $(BUILD)/%/place.check: $(BUILD)/%/place.odb tests/check_floorplan.tcl
 	@grep -E "^(FAIL|PASS)" $@.log | tee $@
 
 # ----------------------------------------------------------------------------
+# Target checks on each level's last database
+# ----------------------------------------------------------------------------
+# final.odb where it exists, else the stage that CHECK_STAGE names.
+CHECK_STAGE ?= place
+CHECKS      := $(BUILD)/checks
+SLICE_CHECKS := slvt utilization pin_sides routing_layers
+TOP_CHECKS   := slvt channels pin_sides routing_layers
+
+.PHONY: checks targets flat-timing clock-skew
+
+checks: targets flat-timing clock-skew
+
+targets: $(foreach name,$(SLICE_CHECKS),$(CHECKS)/subid_slice/$(name).result) \
+         $(foreach name,$(TOP_CHECKS),$(CHECKS)/subid_top/$(name).result)
+
+$(CHECKS)/%.result: FORCE
+	@mkdir -p $(dir $@)
+	@echo "check: $*"
+	@FLOW_LEVEL=$(patsubst %/,%,$(dir $*)) FLOW_RESULTS=$(BUILD)/$(patsubst %/,%,$(dir $*)) FLOW_STAGE=$(CHECK_STAGE) \
+	  $(LAYOUT) -log $(CHECKS)/$*.log tests/check_$(notdir $*).tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(CHECKS)/$*.log | tee $@; exit $$status
+
+# ----------------------------------------------------------------------------
+# Flat timing and clock arrival across both levels
+# ----------------------------------------------------------------------------
+# Routed netlists and extracted parasitics of both levels, one SPEF a corner.
+FLAT_SLICE_NETLIST ?= $(SLICE)/final.v
+FLAT_TOP_NETLIST   ?= $(TOP)/final.v
+FLAT_SLICE_SPEF    ?= $(SLICE)/final_%.spef
+FLAT_TOP_SPEF      ?= $(TOP)/final_%.spef
+
+flat-timing: $(CHECKS)/flat/timing_slow.figures $(CHECKS)/flat/timing_fast.figures
+clock-skew:  $(CHECKS)/flat/skew_slow.figures $(CHECKS)/flat/skew_fast.figures
+
+$(CHECKS)/flat/timing_%.figures: FORCE
+	$(call run_flat,timing,$*,flat_timing)
+
+$(CHECKS)/flat/skew_%.figures: FORCE
+	$(call run_flat,skew,$*,clock_skew)
+
+define run_flat
+	@mkdir -p $(CHECKS)/flat
+	@echo "flat: $(1) $(2)"
+	@FLAT_CORNER=$(2) FLAT_OUT=$@ FLAT_SDC=$(TOP_SDC) \
+	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_SLICE_SPEF=$(subst %,$(2),$(FLAT_SLICE_SPEF)) FLAT_TOP_SPEF=$(subst %,$(2),$(FLAT_TOP_SPEF)) \
+	  $(LAYOUT) -log $(CHECKS)/flat/$(1)_$(2).log tests/$(3).tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(CHECKS)/flat/$(1)_$(2).log; exit $$status
+endef
+
+# ----------------------------------------------------------------------------
 # Reference model and integration checks
 # ----------------------------------------------------------------------------
 fill-test:
