@@ -83,7 +83,7 @@ large_core         check_utilization     FAIL utilization, 45.10%
 wide_channel       check_channels        FAIL channels, 11.958 11.958 13.958 um
 pin_moved          check_pin_sides       FAIL pin_sides, desc_data[0] on south M5
 (placed database)  check_routing_layers  FAIL routed, no signal or clock wires
-(no SPEF)          flat_timing           FAIL setup, no final_slow.spef
+(no routed views)  flat_timing           FAIL setup, no final.v                    
 (no clock tree)    clock_skew            FAIL skew, arrivals up to 121,824 ps from
                                          the mean
 =================  ====================  ==========================================
