@@ -75,21 +75,17 @@ module subid_bank
     request_data  <= bank_req_data;
   end
 
-  // table write data, loaded only with a write
-  logic                  config_clk;
+  // Table write data, loaded only with a write. The load enable arrives from
+  // the top late in the cycle, too late for a clock gate's enable at the root
+  // of the tree, so these registers hold their value by a multiplexer.
   logic [ENTRY_W-1:0]    write_entry;
   logic [LOCATION_W-1:0] write_location;
 
-  subid_clock_gate u_config_gate (
-    .clk         (core_clk),
-    .enable      (bank_req_valid & bank_req_write),
-    .test_enable (scan_en),
-    .gated_clk   (config_clk)
-  );
-
-  always_ff @(posedge config_clk) begin
-    write_entry    <= cfg_entry;
-    write_location <= cfg_location;
+  always_ff @(posedge core_clk) begin
+    if (bank_req_valid & bank_req_write) begin
+      write_entry    <= cfg_entry;
+      write_location <= cfg_location;
+    end
   end
 
   // Lookups during the sweep are dropped. A write then is lost as well,
