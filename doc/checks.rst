@@ -103,9 +103,9 @@ SLVT share                              14.2%           14.1%
 utilization (cells and macros)          56.88%          (not a target)
 spine, channels                         (not a target)  11.976, 11.958 um
 pins on a wrong edge                    0 of 1148       0 of 961
-flat setup WNS at SS, ideal clocks      -1.35 ps, one endpoint
-flat hold WNS at FF, ideal clocks       -6.79 ps, 558 endpoints
-unannotated drivers in the flat design  8,931
+flat setup WNS at SS, ideal clocks      (flat design)   -1.35 ps, one endpoint
+flat hold WNS at FF, ideal clocks       (flat design)   -6.79 ps, 558 endpoints
+unannotated drivers in the flat design  (flat design)   8,931
 ======================================  ==============  ==============
 
 Note that the top's SPEF names its nets' pins on the slices by the block's

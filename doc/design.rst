@@ -102,7 +102,7 @@ of 10. The tenth cycle is kept in reserve for a stage that fails timing.
 
 A table write reserves its bank's slot in the request crossbar. In that
 cycle no lookup is granted to the bank, and the write travels on the bank
-request port with its data on the cfg_ bus. Once a lookup is granted, its
+request port with its data on the ``cfg_`` bus. Once a lookup is granted, its
 latency to the bank and back is fixed, so two responses never reach one slice
 in the same cycle and the response crossbar needs no queue.
 

@@ -52,14 +52,14 @@ The results are given in the table below.
 
 .. table:: Bench and coverage
 
-   ========================  ===============  ===============
-   Figure                    Top              Slice
-   ========================  ===============  ===============
-   bench runs passed         10 of 10         10 of 10
-   run time of all runs      about 35 s       about 35 s
-   lines covered             99.3 % (838/844) 100 % (293/293)
-   branches covered          99.1 % (335/338) 100 % (102/102)
-   ========================  ===============  ===============
+   ========================  =================  =================
+   Figure                    Top                Slice
+   ========================  =================  =================
+   bench runs passed         10 of 10           10 of 10
+   run time of all runs      about 35 s         about 35 s
+   lines covered             99.3 % (838/844)   100 % (293/293)
+   branches covered          99.1 % (335/338)   100 % (102/102)
+   ========================  =================  =================
 
 Before the new cases, the top reached 99.3 % of lines and 98.5 % of branches.
 The rate and burst bypass of the token buckets is now reached. Three branches

@@ -17,19 +17,19 @@ stage was not reached.
 
 .. table:: Runs
 
-   ===  ====================================  ===========  =========  ==========  ========  ============  =====  ==============
-   Run  Change                                Stage        WNS (ps)   TNS (ns)    Hold      Overflow      DRC    Cell area
-                                                                                  (ps)                           (um2)
-   ===  ====================================  ===========  =========  ==========  ========  ============  =====  ==============
-   01   first synthesis, both levels,         synthesis    met (est.) ..          ..        ..            ..     slice 2,385,
-        ENGINES_PER_SLICE = 2                                                                                    top 8,830
-   02   first placement, slice                placement    -4.6       -0.005      -9.0      768           ..     2,889
-   02   first placement, top                  global       -219       -111.5      -6.6      790,889       ..     13,214
+   ===  ====================================  ===========  ============  ==========  ========  ============  =====  ==============
+   Run  Change                                Stage        WNS (ps)      TNS (ns)    Hold      Overflow      DRC    Cell area
+                                                                                     (ps)                           (um2)
+   ===  ====================================  ===========  ============  ==========  ========  ============  =====  ==============
+   01   first synthesis, both levels,         synthesis    met (est.)    ..          ..        ..            ..     slice 2,385,
+        ENGINES_PER_SLICE = 2                                                                                       top 8,830
+   02   first placement, slice                placement    -4.6          -0.005      -9.0      768           ..     2,889
+   02   first placement, top                  global       -219          -111.5      -6.6      790,889       ..     13,214
                                               route
-   03   top units in regions, crossbar        global       -1.35      -0.001      -6.8      115,096       ..     12,795
+   03   top units in regions, crossbar        global       -1.35         -0.001      -6.8      115,096       ..     12,795
         lanes, three engines a slice          route
-   03   slice, three engines, pins by lane    placement    -12.95     -0.043      -6.5      540           ..     3,809
-   ===  ====================================  ===========  =========  ==========  ========  ============  =====  ==============
+   03   slice, three engines, pins by lane    placement    -12.95        -0.043      -6.5      540           ..     3,809
+   ===  ====================================  ===========  ============  ==========  ========  ============  =====  ==============
 
 2 Records
 =========
