@@ -208,6 +208,18 @@ define run_flat
 endef
 
 # ----------------------------------------------------------------------------
+# Equivalence to the RTL
+# ----------------------------------------------------------------------------
+# The logical netlist of a placed database, for a level that has no routed
+# final.v yet.
+$(BUILD)/%/place.v: $(BUILD)/%/place.odb tests/write_netlist.tcl
+	@echo "netlist: $@"
+	@FLOW_DATABASE=$< FLOW_NETLIST_OUT=$@ $(LAYOUT) -log $@.log tests/write_netlist.tcl > /dev/null 2>&1 || \
+	  (tail -n 20 $@.log; exit 1)
+
+include tools/eqcheck.mk
+
+# ----------------------------------------------------------------------------
 # Reference model and integration checks
 # ----------------------------------------------------------------------------
 fill-test:

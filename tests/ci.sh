@@ -71,6 +71,11 @@ step top_mutants signoff_step "$out/top_mutants" signoff/subid_top.toml \
 step flow make -j 2 slice-views top-place pictures
 
 # ----------------------------------------------------------------------------
+# Equivalence of the last netlists to the RTL
+# ----------------------------------------------------------------------------
+step equivalence make eqcheck
+
+# ----------------------------------------------------------------------------
 # Constraints and taps on the placed layouts
 # ----------------------------------------------------------------------------
 step slice_early signoff_step "$out/slice_early" signoff/subid_slice.toml \
