@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. checks.rst : target checks, flat timing and clock arrival
+.. checks.rst : target checks, flat timing, clock arrival, equivalence
 .. ===========================================================================
 
 ==========================
@@ -69,6 +69,11 @@ keeps that charge within the rule's 30 ps.
 4 Bad inputs
 ============
 
+The equivalence check is spoiled differently, on a netlist rather than a
+database. ``tests/cases/swap_gate_inputs.py`` copies the slice's layout
+netlist and swaps the A1 and B inputs of its first AO21 gate whose two nets
+differ, and ``make eqcheck-bad`` proves that copy, which must fail.
+
 Each check was seen to fail once on a spoiled copy of a placed database.
 ``tests/cases/bad_database.tcl`` writes the copy from ``FLOW_DATABASE`` to
 ``FLOW_OUT`` for the fault that ``FLOW_CASE`` names, and the check is then
@@ -86,6 +91,8 @@ pin_moved          check_pin_sides       FAIL pin_sides, desc_data[0] on south M
 (no routed views)  flat_timing           FAIL setup, no final.v                    
 (no clock tree)    clock_skew            FAIL skew, arrivals up to 121,824 ps from
                                          the mean
+swap_gate_inputs   equivalence, slice    FAIL not equivalent, engine_result_data[98]
+                   layout netlist        differs
 =================  ====================  ==========================================
 
 5 Figures on the placed databases
@@ -112,3 +119,49 @@ Note that the top's SPEF names its nets' pins on the slices by the block's
 pin, which the hierarchical link does not find, so those nets of the top
 lose their parasitics and are counted as unannotated. The routed SPEFs must
 be checked for the same fault.
+
+6 Equivalence to the RTL
+========================
+
+``make eqcheck`` proves four netlists equal to the RTL: the synthesized
+netlist of each level, and the last layout netlist of each level. That is
+the routed ``final.v`` where the route has written one, and otherwise a
+netlist written from ``place.odb`` without taps, fillers and decaps. The
+slice is proven with its eight SRAMs compared at their pins. The top is
+proven with each slice as a box of the slice's timing view, compared at its
+pins, so the slice's contents are covered by the slice's own proofs. Every
+proof must end with an answer of equal, and a difference, no answer within
+the hour's budget or a job that cannot be prepared fails the target.
+
+Registers are not paired by name. Each power-up state of the netlist has to
+act as one of the RTL, and an x of the RTL (the default arms of the top's
+unique cases) must be matched whatever value it takes. No list of retimed
+or dropped registers is needed. Synthesis removed 10 register bits of the
+slice and 11 of the top that nothing reads, such as descriptor_data[22] and
+the top bit of some round-robin pointers, and such bits are no compare
+points. Synthesis retimes and copies no register.
+
+The layout netlists are proven with scan_en held low, and without
+scan_out, which the stitched chains drive and the RTL ties low. The shift
+path is left to the scan shift simulation. At the top, the
+core_clk and ring_clk registers are proven together, with no check for
+pulses on clocks and resets, because the two clocks are asynchronous. The
+crossings are left to the sign-off's crossing check.
+
+The results are listed in the table below. They were measured at commit
+4aaaf34 on the placed databases (no routed netlist existed), with four
+threads. The time and memory are those of the checker alone, and the whole
+``make eqcheck``, with the two netlist exports and four references, took
+67 s.
+
+=============  ======================  ==========  =========  ===========
+Level          Netlist                 Result      Time       Peak memory
+=============  ======================  ==========  =========  ===========
+subid_slice    synthesized             equivalent  8 s        0.56 GB
+subid_slice    placed (scan stitched)  equivalent  8 s        0.57 GB
+subid_top      synthesized             equivalent  20 s       1.35 GB
+subid_top      placed (scan stitched)  equivalent  23 s       1.41 GB
+=============  ======================  ==========  =========  ===========
+
+The routed netlists have not been proven yet, since no level was routed at
+that commit.
