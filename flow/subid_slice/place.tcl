@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source $common/spares.tcl
 
 read_db $results/floorplan.odb
 read_sdc $::env(FLOW_SDC)
@@ -18,6 +19,14 @@ set block [ord::get_db_block]
 # repairs. The placer's own repairs leave scan_en to its tree below.
 set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density 0.60
+unset_dont_touch [get_nets scan_en]
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Placed by the registers they serve and legalized with the rest. They come
+# before the chains so that the spare flip-flops are stitched by location.
+puts "place: [place_spares $block core_clk scan_en] spare cells"
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -32,7 +41,6 @@ foreach chain {0 1 2 3} {
 
 # Functional mode holds scan_en by case analysis, so repairs leave it alone,
 # and it gets its own tree of 16 loads a buffer.
-unset_dont_touch [get_nets scan_en]
 puts "place: [buffer_tree $block scan_en BUFx4f_ASAP7_75t_R 16] buffers on scan_en"
 
 # ----------------------------------------------------------------------------
