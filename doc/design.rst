@@ -256,7 +256,49 @@ flip-flop in the base, and synthesis keeps every register. ECO B uses the
 entry's spare bit as a generation bit, compared in the bank against a
 per-bank register written over the ring. The bit positions and the register
 addresses (GENERATION at 0x0200 to 0x0207) are reserved in the interface
-specification. Each slice will carry spare cells placed after global
-placement: scan flip-flops, at least four an engine and two a compare
-channel, which stay free for the clock-tree builder, and combinational spares
-(NAND, NOR, inverters, multiplexers) with inputs tied and dont_touch set.
+specification. Each slice carries spare cells placed after global placement
+(section 8.1): scan flip-flops, four an engine and two a compare channel,
+which stay free for the clock-tree builder, and combinational spares with
+inputs tied and dont_touch set.
+
+8.1 Spare cells
+---------------
+
+The slice placement adds the spares after global placement and before the
+scan chains are stitched, so that the spare flip-flops join the chains by
+location, and the legalizer places all spares with the other cells. A spare
+is named spare_<group>_<kind><n>, where the group is engine0 to engine2 or
+channel0 and channel1, as in spare_engine0_flop0 or spare_channel1_nand0, so
+that an ECO script finds it by name. Its tie cell carries the same name with
+the suffix _tie.
+
+The spare flip-flops are scan flip-flops clocked by core_clk, with SE on
+scan_en and D tied low. They carry no dont_touch, so that the clock-tree
+builder takes them as leaves, and each stands in a scan chain. An engine's
+four stand by its slot state, template step and strict-bit registers, where
+ECO A changes the next-template decision. A channel's two stand by its read
+registers, where ECO B adds the generation compare. Every input of a
+combinational spare is tied low by a TIELO cell of its own, and both carry
+dont_touch. The combinational spares of a group are spread over its cells in
+equal shares. The library has no 2:1 multiplexer, so AO22 with a spare
+inverter on the select takes its place.
+
+The spare cells of one slice are listed below, with their count in each
+engine, in each compare channel and in the slice.
+
+.. table:: Spare cells per slice
+
+   ==============  ===================  ======  =======  =====
+   Kind            Cell                 Engine  Channel  Slice
+   ==============  ===================  ======  =======  =====
+   flop            SDFHx1_ASAP7_75t_R   4       2        16
+   nand            NAND2x1_ASAP7_75t_R  2       1        8
+   nor             NOR2x1_ASAP7_75t_R   2       1        8
+   inv             INVx1_ASAP7_75t_R    2       1        8
+   ao              AO22x1_ASAP7_75t_R   2       1        8
+   xnor            XNOR2x1_ASAP7_75t_R  1       2        7
+   tie             TIELOx1_ASAP7_75t_R  13      8        55
+   ==============  ===================  ======  =======  =====
+
+The 110 cells take 12.3 um2, 0.3% of the slice's cell area. With them the
+slice has 6,048 scan flip-flops in four chains of 1,512 each.

@@ -45,8 +45,8 @@ section 2 gives the state of each.
                    top before the slices see it; credits are     cycles; desc_ready waits for every done flag  reset in mid-traffic, then full throughput
                    lost.                                         seen low and then high.                       with all 64 slots.
    R7    medium    Spare flip-flops with dont_touch stop the     Spare flip-flops are scan flip-flops without  Clock-tree run of the slice with spares, and
-                   clock-tree builder, and plain flip-flops      dont_touch; only combinational spares carry   the ECO's scan shift run. Open: spares are
-                   cannot join scan chains in the ECO.           it.                                           placed with the ECO preparation.
+                   clock-tree builder, and plain flip-flops      dont_touch; only combinational spares carry   the ECO's scan shift run.
+                   cannot join scan chains in the ECO.           it.
    R8    low       A core reset clears 64 packets in flight,     The specification states that descriptors     Bench run ``test=reset``.
                    whose tags never get a result.                accepted before a core reset produce no
                                                                  result, and that result_valid and punt_valid
@@ -98,7 +98,10 @@ The state of each finding is listed below.
    R4    covered      ``test=ring`` passes.
    R5    covered      ``test=ring`` passes (write of ENTRY_DATA0 cut by core resets).
    R6    covered      ``test=pulse`` passes.
-   R7    not built    Spare cells are placed with the ECO preparation.
+   R7    open         Spares are placed in the slice (design specification, section
+                      8.1), and the floorplan check finds the spare flip-flops in the
+                      chains. The clock-tree run with spares and the ECO's scan shift
+                      run are not made yet.
    R8    covered      ``test=reset`` passes.
    R9    open         Result chains are placed in their channels (run 03); routing open
                       with R1.
