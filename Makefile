@@ -123,7 +123,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.key
 	$(call run_layout,subid_top,floorplan)
 
 $(TOP)/place.key: $(TOP)/floorplan.odb FORCE
-	$(call write_key,$(TOP)/floorplan.odb $(SLICE_VIEWS) $(TOP_FLOW) flow/subid_top/place.tcl)
+	$(call write_key,$(TOP)/floorplan.odb $(SLICE_VIEWS) $(SLICE)/chains.txt $(TOP_FLOW) flow/subid_top/place.tcl)
 
 $(TOP)/place.odb: $(TOP)/place.key
 	$(call run_layout,subid_top,place)

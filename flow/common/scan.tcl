@@ -244,6 +244,22 @@ proc stitch_chain {block chain scan_in scan_out} {
   drive_port $block $scan_out $previous
 }
 
+# One line a chain: name, scan input, scan output, clock, flip-flops.
+proc write_chains {file chains} {
+  set handle [open $file w]
+  foreach chain $chains {
+    puts $handle [format "%-16s %-14s %-14s %-10s %6d" {*}$chain]
+  }
+  close $handle
+}
+
+proc read_chains {file} {
+  set handle [open $file]
+  set chains [lmap line [split [string trim [read $handle]] \n] { regexp -all -inline {\S+} $line }]
+  close $handle
+  return $chains
+}
+
 # ----------------------------------------------------------------------------
 # Enable tree
 # ----------------------------------------------------------------------------

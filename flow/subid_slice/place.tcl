@@ -25,10 +25,13 @@ global_placement -timing_driven -density 0.60
 # Four chains on core_clk, stitched by location in bands of ten rows, each
 # starting and ending at the scan pins on the north edge.
 set chains [pair_synchronizers $block [chain_orders [scan_flops $block core_clk] 4 2700 north]]
+set listed {}
 foreach chain {0 1 2 3} {
   stitch_chain $block [lindex $chains $chain] scan_in\[$chain\] scan_out\[$chain\]
   puts "place: chain $chain holds [llength [lindex $chains $chain]] flip-flops"
+  lappend listed [list chain$chain scan_in\[$chain\] scan_out\[$chain\] core_clk [llength [lindex $chains $chain]]]
 }
+write_chains $results/chains.txt $listed
 
 # Functional mode holds scan_en by case analysis, so repairs leave it alone,
 # and it gets its own tree of 16 loads a buffer.

@@ -28,10 +28,12 @@ puts "place: [adopt_new_cells $block] new cells join their fences"
 # flip-flops, each starting and ending at the south-west corner, where their
 # scan pins stand. Chain 2 + 4s + c runs through chain c of slice s.
 set domains {0 core_clk 1 ring_clk}
+set listed {}
 foreach {chain clock} $domains {
   set order [lindex [pair_synchronizers $block [chain_orders [scan_flops $block $clock] 1 2700 south]] 0]
   stitch_chain $block $order scan_in\[$chain\] scan_out\[$chain\]
   puts "place: chain $chain on $clock holds [llength $order] flip-flops"
+  lappend listed [list chain$chain scan_in\[$chain\] scan_out\[$chain\] $clock [llength $order]]
 }
 
 set slices {}
@@ -63,6 +65,18 @@ foreach inst $slices {
     }
   }
 }
+
+# A chain through a slice holds that slice chain's flip-flops alone.
+set slice_chains [read_chains $::env(FLOW_BLOCKS)/chains.txt]
+foreach inst $slices {
+  regexp {([0-7])\D*$} [$inst getName] -> slice
+  foreach {name scan_in scan_out clock length} [concat {*}$slice_chains] {
+    regexp {([0-3])$} $name -> chain
+    set bit [expr {2 + 4 * $slice + $chain}]
+    lappend listed [list [$inst getName]/$name scan_in\[$bit\] scan_out\[$bit\] $clock $length]
+  }
+}
+write_chains $results/chains.txt [lsort -dictionary -index 1 $listed]
 
 # ----------------------------------------------------------------------------
 # Planned repeaters
