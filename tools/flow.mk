@@ -36,3 +36,7 @@ TOOL_VERSIONS   = $(shell $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version)
 # The reference model's fill test runs in the four-state simulator.
 SIM_TOOL       := poppy
 SIM            := $(SIM_TOOL) sim
+
+# Netlists run with the kit's cell models, which carry no delays, so their
+# timing paths and checks are turned off: $(call SIM_GATES,TOP,FILES).
+SIM_GATES       = $(SIM_TOOL) sim -nospecify --top $(1) $(2)
