@@ -208,6 +208,53 @@ define run_flat
 endef
 
 # ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+# Each level's last netlist is final.v where it exists, else a netlist
+# written from the placed database. The top runs with the slice's netlist,
+# so that every chain through a slice is shifted from port to port.
+SCAN        := $(BUILD)/scan_shift
+SCAN_CELLS  := $(PLATFORM)/verilog/stdcell
+SCAN_MODELS := tb/models/fakeram_256x128.sv
+
+scan_netlist = $(if $(wildcard $(BUILD)/$(1)/final.v),$(BUILD)/$(1)/final.v,$(SCAN)/$(1)/place.v)
+
+.PHONY: scan-shift scan-shift-bad
+
+scan-shift: $(SCAN)/subid_slice/result $(SCAN)/subid_top/result
+
+$(SCAN)/%/place.v: $(BUILD)/%/place.odb tests/scan_shift/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	@echo "netlist: $@"
+	@FLOW_DATABASE=$< FLOW_NETLIST=$@ $(LAYOUT) -log $(SCAN)/$*/netlist.log tests/scan_shift/write_netlist.tcl > /dev/null 2>&1 || \
+	  (tail -n 20 $(SCAN)/$*/netlist.log; exit 1)
+
+$(SCAN)/subid_slice/result: $(call scan_netlist,subid_slice) $(SLICE)/chains.txt FORCE
+	$(call run_scan_shift,subid_slice,$(call scan_netlist,subid_slice),$(SLICE)/chains.txt,$(@D))
+
+$(SCAN)/subid_top/result: $(call scan_netlist,subid_top) $(call scan_netlist,subid_slice) $(TOP)/chains.txt FORCE
+	$(call run_scan_shift,subid_top,$(call scan_netlist,subid_top) $(call scan_netlist,subid_slice),$(TOP)/chains.txt,$(@D))
+
+# A copy of the slice's netlist with one chain broken must fail.
+scan-shift-bad: $(call scan_netlist,subid_slice) $(SLICE)/chains.txt
+	@mkdir -p $(SCAN)/bad
+	@python3 tests/cases/break_scan_chain.py --netlist $< --port "scan_in[2]" --out $(SCAN)/bad/subid_slice.v
+	$(call run_scan_shift,subid_slice,$(SCAN)/bad/subid_slice.v,$(SLICE)/chains.txt,$(SCAN)/bad)
+
+# Level, netlists, chain list, output folder. The run passes only with a
+# zero exit and the final PASS line of the testbench.
+define run_scan_shift
+	@mkdir -p $(4)
+	@echo "scan shift: $(1)"
+	@python3 tests/scan_shift/generate.py --top $(1) $(foreach netlist,$(2),--netlist $(netlist)) \
+	  --chains $(3) --cells $(SCAN_CELLS) --models $(SCAN_MODELS) --out $(4) > $(4)/generate.log 2>&1 || \
+	  (tail -n 20 $(4)/generate.log; grep -E "^FAIL" $(4)/generate.log > $(4)/result; exit 1)
+	@$(call SIM_GATES,scan_shift_tb,$$(cat $(4)/sources)) > $(4)/simulation.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(4)/simulation.log | tee $(4)/result; \
+	  [ $$status -eq 0 ] && grep -q "^PASS scan shift" $(4)/result
+endef
+
+# ----------------------------------------------------------------------------
 # Reference model and integration checks
 # ----------------------------------------------------------------------------
 fill-test:
