@@ -112,3 +112,61 @@ Note that the top's SPEF names its nets' pins on the slices by the block's
 pin, which the hierarchical link does not find, so those nets of the top
 lose their parasitics and are counted as unannotated. The routed SPEFs must
 be checked for the same fault.
+
+6 Scan shift
+============
+
+``make scan-shift`` shifts a pattern through every scan chain of both
+levels in the simulator, in shift mode. The placement stage writes each
+level's chain list to ``build/LEVEL/chains.txt``, one line a chain with its
+name, scan input, scan output, clock and flip-flop count. The test takes each
+level's last netlist, ``final.v`` where it exists, else a netlist written from
+``place.odb``. The top runs with the slice's netlist, so every chain through
+a slice is shifted from the top's scan input to the top's scan output.
+
+The testbench holds scan_en high, runs core_clk and ring_clk at 100 MHz
+(10 ns) in phase, and holds every other input low, which keeps the resets
+asserted. The clock gates pass the clock, because their test enable is
+scan_en. A chain of L flip-flops is driven with a pseudo-random pattern of
+2L + 16 bits on the falling edge, and scan_out is sampled before each rising
+edge. The bit driven in cycle k must appear in cycle k + L, for every bit of
+the pattern, and an unknown value counts as wrong. Each scan flip-flop has
+only an inverted output, so the bit is expected inverted when the chain's
+flip-flops and the inverters on its way add up to an odd number. The
+inverters are counted by a trace of the netlist, which is written to
+``generate.log`` and does not decide the result.
+
+The run fails when a chain of the list has no port in the netlist, when a
+scan port is in no chain, when a chain gives a wrong bit, and when the
+simulator exits non-zero or stops before the testbench's final PASS line.
+One PASS or FAIL line a chain is written to ``build/scan_shift/LEVEL/result``.
+
+The results on the placed databases of commit a5f5abe are listed below. No
+routed netlist existed, so ``final.v`` was not tested. Every chain in this
+run holds an even number of flip-flops and of inverters, the latter in the
+pairs that repair inserts, so no chain inverts.
+
+===========  ======  ===========================================  ======  ========
+Level        Chains  Flip-flops a chain                           Result  Run time
+===========  ======  ===========================================  ======  ========
+subid_slice  4       1,508                                        PASS    3 s
+subid_top    34      20,072 (core_clk), 166 (ring_clk), 32 x      PASS    57 s
+                     1,508 through the slices
+===========  ======  ===========================================  ======  ========
+
+The test was seen to fail on the two bad inputs in the table below.
+``make scan-shift-bad`` runs the first and is expected to fail.
+
+=========================  ===========================================  ==========================================
+Case                       Input                                        Result
+=========================  ===========================================  ==========================================
+broken chain               ``tests/cases/break_scan_chain.py`` swaps    FAIL chain2, 1509 of 3032 bits wrong,
+                           the scan inputs of the flip-flops a third    first in cycle 1509 (the other three
+                           and two thirds along slice chain 2           chains pass)
+chain not in the netlist   ``tests/cases/scan_chains_missing.txt``,     FAIL chain4, not in the netlist:
+                           the slice's list with a fifth chain          scan_in[4] scan_out[4]
+=========================  ===========================================  ==========================================
+
+The netlists carry no delays, so the test checks the connection, enables and
+clocking of the chains, and not their timing, which the shift mode of the
+sign-off command covers. Capture is not simulated.
