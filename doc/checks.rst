@@ -144,7 +144,10 @@ One PASS or FAIL line a chain is written to ``build/scan_shift/LEVEL/result``.
 The results on the placed databases of commit a5f5abe are listed below. No
 routed netlist existed, so ``final.v`` was not tested. Every chain in this
 run holds an even number of flip-flops and of inverters, the latter in the
-pairs that repair inserts, so no chain inverts.
+pairs that repair inserts, so no chain inverts. The inverted case was tried
+once by hand on a copy of the slice's netlist in which one inverter of such
+a pair on chain 2 was made a buffer. The trace counted 15 inverters, and the
+chain passed with its bits expected inverted.
 
 ===========  ======  ===========================================  ======  ========
 Level        Chains  Flip-flops a chain                           Result  Run time

@@ -11,7 +11,7 @@ ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]']+)\s*
 PIN = re.compile(r"\.(\w+)\(")
 TOKEN = re.compile(r"\\\S+|\{|\}|,|[\w']+(?:\[\d+\])?")
 
-INVERTER = re.compile(r"INVx\w+_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"(INVx|CKINVDCx)\w+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"(BUFx|HB)\w+_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"SDF\w+_ASAP7_75t_(R|L|SL)$")
 
