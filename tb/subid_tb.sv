@@ -743,6 +743,10 @@ module subid_tb;
         promised = 3;
       if (traffic_mode == TRAFFIC_NONE)
         return 0;
+      // A run that reloads its pool empties it first. Nothing is sent until
+      // it refills, since a draw from the empty pool is all unknown.
+      if (traffic_mode == TRAFFIC_POOL && pool.size() == 0)
+        return 0;
       if (traffic_gap_percent > 0 && random_chance(traffic_gap_percent))
         return 0;
       case (traffic_mode)
