@@ -77,6 +77,20 @@ module subid_dispatch #(
     end
   end
 
+  // Checks start once the reset has been held for eight cycles. A start
+  // from arbitrary state can pulse the reset for fewer, and leave the
+  // units that feed this one unreset. Only the assertions read these
+  // registers, so synthesis drops them.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_history <= {reset_history[6:0], core_reset};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     logic [2:0] credit_next;
     logic [2:0] hold_next;
@@ -115,7 +129,7 @@ module subid_dispatch #(
     assign eligible[e] = ready_q[e] && !take[e];
 
     always_ff @(posedge core_clk) begin
-      if (!core_reset) begin
+      if (!core_reset && reset_seen) begin
         assert (!(take[e] && credit[e] == '0));
         assert (!(credit_returned[e] && !take[e] && credit[e] == SLOT_COUNT));
       end

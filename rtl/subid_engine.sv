@@ -496,13 +496,29 @@ module subid_engine
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  capture_into_free : assert property (@(posedge core_clk) disable iff (!rst_n) tap_match |-> |slot_free);
+  // Checks start once the reset has been held for eight cycles. A start
+  // from arbitrary state can pulse the reset for fewer, and leave the
+  // units that feed this one unreset. Only the assertions read these
+  // registers, so synthesis drops them. The flag stands in the antecedent,
+  // where its value before the edge counts.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  capture_into_free : assert property (@(posedge core_clk) disable iff (!rst_n)
+                                       reset_seen && tap_match |-> |slot_free);
   answer_to_waiting : assert property (@(posedge core_clk) disable iff (!rst_n)
-                                       response_valid |-> slot_state[response_slot] == SLOT_WAITING);
+                                       reset_seen && response_valid |-> slot_state[response_slot] == SLOT_WAITING);
 
   // A slot freed before its fold ends would take the old digest into its
   // next packet. The 9-cycle round trip rules this out.
   free_after_digest : assert property (@(posedge core_clk) disable iff (!rst_n)
-                                       result_taken |-> digest_ready[result_slot] | digest_load[result_slot]);
+                                       reset_seen && result_taken |-> digest_ready[result_slot] | digest_load[result_slot]);
 
 endmodule

@@ -16,6 +16,20 @@ module subid_response_crossbar (
 
   import subid_pkg::*;
 
+  // Checks start once the reset has been held for eight cycles. A start
+  // from arbitrary state can pulse the reset for fewer, and leave the
+  // units that feed this one unreset. Only the assertions read these
+  // registers, so synthesis drops them.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_history <= {reset_history[6:0], core_reset};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A slice gets at most one grant a cycle and every bank answers after the
   // same latency, so at most one response a cycle names a slice.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
@@ -45,7 +59,7 @@ module subid_response_crossbar (
     end
 
     always_ff @(posedge core_clk) begin
-      if (!core_reset) begin
+      if (!core_reset && reset_seen) begin
         assert ((hit & (hit - 1'b1)) == '0);
       end
     end

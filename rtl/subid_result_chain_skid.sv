@@ -55,8 +55,22 @@ module subid_result_chain_skid (
     .q        (held_data)
   );
 
+  // Checks start once the reset has been held for eight cycles. A start
+  // from arbitrary state can pulse the reset for fewer, and leave the
+  // units that feed this one unreset. Only the assertions read these
+  // registers, so synthesis drops them.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
+    reset_history <= {reset_history[6:0], core_reset};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset && reset_seen) begin
       assert (!(held_valid && arriving));
     end
   end

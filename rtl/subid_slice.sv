@@ -220,7 +220,22 @@ module subid_slice
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  // Checks start once the reset has been held for eight cycles. A start
+  // from arbitrary state can pulse the reset for fewer, and leave the
+  // units that feed this one unreset. Only the assertions read these
+  // registers, so synthesis drops them. The flag stands in the antecedent,
+  // where its value before the edge counts.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   response_engine : assert property (@(posedge core_clk) disable iff (!rst_n)
-                                     response_valid |-> response_data[LOOKUP_RSP_W-1 -: 2] < 2'(ENGINES));
+                                     reset_seen && response_valid |-> response_data[LOOKUP_RSP_W-1 -: 2] < 2'(ENGINES));
 
 endmodule

@@ -98,6 +98,22 @@ module subid_slice_merge #(
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  credit_bound : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) credits <= COUNT_W'(CREDITS));
+  // Checks start once the reset has been held for eight cycles. A start
+  // from arbitrary state can pulse the reset for fewer, and leave the
+  // units that feed this one unreset. Only the assertions read these
+  // registers, so synthesis drops them. The flag stands in the antecedent,
+  // where its value before the edge counts.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  credit_bound : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+                                  reset_seen |-> credits <= COUNT_W'(CREDITS));
 
 endmodule
