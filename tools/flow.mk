@@ -36,3 +36,8 @@ TOOL_VERSIONS   = $(shell $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version)
 # The reference model's fill test runs in the four-state simulator.
 SIM_TOOL       := poppy
 SIM            := $(SIM_TOOL) sim
+
+# $(call FOURSTATE_RUN,FILE_LIST,TOP) runs a testbench in four states, with
+# every register unknown at the start, on two threads and a fixed seed.
+SIM_THREADS    := 2
+FOURSTATE_RUN   = $(SIM) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1 -f $(1) --top $(2)
