@@ -216,6 +216,39 @@ fill-test:
 	  > $(BUILD)/model/fill_test.log 2>&1 || (tail -n 20 $(BUILD)/model/fill_test.log; exit 1)
 	@grep -E "^FIGURE|FILL TEST" $(BUILD)/model/fill_test.log
 
+# ----------------------------------------------------------------------------
+# Four-state simulation after reset
+# ----------------------------------------------------------------------------
+# Each level starts with every register unknown, and its control outputs must
+# stay known from shortly after the reset pins fall. fourstate-bad runs the
+# slice with a credit count that has no reset, and must fail.
+FOURSTATE := $(BUILD)/fourstate
+
+.PHONY: fourstate fourstate-bad
+
+fourstate: $(FOURSTATE)/subid_slice.result $(FOURSTATE)/subid_top.result
+
+$(FOURSTATE)/subid_slice.result: FORCE
+	$(call run_fourstate,subid_slice,tests/fourstate/slice.f,fourstate_slice_tb)
+
+$(FOURSTATE)/subid_top.result: FORCE
+	$(call run_fourstate,subid_top,tests/fourstate/top.f,fourstate_top_tb)
+
+fourstate-bad:
+	@mkdir -p $(FOURSTATE)
+	@sed 's|^rtl/subid_slice_merge.sv$$|tests/cases/fourstate_unreset_credits.sv|' tests/fourstate/slice.f \
+	  > $(FOURSTATE)/unreset_credits.f
+	$(call run_fourstate,unreset_credits,$(FOURSTATE)/unreset_credits.f,fourstate_slice_tb)
+
+# A run passes only on a clean exit with its closing PASS line.
+define run_fourstate
+	@mkdir -p $(FOURSTATE)
+	@echo "fourstate: $(1)"
+	@$(call FOURSTATE_RUN,$(2),$(3)) > $(FOURSTATE)/$(1).log 2>&1; \
+	  status=$$?; grep -E "(PASS|FAIL)" $(FOURSTATE)/$(1).log | tee $(FOURSTATE)/$(1).result; \
+	  [ $$status -eq 0 ] && grep -q "^FOURSTATE PASS" $(FOURSTATE)/$(1).log
+endef
+
 ci:
 	bash tests/ci.sh
 
