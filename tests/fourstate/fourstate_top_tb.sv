@@ -143,9 +143,10 @@ module fourstate_top_tb;
   // --------------------------------------------------------------------------
   // Stimulus
   // --------------------------------------------------------------------------
-  int          failures = 0;
-  logic [5:0]  serial   = '0;
-  logic [15:0] next_tag = '0;
+  int          failures     = 0;
+  int          core_release = 0;
+  logic [5:0]  serial       = '0;
+  logic [15:0] next_tag     = '0;
 
   task automatic core_cycles(input int count);
     repeat (count) @(negedge core_clk);
@@ -171,7 +172,8 @@ module fourstate_top_tb;
       core_cycles(1);
       waited++;
     end
-    verdict(desc_ready === 1'b1, $sformatf("%s: desc_ready after %0d more cycles", name, waited));
+    verdict(desc_ready === 1'b1, $sformatf("%s: desc_ready %0d cycles after core_rst_n rose",
+                                           name, core_cycle - core_release));
   endtask
 
   // One access in an empty ring slot, answered in a later slot. An error
@@ -289,7 +291,8 @@ module fourstate_top_tb;
       end
       begin
         core_cycles(CORE_RESET_CYCLES);
-        core_rst_n = 1'b1;
+        core_rst_n   = 1'b1;
+        core_release = core_cycle;
       end
     join
     wait_ready("first reset");
@@ -313,9 +316,10 @@ module fourstate_top_tb;
       send(24, 2);
       begin
         core_cycles(10);
-        core_rst_n = 1'b0;
+        core_rst_n   = 1'b0;
         core_cycles(3);
-        core_rst_n = 1'b1;
+        core_rst_n   = 1'b1;
+        core_release = core_cycle;
         core_cycles(5);
         verdict(desc_ready === 1'b0 && result_valid === 1'b0 && punt_valid === 1'b0,
                 "desc_ready, result_valid and punt_valid low in the core reset");
