@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. checks.rst : target checks, flat timing and clock arrival
+.. checks.rst : target checks, flat timing, clock arrival, four-state reset
 .. ===========================================================================
 
 ==========================
@@ -112,3 +112,133 @@ Note that the top's SPEF names its nets' pins on the slices by the block's
 pin, which the hierarchical link does not find, so those nets of the top
 lose their parasitics and are counted as unannotated. The routed SPEFs must
 be checked for the same fault.
+
+6 Four-state simulation after reset
+===================================
+
+6.1 What is checked
+-------------------
+
+``make fourstate`` simulates each level in the four-state simulator, with
+every register and SRAM word unknown at the start, and fails unless its last
+line is a pass and the simulator exits cleanly. Each run checks, at every
+clock, that no control output is unknown from shortly after the reset pins
+fall to the end of the run. The benches are
+``tests/fourstate/fourstate_slice_tb.sv`` and
+``tests/fourstate/fourstate_top_tb.sv``, with their file lists beside them.
+
+The outputs checked and the sequence of each level are listed in the table
+below.
+
+===========  ==================================  ===============================================
+Level        Outputs never unknown               Sequence
+===========  ==================================  ===============================================
+subid_slice  credit_return, lookup_req_valid,    rst_n low for 40 cycles; sweep; 100 idle
+             bank_rsp_valid,                     cycles; two batches of 12 descriptors to the
+             engine_result_valid,                three engines, through a loopback of the
+             cfg_sweep_done; request, response   crossbars and result chain that returns every
+             and result data while valid         credit a cycle later
+subid_top    desc_ready, result_valid,           core_rst_n low for 8 core cycles and ring_rst_n
+             punt_valid, ring_out_valid, the     for 6 ring cycles; wait for desc_ready; 200
+             slices' control ports inside the    idle cycles; ID read and one bucket written
+             top; result_data and punt_data      over the ring; 24 descriptors on two ports,
+             while valid                         one punting; a 3-cycle core reset in
+                                                 mid-traffic; 12 more descriptors; a ring reset
+                                                 alone and an ID read
+===========  ==================================  ===============================================
+
+The checks start 4 cycles after rst_n falls at the slice, and 8 core cycles
+and 5 ring cycles after the pins fall at the top, the time the reset needs to
+pass the synchronizers and the distribution registers. They therefore cover
+the reset itself, the sweep, idle and traffic. scan_out carries data and is
+not checked, nor are payload registers, which hold unknown values until they
+are first loaded.
+
+6.2 Results
+-----------
+
+The figures below come from ``make fourstate`` on commit 68b52eb. Both
+levels pass, and no control output was unknown in any checked cycle.
+
+=====================================  ======================  ==========================
+Figure                                 subid_slice             subid_top
+=====================================  ======================  ==========================
+cycles checked                         4 to 718                core 8 to 2,132,
+                                                               ring 5 to 378
+unknown control outputs                0                       0
+table ready after the reset pin rose   256 cycles (sweep)      296 core cycles
+results, punt records                  24 of 24, (none)        24 of 24, 12 of 12
+ports low in the mid-traffic reset     (not run)               desc_ready, result_valid,
+                                                               punt_valid low
+ready after the mid-traffic reset      (not run)               296 core cycles after the
+                                                               pin rose, then 12 of 12
+                                                               results
+ring after the ring reset alone        (not run)               ID read, status ok
+=====================================  ======================  ==========================
+
+The runs found no unknown control output, so the design needed no change
+for them. A dump of the top's run, taken after the table was ready and
+before the traffic, showed unknown values only in payload registers and in
+the logic that reads them while their valid bit is low.
+
+6.3 Bad input
+-------------
+
+``make fourstate-bad`` runs the slice bench with
+``tests/cases/fourstate_unreset_credits.sv``, a copy of the slice merge whose
+credit count has no reset, and must fail. The count stays unknown, and so
+does the grant once an engine offers a request. In the run of commit 68b52eb
+lookup_req_valid turned unknown at cycle 400, with the first descriptor,
+633 checks saw an unknown output, no result came back, and the run failed.
+
+6.4 The testbench in four states
+--------------------------------
+
+The sign-off testbench also runs in the four-state simulator. Its reset run
+failed there before commit 7bb088b: after the mid-traffic core reset, 4,238
+results carried unknown bits 16 to 27 (action, template and port), the token
+buckets' two assertions fired 68,154 times and 2,803 descriptors had no
+result. The cause was in the testbench, not the design. The run empties its
+descriptor pool before it loads the table again, with pool traffic still on,
+and each draw from the empty pool was all unknown. The design carried the
+unknown port into every bucket level through the punt select. In the
+two-state simulator the same draw gives known bits, which hid it.
+The stimulus now sends nothing while the pool is empty. With that change and
+the assertion gate of section 6.5, the sign-off command's design and bench
+checks pass at both levels on commit 5d16826 (14 of 14 bench items at the
+top, 13 of 13 at the slice).
+
+The ten runs of the testbench, from every register unknown with seed 1 on
+commit 244fefb, are listed below. All pass, and no assertion fired.
+
+===========  ===========  =========================================
+Run          Result       Core cycles, descriptors
+===========  ===========  =========================================
+workload     BENCH PASS   42,244, 22,002
+random       BENCH PASS   35,634, 9,778
+race         BENCH PASS   23,068, 17,749
+reset        BENCH PASS   33,127, 20,581
+pulse        BENCH PASS   24,907, 15,173
+ring         BENCH PASS   24,089, 5,706
+bucket       BENCH PASS   47,498, 7,723
+latency      BENCH PASS   17,895, 240
+table        BENCH PASS   44,195, 4,301
+fill         BENCH PASS   89,189, 44,381
+===========  ===========  =========================================
+
+6.5 Assertions from an arbitrary start
+--------------------------------------
+
+Started from random register values instead of unknown ones, the testbench
+set off the design's assertions in the first cycles, before any reset had
+acted: in all 8 starts of the pulse run that were tried on commit 7bb088b.
+The reset registers themselves start arbitrary and can pulse for a cycle or
+two, which leaves the units that feed a module unreset. Each module with
+assertions therefore checks only after its reset has been held for eight
+cycles, by a reset history and a sticky flag that the assertions alone read
+and synthesis removes. Immediate assertions read the flag in their clocked
+block, and concurrent ones in the antecedent, so that the flag's value
+before the edge counts. On commit 5d16826 none of 24 random starts of the
+pulse run set off an assertion. A fault after the first reset still fires
+them: a spoiled credit bound and a spoiled dispatcher check each failed at
+once in trial runs that were not committed.
