@@ -50,6 +50,11 @@ signoff_step() {
 step fill_test make fill-test
 
 # ----------------------------------------------------------------------------
+# Four-state reset check of both levels
+# ----------------------------------------------------------------------------
+step fourstate make fourstate
+
+# ----------------------------------------------------------------------------
 # Function: lock, design and bench of both levels
 # ----------------------------------------------------------------------------
 step slice_function signoff_step "$out/slice_function" signoff/subid_slice.toml \
