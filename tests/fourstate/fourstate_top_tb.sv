@@ -8,20 +8,20 @@ module fourstate_top_tb;
 
   import subid_pkg::*;
 
-  localparam logic [5:0]  NODE_ID             = 6'h01;
-  localparam real         CORE_PERIOD_NS      = 0.709;
-  localparam real         RING_PERIOD_NS      = 4.0;
-  localparam int          CORE_RESET_CYCLES   = 8;
-  localparam int          RING_RESET_CYCLES   = 6;
-  localparam int          CORE_SETTLE_CYCLES  = 8;
-  localparam int          RING_SETTLE_CYCLES  = 5;
-  localparam int          READY_LIMIT         = 1000;
-  localparam int          RING_ANSWER_LIMIT   = 200;
-  localparam int          WATCHDOG_CYCLES     = 20000;
-  localparam logic [15:0] ADDRESS_ID          = 16'h0000;
-  localparam logic [15:0] ADDRESS_BUCKET_RATE = 16'h0100;
+  localparam logic [5:0]  NODE_ID              = 6'h01;
+  localparam real         CORE_PERIOD_NS       = 0.709;
+  localparam real         RING_PERIOD_NS       = 4.0;
+  localparam int          CORE_RESET_CYCLES    = 8;
+  localparam int          RING_RESET_CYCLES    = 6;
+  localparam int          CORE_SETTLE_CYCLES   = 8;
+  localparam int          RING_SETTLE_CYCLES   = 5;
+  localparam int          READY_LIMIT          = 1000;
+  localparam int          RING_ANSWER_LIMIT    = 200;
+  localparam int          WATCHDOG_CYCLES      = 20000;
+  localparam logic [15:0] ADDRESS_ID           = 16'h0000;
+  localparam logic [15:0] ADDRESS_BUCKET_RATE  = 16'h0100;
   localparam logic [15:0] ADDRESS_BUCKET_BURST = 16'h0101;
-  localparam logic [31:0] ID_VALUE            = 32'h5B1D_0001;
+  localparam logic [31:0] ID_VALUE             = 32'h5B1D_0001;
 
   // --------------------------------------------------------------------------
   // Design
