@@ -40,3 +40,8 @@ SIM            := $(SIM_TOOL) sim
 # Netlists run with the kit's cell models, which carry no delays, so their
 # timing paths and checks are turned off: $(call SIM_GATES,TOP,FILES).
 SIM_GATES       = $(SIM_TOOL) sim -nospecify --top $(1) $(2)
+
+# $(call FOURSTATE_RUN,FILE_LIST,TOP) runs a testbench in four states, with
+# every register unknown at the start, on two threads and a fixed seed.
+SIM_THREADS    := 2
+FOURSTATE_RUN   = $(SIM) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1 -f $(1) --top $(2)
