@@ -298,9 +298,9 @@ proc buffer_tree {block net_name buffer fanout} {
     set inputs {}
     set index 0
     foreach group [sink_groups $sinks $fanout] {
-      set name ${net_name}_tree_${level}_$index
-      set inst [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      # A buffer and its net never share a name, which Verilog forbids.
+      set inst [odb::dbInst_create $block $master ${net_name}_buffer_${level}_$index]
+      set branch [odb::dbNet_create $block ${net_name}_tree_${level}_$index]
       [$inst findITerm Y] connect $branch
       set x 0
       set y 0
