@@ -56,10 +56,15 @@ set m5_pitch    0.048
 set sram_width  16.72
 set sram_height 84.0
 
+# The two SRAMs of a column stand 0.96 um (20 M4 tracks) apart. Abutted, the
+# wires to the lower one's top pins touched the upper one's obstruction, and
+# the router left shorts on M4 there.
+set sram_gap    0.96
+
 set margin_x    $grid
 set margin_y    [expr {2 * $row_height}]
 set sram_y      [expr {ceil($margin_y / $m4_pitch) * $m4_pitch}]
-set core_rows   [expr {int(ceil(($sram_y + 2 * $sram_height - $margin_y) / $row_height))}]
+set core_rows   [expr {int(ceil(($sram_y + 2 * $sram_height + $sram_gap - $margin_y) / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
 set core_width  [expr {round(($cell_area + $macro_area) / $utilization / $core_height / $grid) * $grid}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
@@ -105,7 +110,7 @@ foreach way {0 1 2 3} {
     set inst [dict get $srams [expr {4 * $row + $way}]]
     place_macro \
       -macro_name  [$inst getName] \
-      -location    [list [lindex $column_x $way] [expr {$sram_y + $row * $sram_height}]] \
+      -location    [list [lindex $column_x $way] [expr {$sram_y + $row * ($sram_height + $sram_gap)}]] \
       -orientation $orientation \
       -exact
     $inst setPlacementStatus FIRM
@@ -136,7 +141,7 @@ foreach way {0 1 2 3} {
     set x1 [expr {$x - $halo}]
     set x0 [expr {$x1 - $strip}]
   }
-  create_blockage -soft -region [list $x0 $sram_y $x1 [expr {$sram_y + 2 * $sram_height}]]
+  create_blockage -soft -region [list $x0 $sram_y $x1 [expr {$sram_y + 2 * $sram_height + $sram_gap}]]
 }
 
 # ----------------------------------------------------------------------------
