@@ -52,11 +52,13 @@ foreach corner $corners {
 # ----------------------------------------------------------------------------
 # Cell choices
 # ----------------------------------------------------------------------------
-# Repairs add no scan flip-flops, clock gates or flip-flops without a scan
-# twin. The smallest drive strengths crowd the pins of M1 and are left out.
+# Repairs add no clock gates or flip-flops without a scan twin, and size
+# scan flip-flops only within the rising-edge family (SDFHx1 to x4), which
+# the slice's output registers need. The smallest drive strengths crowd the
+# pins of M1 and are left out.
 set_dont_use {
   *x1p*_ASAP7*  *xp*_ASAP7*
-  SDF*  ICG*  DFFHQx*  DFFLQ*  DHL*  DLL*
+  SDFL*  ICG*  DFFHQx*  DFFLQ*  DHL*  DLL*
 }
 
 # ----------------------------------------------------------------------------
