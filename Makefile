@@ -24,7 +24,7 @@ TOP_FLOW    := $(COMMON_FLOW) flow/subid_top/setup.tcl $(wildcard constraints/su
 
 export FLOW_PLATFORM := $(PLATFORM)
 
-.PHONY: all synth slice-floorplan slice-place slice-views top-floorplan top-place
+.PHONY: all synth slice-floorplan slice-place slice-cts slice-views top-floorplan top-place
 .PHONY: pictures check clean fill-test ci FORCE
 
 all: slice-views top-place pictures check
@@ -75,6 +75,7 @@ $(SYNTHDIR)/subid_top/synth.v: $(SYNTHDIR)/subid_top/synth.key
 # ----------------------------------------------------------------------------
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-place:     $(SLICE)/place.odb
+slice-cts:       $(SLICE)/cts.odb
 slice-views:     $(SLICE_VIEWS)
 
 $(SLICE)/%: export FLOW_RESULTS := $(SLICE)
@@ -92,6 +93,12 @@ $(SLICE)/place.key: $(SLICE)/floorplan.odb FORCE
 
 $(SLICE)/place.odb: $(SLICE)/place.key
 	$(call run_layout,subid_slice,place)
+
+$(SLICE)/cts.key: $(SLICE)/place.odb FORCE
+	$(call write_key,$(SLICE)/place.odb $(SLICE_FLOW) flow/subid_slice/cts.tcl)
+
+$(SLICE)/cts.odb: $(SLICE)/cts.key
+	$(call run_layout,subid_slice,cts)
 
 # One session a corner, since a session with several corners loaded writes
 # the slow corner's delays into the fast view.

@@ -1,0 +1,153 @@
+# ============================================================================
+# cts.tcl : slice clock tree and timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $results/place.odb
+read_sdc $::env(FLOW_SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The tree builder would put the eight SRAMs on a macro tree of their own and
+# clock them well before the registers around them, which costs hold buffers
+# on every SRAM input. Their clock pins leave the net now and join the
+# register tree once it stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_clocks $pin
+    $pin disconnect
+  }
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins taken off core_clk"
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Low-threshold buffers only, so that no leaf net is inverted and the tree
+# stays short. The skew bound keeps the builder from spending skew on paths,
+# and keeps every port register within the port skew of the mean arrival.
+clock_tree_synthesis \
+  -buf_list     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf     BUFx16f_ASAP7_75t_L \
+  -no_inverters \
+  -max_skew     20 \
+  -apply_ndr    root_only
+report_cts -out_file $results/cts.tree.rpt
+
+# ----------------------------------------------------------------------------
+# SRAM clocks on the register tree
+# ----------------------------------------------------------------------------
+# Leaf nets are found from the root through buffers only, so that no net
+# behind a clock gate is taken.
+set leaves {}
+set front [list [$block findNet core_clk]]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    set registers 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set master [[$load getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        foreach pin [[$load getInst] getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend next [$pin getNet]
+          }
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  set front $next
+}
+puts "cts: [llength $leaves] ungated leaf nets"
+
+# An SRAM clock pin loads 25 fF, fifty flip-flops' worth, so a leaf takes at
+# most two SRAMs and its driver is sized up to keep its slew and the latency
+# of its registers.
+set leaf_driver [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set taken [dict create]
+foreach pin $sram_clocks {
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  foreach net $leaves {
+    if {[dict exists $taken $net] && [dict get $taken $net] >= 2} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_driver [$driver getInst]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  $pin connect $best
+  dict incr taken $best
+  if {[$best_driver getMaster] ne $leaf_driver} {
+    $best_driver swapMaster $leaf_driver
+  }
+  puts [format "cts: %s on %s, driver %.1f um away" [[$pin getInst] getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets after the tree
+# ----------------------------------------------------------------------------
+# The SDC is read again so that port delays count from the registers' mean
+# clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Setup repair changes only the cells of failing paths, since sizing the
+# whole slice for slack took 38% of its cells to SLVT. Each data input
+# has a narrow window, since its delay counts from the mean arrival with the
+# late derate and its register captures with the early one, so hold is
+# repaired to zero first, setup recovered, and the margin added where setup
+# allows. The margin of 6 ps covers flat timing of the top, which reads hold
+# inside a slice 4 to 6 ps worse than the slice alone.
+repair_timing -setup -few_cells
+repair_timing -hold -allow_setup_violations
+repair_timing -setup -few_cells
+repair_timing -hold -hold_margin 6
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set report $results/cts.clock.rpt
+file delete -force $report
+foreach scene {slow fast} {
+  report_clock_latency -scenes $scene -digits 1 >> $report
+  report_clock_skew -setup -scenes $scene -digits 1 >> $report
+  report_clock_skew -hold -scenes $scene -digits 1 >> $report
+}
+report_checks -path_delay max -group_path_count 10 -format end > $results/cts.endpoints.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $results/cts.timing.rpt
+report_checks -path_delay min -fields {slew cap fanout} -digits 1 > $results/cts.hold.rpt
+write_figures $results cts
+save_stage $results cts
