@@ -24,7 +24,7 @@ TOP_FLOW    := $(COMMON_FLOW) flow/subid_top/setup.tcl $(wildcard constraints/su
 
 export FLOW_PLATFORM := $(PLATFORM)
 
-.PHONY: all synth slice-floorplan slice-place slice-cts slice-views top-floorplan top-place
+.PHONY: all synth slice-floorplan slice-place slice-cts slice-route slice-views top-floorplan top-place
 .PHONY: pictures check clean fill-test ci FORCE
 
 all: slice-views top-place pictures check
@@ -76,6 +76,7 @@ $(SYNTHDIR)/subid_top/synth.v: $(SYNTHDIR)/subid_top/synth.key
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-place:     $(SLICE)/place.odb
 slice-cts:       $(SLICE)/cts.odb
+slice-route:     $(SLICE)/route.odb
 slice-views:     $(SLICE_VIEWS)
 
 $(SLICE)/%: export FLOW_RESULTS := $(SLICE)
@@ -99,6 +100,12 @@ $(SLICE)/cts.key: $(SLICE)/place.odb FORCE
 
 $(SLICE)/cts.odb: $(SLICE)/cts.key
 	$(call run_layout,subid_slice,cts)
+
+$(SLICE)/route.key: $(SLICE)/cts.odb FORCE
+	$(call write_key,$(SLICE)/cts.odb $(SLICE_FLOW) flow/subid_slice/route.tcl)
+
+$(SLICE)/route.odb: $(SLICE)/route.key
+	$(call run_layout,subid_slice,route)
 
 # One session a corner, since a session with several corners loaded writes
 # the slow corner's delays into the fast view.
