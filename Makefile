@@ -6,6 +6,7 @@ include tools/flow.mk
 
 BUILD    ?= build
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+PYTHON   ?= $(or $(PYTHON_EXE),python3)
 SYNTHDIR := $(BUILD)/synth
 SLICE    := $(BUILD)/subid_slice
 TOP      := $(BUILD)/subid_top
@@ -24,7 +25,7 @@ TOP_FLOW    := $(COMMON_FLOW) flow/subid_top/setup.tcl $(wildcard constraints/su
 
 export FLOW_PLATFORM := $(PLATFORM)
 
-.PHONY: all synth slice-floorplan slice-place slice-cts slice-route slice-views top-floorplan top-place
+.PHONY: all synth slice-floorplan slice-place slice-cts slice-route slice-final slice-gds slice-views top-floorplan top-place
 .PHONY: pictures check clean fill-test ci FORCE
 
 all: slice-views top-place pictures check
@@ -77,6 +78,8 @@ slice-floorplan: $(SLICE)/floorplan.odb
 slice-place:     $(SLICE)/place.odb
 slice-cts:       $(SLICE)/cts.odb
 slice-route:     $(SLICE)/route.odb
+slice-final:     $(SLICE)/final.odb
+slice-gds:       $(SLICE)/final.gds
 slice-views:     $(SLICE_VIEWS)
 
 $(SLICE)/%: export FLOW_RESULTS := $(SLICE)
@@ -106,6 +109,26 @@ $(SLICE)/route.key: $(SLICE)/cts.odb FORCE
 
 $(SLICE)/route.odb: $(SLICE)/route.key
 	$(call run_layout,subid_slice,route)
+
+$(SLICE)/final.key: $(SLICE)/route.odb FORCE
+	$(call write_key,$(SLICE)/route.odb $(SLICE_FLOW) flow/subid_slice/final.tcl)
+
+$(SLICE)/final.odb: $(SLICE)/final.key
+	$(call run_layout,subid_slice,final)
+
+$(SLICE)/final.def $(SLICE)/final.v $(foreach corner,$(CORNERS),$(SLICE)/final_$(corner).spef): $(SLICE)/final.odb
+
+# The kit has no layout for the table SRAM, which stays an empty cell. The
+# merge fails on any other cell without a layout.
+$(SLICE)/final.gds: $(SLICE)/final.def flow/common/gds.py
+	@echo "gds: subid_slice"
+	@$(PYTHON) flow/common/gds.py \
+	  --def $(SLICE)/final.def \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(PLATFORM)/lef/fakeram_256x128.lef \
+	  --gds $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  --allow-empty fakeram_256x128 \
+	  --out $@ > $(SLICE)/gds.log 2>&1 || (tail -n 20 $(SLICE)/gds.log; exit 1)
 
 # One session a corner, since a session with several corners loaded writes
 # the slow corner's delays into the fast view.

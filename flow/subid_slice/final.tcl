@@ -1,0 +1,53 @@
+# ============================================================================
+# final.tcl : slice extraction, netlist and timing at both corners
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $results/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# ----------------------------------------------------------------------------
+# Layout and netlist
+# ----------------------------------------------------------------------------
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches. The netlist leaves out fillers and taps, which have no
+# function and no simulation model.
+save_stage $results final
+write_verilog -remove_cells {FILLER* TAPCELL*} $results/final.v
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The kit has one set of extraction rules, so every corner takes the same
+# parasitics under its own name.
+# The lowest pin of each upper SRAM lies 48 nm from the obstruction of the
+# SRAM below it, and its wire touches that SRAM's ground, so extraction keeps
+# its result despite connection faults. The router's report lists them.
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+foreach corner {slow fast typical} {
+  write_spef $results/final_$corner.spef
+}
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+foreach corner $corners {
+  read_spef -corner $corner $results/final_$corner.spef
+}
+report_checks -path_delay max -group_path_count 10 -format end > $results/final.endpoints.rpt
+report_checks -path_delay min -group_path_count 10 -format end > $results/final.hold.endpoints.rpt
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > $results/final.timing.rpt
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1 > $results/final.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/final.electrical.rpt
+
+set report $results/final.clock.rpt
+file delete -force $report
+foreach scene {slow fast} {
+  report_clock_latency -scenes $scene -digits 1 >> $report
+  report_clock_skew -setup -scenes $scene -digits 1 >> $report
+  report_clock_skew -hold -scenes $scene -digits 1 >> $report
+}
+write_figures $results final
