@@ -116,7 +116,7 @@ $(SLICE)/final.key: $(SLICE)/route.odb FORCE
 $(SLICE)/final.odb: $(SLICE)/final.key
 	$(call run_layout,subid_slice,final)
 
-$(SLICE)/final.def $(SLICE)/final.v $(foreach corner,$(CORNERS),$(SLICE)/final_$(corner).spef): $(SLICE)/final.odb
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.sdc $(foreach corner,$(CORNERS),$(SLICE)/final_$(corner).spef): $(SLICE)/final.odb
 
 # The kit has no layout for the table SRAM, which stays an empty cell. The
 # merge fails on any other cell without a layout.
@@ -130,10 +130,11 @@ $(SLICE)/final.gds: $(SLICE)/final.def flow/common/gds.py
 	  --allow-empty fakeram_256x128 \
 	  --out $@ > $(SLICE)/gds.log 2>&1 || (tail -n 20 $(SLICE)/gds.log; exit 1)
 
-# One session a corner, since a session with several corners loaded writes
-# the slow corner's delays into the fast view.
-$(SLICE)/views.key: $(SLICE)/place.odb FORCE
-	$(call write_key,$(SLICE)/place.odb $(SLICE_FLOW) flow/subid_slice/abstract.tcl)
+# Views of the routed slice with its extracted parasitics, one session a
+# corner, since a session with several corners loaded writes the slow
+# corner's delays into the fast view.
+$(SLICE)/views.key: $(SLICE)/final.odb FORCE
+	$(call write_key,$(SLICE)/final.odb $(foreach corner,$(CORNERS),$(SLICE)/final_$(corner).spef) $(SLICE_FLOW) flow/subid_slice/abstract.tcl)
 
 $(SLICE)/subid_slice_%.lib: $(SLICE)/views.key
 	@echo "layout: subid_slice abstract $*"

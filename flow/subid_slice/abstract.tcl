@@ -20,12 +20,15 @@ set block_lefs {}
 set block_libs [dict create $corner {}]
 source $common/platform.tcl
 
-read_db $results/place.odb
+read_db $results/final.odb
+read_spef -corner $corner $results/final_$corner.spef
 
-# The port drivers would be counted into every arc of the view.
+# The port drivers would be counted into every arc of the view. The port
+# loads are timed right only once the parasitics are read again.
 set ::without_drivers 1
+set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
+read_spef -corner $corner $results/final_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Abstracts

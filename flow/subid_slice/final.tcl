@@ -5,8 +5,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $results/route.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 
 # ----------------------------------------------------------------------------
 # Layout and netlist
@@ -21,10 +19,10 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $results/final.v
 # Parasitics
 # ----------------------------------------------------------------------------
 # The kit has one set of extraction rules, so every corner takes the same
-# parasitics under its own name.
-# The lowest pin of each upper SRAM lies 48 nm from the obstruction of the
-# SRAM below it, and its wire touches that SRAM's ground, so extraction keeps
-# its result despite connection faults. The router's report lists them.
+# parasitics under its own name. The lowest pin of each upper SRAM lies
+# 48 nm from the obstruction of the SRAM below it, and its wire touches that
+# SRAM's ground, so extraction keeps its result despite these connection
+# faults, which the router's report lists.
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 foreach corner {slow fast typical} {
@@ -34,9 +32,18 @@ foreach corner {slow fast typical} {
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
+# The SDC picks its reference pins from the extracted arrivals, and its port
+# loads are timed right only once the parasitics are read again after it.
 foreach corner $corners {
   read_spef -corner $corner $results/final_$corner.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+foreach corner $corners {
+  read_spef -corner $corner $results/final_$corner.spef
+}
+write_sdc $results/final.sdc
+
 report_checks -path_delay max -group_path_count 10 -format end > $results/final.endpoints.rpt
 report_checks -path_delay min -group_path_count 10 -format end > $results/final.hold.endpoints.rpt
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > $results/final.timing.rpt
