@@ -5,6 +5,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $results/place.odb
+
+# Estimates of wires then foretell the extraction of the routed slice. The
+# kit's wire values alone put a descriptor input at a third of its routed
+# capacitance, and hold repair padded it for wire that was not there.
+set_extraction_rules_file $platform/rcx_patterns.rules
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -132,6 +137,41 @@ repair_timing -setup -few_cells
 repair_timing -hold -allow_setup_violations
 repair_timing -setup -few_cells
 repair_timing -hold -hold_margin 6
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every input that switches meets a buffer. Hold repair buffered most of
+# them, and the rest, which reach logic or a register directly, get one amid
+# their cells, since the pins over the SRAMs have no rows nearby.
+set port_buffer [get_lib_cells BUFx4_ASAP7_75t_R]
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL" || [$net getName] in {core_clk scan_en}} {
+    continue
+  }
+  set direct 0
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    if {![string match BUF* [[[$pin getInst] getMaster] getName]]} {
+      set direct 1
+    }
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$direct} {
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+      -location [list $x $y] -buffer_name port_buffer
+    incr buffered
+  }
+}
+puts "cts: $buffered ports buffered"
 detailed_placement
 check_placement
 

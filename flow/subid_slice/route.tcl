@@ -5,6 +5,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $results/cts.odb
+
+# Estimates of wires then foretell the extraction of the routed slice. The
+# kit's wire values alone put a descriptor input at a third of its routed
+# capacitance, and hold repair padded it for wire that was not there.
+set_extraction_rules_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -51,6 +56,24 @@ check_antennas
 # Detailed route
 # ----------------------------------------------------------------------------
 # Nothing above M6, which the top crosses on M7.
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer    M6 \
+  -output_drc           $results/route.drc.rpt \
+  -verbose              1
+
+# ----------------------------------------------------------------------------
+# Hold on extracted wires
+# ----------------------------------------------------------------------------
+# Hold into the input registers reads several picoseconds worse once routed,
+# so hold is repaired once more on the extracted wires and the router mends
+# the nets that changed. The SRAM pin faults named in final.tcl are let
+# through.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing -allow_connection_faults
+global_route -start_incremental
+repair_timing -hold -hold_margin 6
+detailed_placement
+global_route -end_incremental
 detailed_route \
   -bottom_routing_layer M2 \
   -top_routing_layer    M6 \
