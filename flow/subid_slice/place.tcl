@@ -49,9 +49,6 @@ puts "place: [buffer_tree $block scan_en BUFx4f_ASAP7_75t_R 16] buffers on scan_
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
-# Each port meets a buffer of its own, so the top sees one pin load and one
-# driver on every port, and no edge register's enable hangs on a port.
-buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
