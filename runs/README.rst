@@ -13,7 +13,9 @@ Each run that decided something is listed below, with its record. Timing is
 setup at SS (0.63 V, 100 C) with 5% OCV and 21 ps uncertainty, hold with
 ideal clocks before the clock tree. Overflow is the global router's, in
 tracks over capacity. DRC is the detailed router's count; a dash means the
-stage was not reached.
+stage was not reached. Rows of run 09 give the sign-off command's setup and
+hold on extracted wires with the clock tree built (TNS as the sum over
+failing endpoints).
 
 .. table:: Runs
 
@@ -29,6 +31,11 @@ stage was not reached.
    03   top units in regions, crossbar        global       -1.35      -0.001      -6.8      115,096       ..     12,795
         lanes, three engines a slice          route
    03   slice, three engines, pins by lane    placement    -12.95     -0.043      -6.5      540           ..     3,809
+   09   slice clock tree and first route      detailed     -50.4      -6.17       -1.3      55            8      4,150
+                                              route
+   09   slice, extraction-based estimates,    detailed     -45.7      -6.62       -0.3      37            8      4,306
+        port buffers, hold and slew on        route
+        routed wires
    ===  ====================================  ===========  =========  ==========  ========  ============  =====  ==============
 
 2 Records
@@ -45,3 +52,6 @@ stage was not reached.
   change, and the survivors.
 * ``08_coverage.rst``: the testbench revision with the table run, and line
   and branch coverage of both levels from the sign-off command.
+* ``09_slice_route.rst``: the slice's clock tree, routing, GDS and views;
+  input paths miss setup by up to 46 ps, and eight router violations remain
+  where the SRAMs of a column abut.
