@@ -63,13 +63,13 @@ detailed_route \
   -verbose              1
 
 # ----------------------------------------------------------------------------
-# Hold on extracted wires
+# Slew and hold on extracted wires
 # ----------------------------------------------------------------------------
 # Hold into the input registers reads several picoseconds worse once routed,
 # and a few long nets pass the 320 ps slew limit, so both are repaired once
 # more on the extracted wires and the router mends the nets that changed.
-# Slew keeps a tenth in hand for the nets that the router moves. The SRAM pin faults named in final.tcl are let
-# through.
+# Slew keeps a tenth in hand for the nets that the router moves. The SRAM
+# pin faults named in final.tcl are let through.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing -allow_connection_faults
 global_route -start_incremental
 repair_design -slew_margin 10
