@@ -28,7 +28,7 @@ sdc  = ["constraints/subid_slice/shift.sdc"]
 # the period for its buffer and register and leaves 70% to the top.
 [[timing.port]]
 name      = ["tap_*", "lookup_*", "bank_*", "engine_result_*", "cfg_*", "credit_return*"]
-input_ns  = [0.0, 0.496]
+input_ns  = [0.020, 0.496]
 output_ns = [0.0, 0.496]
 
 [[timing.port]]

@@ -35,8 +35,12 @@ set edge_outputs [get_ports {
   bank_rsp_valid bank_rsp_slice* bank_rsp_data*
   engine_result_valid engine_result_data* cfg_sweep_done
 }]
+# Each edge input is launched by a register of the top, whose clock-to-output
+# alone is over 30 ps at FF in every flavour used, so the earliest arrival is
+# taken as 20 ps. At 0 ps the hold padding on the inputs cost about 80 ps of
+# setup at SS. Flat timing across both levels checks the real hold margin.
 set_input_delay  {*}$core_outside -max 496 $edge_inputs
-set_input_delay  {*}$core_outside -min 0   $edge_inputs
+set_input_delay  {*}$core_outside -min 20  $edge_inputs
 set_output_delay {*}$core_outside -max 496 $edge_outputs
 set_output_delay {*}$core_outside -min 0   $edge_outputs
 
