@@ -25,6 +25,7 @@ TOP_FLOW    := $(COMMON_FLOW) flow/subid_top/setup.tcl $(wildcard constraints/su
 export FLOW_PLATFORM := $(PLATFORM)
 
 .PHONY: all synth slice-floorplan slice-place slice-views top-floorplan top-place
+.PHONY: top-cts
 .PHONY: pictures check clean fill-test ci FORCE
 
 all: slice-views top-place pictures check
@@ -127,6 +128,14 @@ $(TOP)/place.key: $(TOP)/floorplan.odb FORCE
 
 $(TOP)/place.odb: $(TOP)/place.key
 	$(call run_layout,subid_top,place)
+
+top-cts: $(TOP)/cts.odb
+
+$(TOP)/cts.key: $(TOP)/place.odb FORCE
+	$(call write_key,$(TOP)/place.odb $(SLICE_VIEWS) $(TOP_FLOW) flow/subid_top/cts.tcl)
+
+$(TOP)/cts.odb: $(TOP)/cts.key
+	$(call run_layout,subid_top,cts)
 
 # ----------------------------------------------------------------------------
 # Pictures
