@@ -13,9 +13,9 @@ if {$level eq "subid_slice"} {
   }
 } else {
   set sides {
-    north {desc_* core_clk core_rst_n scan_en}
+    north {desc_* core_rst_n scan_en}
     south {result_* punt_*}
-    west  {ring_* scan_in* scan_out*}
+    west  {ring_* scan_in* scan_out* core_clk}
   }
 }
 set layers {north M5 south M5 east M4 west M4}

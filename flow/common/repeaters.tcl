@@ -235,3 +235,149 @@ proc plan_run {block net strips master reach spacing} {
   $load connect $feed
   return [concat [list $net] $trunk]
 }
+
+# ----------------------------------------------------------------------------
+# Detours over the blocks
+# ----------------------------------------------------------------------------
+# Every crossbar pin of a block sits on its edge along the spine, and the
+# spine's vertical tracks hold about half of the wires that pass it beside
+# the middle rows. A pin on such an edge therefore leaves the spine at the
+# strip nearest to it, and a wire to any other strip turns out of the spine
+# there and crosses the blocks between on M7, through a repeater in each
+# strip on its way at one x. That x is the far end's, kept at least some
+# distance off the spine and spread, so that the turns fan out along the
+# strip.
+
+# The block of an iterm on the edge that faces the spine, or NULL.
+proc spine_block {iterm spine_x0 spine_x1} {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    return "NULL"
+  }
+  lassign [$iterm getAvgXY] ok x y
+  if {abs($x - $spine_x0) < 1000 || abs($x - $spine_x1) < 1000} {
+    return $inst
+  }
+  return "NULL"
+}
+
+# Strip where a pin on a block's spine edge leaves the spine.
+proc exit_strip {strips iterm} {
+  set bbox [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] ok x y
+  if {$y - [$bbox yMin] < [$bbox yMax] - $y} {
+    return [strip_of $strips $x [expr {[$bbox yMin] - 1}]]
+  }
+  return [strip_of $strips $x [expr {[$bbox yMax] + 1}]]
+}
+
+# An x over the blocks on the far end's side of the spine, at least the
+# given offset from it. Turns that the offset moves are spread over 32
+# steps of a micron, counted for each strip and side.
+set detour_counts [dict create]
+
+proc detour_x {x spine_x0 spine_x1 offset strip} {
+  global detour_counts
+  set left [expr {$x < ($spine_x0 + $spine_x1) / 2}]
+  dict incr detour_counts "$strip $left"
+  set spread [expr {([dict get $detour_counts "$strip $left"] % 32) * 1000}]
+  if {$left} {
+    return [expr {min($x, $spine_x0 - $offset - $spread)}]
+  }
+  return [expr {max($x, $spine_x1 + $offset + $spread)}]
+}
+
+# Repeaters from strip from to strip to, both included, at one x. Returns
+# the last repeater's net and the nets between repeaters.
+proc detour_chain {block master strips name net x from to} {
+  set step [expr {$to > $from ? 1 : -1}]
+  set drops {}
+  for {set strip $from} {1} {incr strip $step} {
+    set net [new_repeater $block $master ${name}_detour_$strip $x [strip_middle $strips $strip] $net]
+    if {$strip == $to} {
+      break
+    }
+    lappend drops $net
+  }
+  return [list $net $drops]
+}
+
+# Plans the detours of one net. Returns the nets that the plan fixes and,
+# among them, the drops between strips, or nothing for a net that needs
+# no detour.
+proc plan_detours {block net strips master spine_x0 spine_x1 offset} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return {}
+  }
+  set edges {}
+  foreach iterm [$net getITerms] {
+    if {[spine_block $iterm $spine_x0 $spine_x1] ne "NULL"} {
+      lappend edges $iterm
+    }
+  }
+  if {[llength $edges] == 0} {
+    return {}
+  }
+  set name  [$net getName]
+  set fixed {}
+  set drops {}
+
+  if {[spine_block $driver $spine_x0 $spine_x1] ne "NULL"} {
+    # A block drives cells: the wire leaves the spine at the block's exit
+    # strip and runs at the cells' x to each other strip.
+    set home [exit_strip $strips $driver]
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        return {}
+      }
+      lassign [$iterm getAvgXY] ok x y
+      set strip [strip_of $strips $x $y]
+      if {$strip >= 0 && $strip != $home} {
+        dict lappend groups $strip $iterm
+      }
+    }
+    dict for {strip loads} $groups {
+      set step [expr {$strip > $home ? 1 : -1}]
+      set x [detour_x [load_x $loads] $spine_x0 $spine_x1 $offset $home]
+      lassign [detour_chain $block $master $strips ${name}_$strip $net $x $home [expr {$strip - $step}]] last chain
+      move_loads $loads $last
+      lappend fixed {*}$chain $last
+      lappend drops {*}$chain $last
+    }
+  } else {
+    # A cell drives block pins: each group of pins with one exit strip is
+    # reached from its own chain at the driver's x.
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set home [strip_of $strips $driver_x $driver_y]
+    if {$home < 0} {
+      return {}
+    }
+    set groups [dict create]
+    foreach iterm $edges {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set strip [exit_strip $strips $iterm]
+      if {$strip != $home} {
+        dict lappend groups $strip $iterm
+      }
+    }
+    dict for {strip pins} $groups {
+      set step [expr {$strip > $home ? 1 : -1}]
+      set x [detour_x $driver_x $spine_x0 $spine_x1 $offset $strip]
+      lassign [detour_chain $block $master $strips ${name}_$strip $net $x [expr {$home + $step}] $strip] last chain
+      move_loads $pins $last
+      lappend fixed {*}$chain $last
+      lappend drops {*}$chain
+    }
+  }
+  if {[llength $fixed] > 0} {
+    lappend fixed $net
+  }
+  return [list $fixed $drops]
+}

@@ -57,10 +57,12 @@ dict for {unit patterns} $units {
 # ----------------------------------------------------------------------------
 # Pin groups
 # ----------------------------------------------------------------------------
-# Descriptor and core clock north, result and punt south. The ring, its clock
-# and reset and the top's own scan chains stand on the west edge beside the
-# south band, where the ring node is placed. The scan pins of each slice row
-# stand on the west edge beside the channel or band above that row.
+# Descriptor north, result and punt south. The ring, its clock and reset and
+# the top's own scan chains stand on the west edge beside the south band,
+# where the ring node is placed. The scan pins of each slice row stand on the
+# west edge beside the channel or band above that row. The core clock enters
+# on the west edge at the centre channel, nearest to the middle of its
+# sinks, since from the north edge its root wire alone took 500 ps.
 proc port_names {block patterns} {
   set names {}
   foreach port [$block getBTerms] {
@@ -76,7 +78,7 @@ proc port_names {block patterns} {
   }
   return $names
 }
-set north [port_names $block {desc_* core_clk core_rst_n scan_en}]
+set north [port_names $block {desc_* core_rst_n scan_en}]
 set south [port_names $block {result_* punt_*}]
 set ring  [port_names $block {ring_* scan_in?0? scan_in?1? scan_out?0? scan_out?1?}]
 
@@ -214,6 +216,10 @@ for {set row 0} {$row < 4} {incr row} {
   set_io_pin_constraint -pin_names $names -region left:$low-$high
   lappend placed {*}$names
 }
+set low  [expr {[lindex $row_y 2] + $slice_height + $halo}]
+set high [expr {[lindex $row_y 1] - $halo}]
+set_io_pin_constraint -pin_names core_clk -region left:$low-$high
+lappend placed core_clk
 foreach port [port_names $block *] {
   if {$port ni $placed} {
     error "floorplan: port $port has no edge"

@@ -81,6 +81,39 @@ set reach     [expr {round(60.0 * $dbu)}]
 set spacing   [expr {round(120.0 * $dbu)}]
 set trunks    {}
 set runs      {}
+
+# Crossbar nets go first, since the spine beside the middle rows cannot
+# hold them all. The turns keep 6 um off the spine.
+set spine_x0 0
+set spine_x1 [[$block getDieArea] xMax]
+set middle   [expr {$spine_x1 / 2}]
+foreach inst $slices {
+  set bbox [$inst getBBox]
+  if {[$bbox xMax] < $middle} {
+    set spine_x0 [expr {max($spine_x0, [$bbox xMax])}]
+  } else {
+    set spine_x1 [expr {min($spine_x1, [$bbox xMin])}]
+  }
+}
+set offset  [expr {round(6.0 * $dbu)}]
+set drops   {}
+set detours 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set plan [plan_detours $block $net $strips $repeater $spine_x0 $spine_x1 $offset]
+  if {[llength $plan] > 0} {
+    lassign $plan fixed dropped
+    lappend drops {*}$dropped
+    incr detours
+    foreach fixed_net $fixed {
+      $fixed_net setDoNotTouch 1
+    }
+  }
+}
+puts "place: $detours crossbar nets turn out of the spine, [llength $drops] drops over the slices"
+
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
     continue
@@ -95,7 +128,7 @@ foreach net [$block getNets] {
 foreach net [concat $trunks $runs] {
   $net setDoNotTouch 1
 }
-set_net_routing -layers M6-M7 [get_nets [lmap net [concat $trunks $runs] { $net getName }]]
+set_net_routing -layers M6-M7 [get_nets [lmap net [concat $trunks $runs $drops] { $net getName }]]
 puts "place: [llength $trunks] planned stretches, [llength $runs] along a channel or band"
 puts "place: [adopt_new_cells $block] new cells join their fences"
 
