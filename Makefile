@@ -5,6 +5,7 @@
 include tools/flow.mk
 
 BUILD    ?= build
+PYTHON   ?= $(or $(PYTHON_EXE),python3)
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 SYNTHDIR := $(BUILD)/synth
 SLICE    := $(BUILD)/subid_slice
@@ -25,7 +26,7 @@ TOP_FLOW    := $(COMMON_FLOW) flow/subid_top/setup.tcl $(wildcard constraints/su
 export FLOW_PLATFORM := $(PLATFORM)
 
 .PHONY: all synth slice-floorplan slice-place slice-views top-floorplan top-place
-.PHONY: top-cts
+.PHONY: top-cts top-route top-final top-gds
 .PHONY: pictures check clean fill-test ci FORCE
 
 all: slice-views top-place pictures check
@@ -136,6 +137,44 @@ $(TOP)/cts.key: $(TOP)/place.odb FORCE
 
 $(TOP)/cts.odb: $(TOP)/cts.key
 	$(call run_layout,subid_top,cts)
+
+top-route: $(TOP)/route.odb
+
+$(TOP)/route.key: $(TOP)/cts.odb FORCE
+	$(call write_key,$(TOP)/cts.odb $(SLICE_VIEWS) $(TOP_FLOW) flow/subid_top/route.tcl)
+
+$(TOP)/route.odb: $(TOP)/route.key
+	$(call run_layout,subid_top,route)
+
+top-final: $(TOP)/final.odb
+
+$(TOP)/final.key: $(TOP)/route.odb FORCE
+	$(call write_key,$(TOP)/route.odb $(SLICE_VIEWS) $(TOP_FLOW) flow/subid_top/final.tcl)
+
+$(TOP)/final.odb: $(TOP)/final.key
+	$(call run_layout,subid_top,final)
+
+$(TOP)/final.v $(TOP)/final.def $(TOP)/final_slow.spef $(TOP)/final_fast.spef: $(TOP)/final.odb
+
+# ----------------------------------------------------------------------------
+# Top GDS
+# ----------------------------------------------------------------------------
+# The slices take their drawing from the slice's GDS. Until that exists they
+# stay empty cells and the merge says so. The kit has no layout for the
+# table SRAM inside them.
+SLICE_GDS := $(wildcard $(SLICE)/final.gds)
+
+top-gds: $(TOP)/final.gds
+
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE_GDS) flow/common/gds.py
+	@echo "gds: subid_top$(if $(SLICE_GDS),, without the slice's GDS)"
+	@$(PYTHON) flow/common/gds.py \
+	  --def $(TOP)/final.def \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(abspath $(SLICE)/subid_slice.lef) \
+	  --gds $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(SLICE_GDS) \
+	  --allow-empty fakeram_256x128 $(if $(SLICE_GDS),,subid_slice) \
+	  --out $@ > $(TOP)/gds.log 2>&1 || (tail -n 20 $(TOP)/gds.log; exit 1)
 
 # ----------------------------------------------------------------------------
 # Pictures

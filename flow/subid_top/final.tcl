@@ -1,0 +1,56 @@
+# ============================================================================
+# final.tcl : top extraction, final timing and hand-off views
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $results/route.odb
+
+# ----------------------------------------------------------------------------
+# Layout and netlist
+# ----------------------------------------------------------------------------
+# Database and DEF are saved ahead of extraction. Fill and taps carry no
+# logic and stay out of the netlist.
+save_stage $results final
+write_verilog -remove_cells {FILLER* TAPCELL*} $results/final.v
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The kit's rules hold one model, so both corners get the same wires and
+# differ in their cells alone. Each corner still gets a file of its own.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner $corners {
+  write_spef $results/final_$corner.spef
+}
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+# The SDC takes its port references from the extracted clock arrivals, and
+# the port loads count only once the parasitics are read after it.
+foreach corner $corners {
+  read_spef -corner $corner $results/final_$corner.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $results/final_$corner.spef
+}
+write_sdc $results/final.sdc
+
+report_checks -path_delay max -group_path_count 10 -format end > $results/final.endpoints.rpt
+report_checks -path_delay min -group_path_count 10 -format end > $results/final.hold.endpoints.rpt
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > $results/final.timing.rpt
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1 > $results/final.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/final.electrical.rpt
+
+set report $results/final.clock.rpt
+close [open $report w]
+foreach corner $corners {
+  report_clock_latency -corner $corner -include_internal_latency -digits 1 >> $report
+  report_clock_skew -setup -corner $corner -include_internal_latency -digits 1 >> $report
+  report_clock_skew -hold -corner $corner -include_internal_latency -digits 1 >> $report
+}
+write_figures $results final
