@@ -29,6 +29,14 @@ stage was not reached.
    03   top units in regions, crossbar        global       -1.35      -0.001      -6.8      115,096       ..     12,795
         lanes, three engines a slice          route
    03   slice, three engines, pins by lane    placement    -12.95     -0.043      -6.5      540           ..     3,809
+   10   top: crossbar pins leave the spine   global       -1.6       -0.002      -7.1      86,394        ..     12,502
+        at the nearest strip, cross the      route
+        slices on M7; core clock west
+   10   top, routed slice views              global       +11.3      0.0         -7.5      84,088        ..     13,077
+                                              route
+   10   top clock tree, gate copy in each    clock tree,  -342.9     -279.7      -239.0    117,940       ..     14,759
+        fence, routed slice views            global
+                                              route
    ===  ====================================  ===========  =========  ==========  ========  ============  =====  ==============
 
 2 Records
@@ -45,3 +53,7 @@ stage was not reached.
   change, and the survivors.
 * ``08_coverage.rst``: the testbench revision with the table run, and line
   and branch coverage of both levels from the sign-off command.
+* ``10_top_congestion.rst``: the top's crossbar wires taken out of the
+  spine over the slices on M7, the first clock tree of the top with a gate
+  copy in each fence, and why the overflow left (4.21% at placement, 8.79%
+  after the tree) still bars detailed routing.
