@@ -77,19 +77,44 @@ puts "cts: $gate_copies clock gate copies, one for each further fence"
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Clock root
+# ----------------------------------------------------------------------------
+# The tree builder puts its root amid the sinks, near the die centre, and
+# the port's driver then pulls 76 fF of wire with a 580 ps slew. A BUFx24
+# right at the port on the west edge drives that wire instead.
+set port   [$block findBTerm core_clk]
+set source [$port getNet]
+set root   [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] core_clk_root]
+set trunk  [odb::dbNet_create $block core_clk_root]
+foreach iterm [$source getITerms] {
+  $iterm disconnect
+  $iterm connect $trunk
+}
+[$root findITerm A] connect $source
+[$root findITerm Y] connect $trunk
+$root setLocation [expr {[[$port getBBox] xMax] + 2000}] [[$port getBBox] yMin]
+$root setPlacementStatus PLACED
+puts "cts: [adopt_new_cells $block] new cells join their fences"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 # Each slice's core_clk pin is a sink whose Liberty view carries the slice's
 # own tree as its clock tree path, so the top tree reaches that pin earlier
 # than its own registers by the slice's insertion delay. The skew bound
-# stays under the 30 ps that port registers may differ.
+# stays under the 30 ps that port registers may differ. Without a bound on
+# the distance between its cells the builder crossed a slice row on M7 in
+# one stage of up to 185 ps. With 80 um and the root buffer, skew at SS
+# with the slices' trees fell from 519 to 340 ps on one placement.
 set_cts_config \
   -root_buf  BUFx24_ASAP7_75t_L \
   -buf_list  {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 clock_tree_synthesis \
-  -sink_clustering_size 24 \
+  -sink_clustering_size         24 \
   -sink_clustering_max_diameter 40 \
-  -max_skew 25
+  -distance_between_buffers     80 \
+  -max_skew                     25
 puts "cts: [adopt_new_cells $block] new cells join their fences"
 detailed_placement
 
