@@ -131,7 +131,13 @@ core_clk are listed below.
    and a gate copy in each fence         committed    697 - 883        186       68,557
    ``make top-cts``, placed slice views  step a       825 - 1,198      373       71,455
    ``make top-cts``, routed slice views  step d       720 - 1,316      596       65,573
+   and a root buffer at the port,        step d       453 - 910        458       68,262
+   stages bounded to 80 um
    ====================================  ===========  ===============  ========  ========
+
+The tree builder's latency counts the slices' pins without their own
+trees. Counted with them, at SS, the spread is 864 to 1,390 ps before the
+root buffer and 615 to 951 ps (335 ps) after it.
 
 With the placed slice's views, each slice's core_clk pin is its whole
 unbuffered clock net (975 fF, no insertion delay), and a BUFx24 drives it
@@ -142,26 +148,11 @@ top's registers, and the repair after the tree chased that: setup WNS
 
 The routed slice's views give its tree as 201 to 308 ps of insertion delay
 behind a 2.5 fF pin, and the slices are now reached early, as they should
-be. The tree itself is still poor on step d. The figures after the tree and
-its repair are listed below.
-
-.. table:: After the tree, step d, routed slice views
-
-   =============================  ==========================================
-   Figure                         Value
-   =============================  ==========================================
-   core_clk latency at registers  864 - 1,390 ps (slices' trees counted)
-   setup WNS / TNS at SS          -342.9 ps / -279.7 ns
-   hold WNS                       -239.0 ps
-   hold buffers                   about 12,200
-   cells                          77,550
-   global route after the tree    117,940 tracks, 8.79% of gcells
-   =============================  ==========================================
-
-The latest register path shows two faults. The clock port's wire runs from
-the west edge to a root buffer near the die centre (76 fF, 580 ps slew, and
-336 ps in the root buffer), and three stages cross a slice row on M7 with
-no buffer between (115 to 185 ps each)::
+be. The tree of the stock settings was still poor on step d. Its latest
+register path showed two faults. The clock port's wire ran from the west
+edge to a root buffer near the die centre (76 fF, 580 ps slew, and 376 ps
+in the root buffer), and single stages crossed a slice row on M7 with no
+buffer between (115 to 185 ps each)::
 
    core_clk (in)                          76.4 fF  582.8  177.3
    clkbuf_0_core_clk/Y     BUFx24                   53.0  376.5
@@ -170,15 +161,35 @@ no buffer between (115 to 185 ps each)::
    ...
    u_request_crossbar.g_queue[6]...q[24]/CLK               1389.6
 
-Hold repair then padded the paths between early and late branches with
-about 12,000 buffers, which doubled the overflow against the placement.
-The next step is a root buffer at the port and a trunk with a buffer in
-each channel that it crosses, built before the tree.
+A BUFx24 at the port and a bound of 80 um between the tree's cells
+(commit d22ecbe) mended both. The figures after the tree and its repair
+are listed below.
+
+.. table:: After the tree and its repair, step d, routed slice views
+
+   ==============================  ======================  ======================
+   Figure                          Stock settings          Root buffer, 80 um
+   ==============================  ======================  ======================
+   core_clk latency at SS, with    864 - 1,390 ps          615 - 951 ps
+   the slices' trees
+   setup WNS / TNS at SS           -342.9 ps / -279.7 ns   -147.5 ps / -44.3 ns
+   hold WNS                        -239.0 ps               -125.9 ps
+   hold buffers                    12,157                  2,338
+   cells                           77,550                  67,073
+   global route after the tree     117,940, 8.79%          106,606, 8.27%
+   ==============================  ======================  ======================
+
+The skew that is left lies between the crossbar's gated registers, which
+come last, and the rest. The worst setup paths are clock gating checks of
+the gate copies, whose enables come from the slices' pins. Hold repair
+still adds 2,338 buffers, and the clock nets keep double spacing, so the
+overflow after the tree is about twice that after placement in gcells
+over (``pictures/10_top_congestion_cts.png``).
 
 6 Not done
 ==========
 
 No detailed routing was started, since ``flow/subid_top/route.tcl`` stops
-after the global route above 0.1% of gcells over (last run: 8.79%). Extraction, the final
+after the global route above 0.1% of gcells over (last run: 8.27%). Extraction, the final
 views, the top's GDS and the sign-off run on a routed top were therefore not
 reached. Hold was not judged at FF.

@@ -37,6 +37,9 @@ stage was not reached.
    10   top clock tree, gate copy in each    clock tree,  -342.9     -279.7      -239.0    117,940       ..     14,759
         fence, routed slice views            global
                                               route
+   10   clock root buffer at the port,       clock tree,  -147.5     -44.3       -125.9    106,606       ..     13,868
+        tree stages within 80 um             global
+                                              route
    ===  ====================================  ===========  =========  ==========  ========  ============  =====  ==============
 
 2 Records
@@ -55,5 +58,5 @@ stage was not reached.
   and branch coverage of both levels from the sign-off command.
 * ``10_top_congestion.rst``: the top's crossbar wires taken out of the
   spine over the slices on M7, the first clock tree of the top with a gate
-  copy in each fence, and why the overflow left (4.21% at placement, 8.79%
+  copy in each fence, and why the overflow left (4.21% at placement, 8.27%
   after the tree) still bars detailed routing.
