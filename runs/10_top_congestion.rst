@@ -184,7 +184,9 @@ come last, and the rest. The worst setup paths are clock gating checks of
 the gate copies, whose enables come from the slices' pins. Hold repair
 still adds 2,338 buffers, and the clock nets keep double spacing, so the
 overflow after the tree is about twice that after placement in gcells
-over (``pictures/10_top_congestion_cts.png``).
+over (``pictures/10_top_congestion_cts.png``). Double spacing on the root
+nets alone (``-apply_ndr root_only``) gave 115,399 tracks over in 7.95% of
+gcells, no clear gain, and was not kept.
 
 6 Not done
 ==========
