@@ -19,24 +19,35 @@ failing endpoints).
 
 .. table:: Runs
 
-   ===  ====================================  ===========  ============  ==========  ========  ============  =====  ==============
-   Run  Change                                Stage        WNS (ps)      TNS (ns)    Hold      Overflow      DRC    Cell area
-                                                                                     (ps)                           (um2)
-   ===  ====================================  ===========  ============  ==========  ========  ============  =====  ==============
-   01   first synthesis, both levels,         synthesis    met (est.)    ..          ..        ..            ..     slice 2,385,
-        ENGINES_PER_SLICE = 2                                                                                       top 8,830
-   02   first placement, slice                placement    -4.6          -0.005      -9.0      768           ..     2,889
-   02   first placement, top                  global       -219          -111.5      -6.6      790,889       ..     13,214
-                                              route
-   03   top units in regions, crossbar        global       -1.35         -0.001      -6.8      115,096       ..     12,795
-        lanes, three engines a slice          route
-   03   slice, three engines, pins by lane    placement    -12.95        -0.043      -6.5      540           ..     3,809
-   09   slice clock tree and first route      detailed     -50.4         -6.17       -1.3      55            8      4,150
-                                              route
-   09   slice, extraction-based estimates,    detailed     -45.7         -6.62       -0.3      37            8      4,306
-        port buffers, hold and slew on        route
+   ===  ======================================  ===========  ============  ==========  ========  ============  =====  ==============
+   Run  Change                                  Stage        WNS (ps)      TNS (ns)    Hold      Overflow      DRC    Cell area
+                                                                                       (ps)                           (um2)
+   ===  ======================================  ===========  ============  ==========  ========  ============  =====  ==============
+   01   first synthesis, both levels,           synthesis    met (est.)    ..          ..        ..            ..     slice 2,385,
+        ENGINES_PER_SLICE = 2                                                                                         top 8,830
+   02   first placement, slice                  placement    -4.6          -0.005      -9.0      768           ..     2,889
+   02   first placement, top                    global       -219          -111.5      -6.6      790,889       ..     13,214
+                                                route
+   03   top units in regions, crossbar          global       -1.35         -0.001      -6.8      115,096       ..     12,795
+        lanes, three engines a slice            route
+   03   slice, three engines, pins by lane      placement    -12.95        -0.043      -6.5      540           ..     3,809
+   09   slice clock tree and first route        detailed     -50.4         -6.17       -1.3      55            8      4,150
+                                                route
+   09   slice, extraction-based estimates,      detailed     -45.7         -6.62       -0.3      37            8      4,306
+        port buffers, hold and slew on          route
         routed wires
-   ===  ====================================  ===========  ============  ==========  ========  ============  =====  ==============
+   10   top: crossbar pins leave the spine      global       -1.6          -0.002      -7.1      86,394        ..     12,502
+        at the nearest strip, cross the         route
+        slices on M7; core clock west
+   10   top, routed slice views                 global       +11.3         0.0         -7.5      84,088        ..     13,077
+                                                route
+   10   top clock tree, gate copy in each       clock tree,  -342.9        -279.7      -239.0    117,940       ..     14,759
+        fence, routed slice views               global
+                                                route
+   10   clock root buffer at the port,          clock tree,  -147.5        -44.3       -125.9    106,606       ..     13,868
+        tree stages within 80 um                global
+                                                route
+   ===  ======================================  ===========  ============  ==========  ========  ============  =====  ==============
 
 2 Records
 =========
@@ -55,3 +66,7 @@ failing endpoints).
 * ``09_slice_route.rst``: the slice's clock tree, routing, GDS and views;
   input paths miss setup by up to 46 ps, and eight router violations remain
   where the SRAMs of a column abut.
+* ``10_top_congestion.rst``: the top's crossbar wires taken out of the
+  spine over the slices on M7, the first clock tree of the top with a gate
+  copy in each fence, and why the overflow left (4.21% at placement, 8.27%
+  after the tree) still bars detailed routing.
