@@ -66,13 +66,15 @@ detailed_route \
 # Slew and hold on extracted wires
 # ----------------------------------------------------------------------------
 # Hold into the input registers reads several picoseconds worse once routed,
-# and a few long nets pass the 320 ps slew limit, so both are repaired once
+# a few long nets pass the 320 ps slew limit, and setup on the descriptor
+# registers' fan-out reads about 20 ps worse, so all three are repaired once
 # more on the extracted wires and the router mends the nets that changed.
 # Slew keeps a tenth in hand for the nets that the router moves. The SRAM
 # pin faults named in final.tcl are let through.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing -allow_connection_faults
 global_route -start_incremental
 repair_design -slew_margin 10
+repair_timing -setup
 repair_timing -hold -hold_margin 6
 detailed_placement
 global_route -end_incremental
