@@ -19,7 +19,9 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $results/final.v
 # ----------------------------------------------------------------------------
 # The kit's rules hold one model, so both corners get the same wires and
 # differ in their cells alone. Each corner still gets a file of its own.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# A top routed while it still overflows keeps shorts and opens, which the
+# router's report lists; extraction then goes on past them.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 foreach corner $corners {
   write_spef $results/final_$corner.spef
 }

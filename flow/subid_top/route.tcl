@@ -26,16 +26,19 @@ global_route \
   -congestion_report_file $results/route.congestion.rpt
 write_congestion $results route {M2 M3 M4 M5 M6 M7}
 
-# Detailed routing of a die that still overflows runs for hours and ends
-# with violations by the hundred thousand, so the stage stops here with
-# its map and database. Up to a tenth of a percent of the gcells may
-# overflow, which the detailed router clears on its own.
+# Detailed routing of a die that still overflows ends with violations by
+# the hundred thousand, and its later passes only trade one for another. Such
+# a die is routed with two passes, for a database to measure and to hand
+# over as it stands; up to a tenth of a percent of the gcells over gets the
+# router's full schedule.
 set handle [open $results/route.congestion]
 regexp {all\s+overflow\s+(\d+) tracks\s+gcells over\s+([0-9.]+)%} [read $handle] -> overflow share
 close $handle
+save_stage $results route_global
+set route_passes {}
 if {$share > 0.1} {
-  save_stage $results route_global
-  error "route: $overflow tracks over in $share% of the gcells; no detailed routing"
+  puts "route: $overflow tracks over in $share% of the gcells; detailed routing with two passes"
+  set route_passes {-droute_end_iter 2}
 }
 
 # ----------------------------------------------------------------------------
@@ -58,7 +61,7 @@ detailed_route \
   -bottom_routing_layer M2 \
   -top_routing_layer    M7 \
   -output_drc           $results/route.drc.rpt \
-  -droute_time_limit    5400
+  {*}$route_passes
 
 # ----------------------------------------------------------------------------
 # Fill
