@@ -23,16 +23,18 @@ foreach net [$block getNets] {
     continue
   }
   incr wired
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      set layer [[[$shape getTechVia] getTopLayer] getRoutingLevel]
-    } else {
-      set layer [[$shape getTechLayer] getRoutingLevel]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set highest 0
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set highest [expr {max($highest, [[[$decoder getTechVia] getTopLayer] getRoutingLevel])}]
+    } elseif {[$decoder getLayer] ne "NULL"} {
+      set highest [expr {max($highest, [[$decoder getLayer] getRoutingLevel])}]
     }
-    if {$layer > $top_level} {
-      lappend high [$net getName]
-      break
-    }
+  }
+  if {$highest > $top_level} {
+    lappend high [$net getName]
   }
 }
 foreach port [$block getBTerms] {
