@@ -67,3 +67,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Inputs left unread
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["lookup_rsp_data[0]"]
+reason = "the entry's spare bit, returned with every response and unused in the base design; the generation-bit ECO compares it"
+
+[[allow]]
+what   = "unread_input"
+names  = ["tap_data[22]", "tap_data[23]", "tap_data[24]", "tap_data[26]", "tap_data[27]", "tap_data[28]", "tap_data[29]"]
+reason = "descriptor flags that classification does not read: outer tag and inner tag present, DHCP, and the four reserved flags"
