@@ -117,7 +117,9 @@ $(SLICE)/final.key: $(SLICE)/route.odb FORCE
 $(SLICE)/final.odb: $(SLICE)/final.key
 	$(call run_layout,subid_slice,final)
 
-$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.sdc $(foreach corner,$(CORNERS),$(SLICE)/final_$(corner).spef): $(SLICE)/final.odb
+# The empty recipe makes make read the files' dates again once the database
+# is rebuilt, so that the GDS and views that follow are redone.
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.sdc $(foreach corner,$(CORNERS),$(SLICE)/final_$(corner).spef): $(SLICE)/final.odb ;
 
 # The kit has no layout for the table SRAM, which stays an empty cell. The
 # merge fails on any other cell without a layout.
@@ -191,7 +193,7 @@ $(TOP)/final.key: $(TOP)/route.odb FORCE
 $(TOP)/final.odb: $(TOP)/final.key
 	$(call run_layout,subid_top,final)
 
-$(TOP)/final.v $(TOP)/final.def $(TOP)/final_slow.spef $(TOP)/final_fast.spef: $(TOP)/final.odb
+$(TOP)/final.v $(TOP)/final.def $(TOP)/final_slow.spef $(TOP)/final_fast.spef: $(TOP)/final.odb ;
 
 # ----------------------------------------------------------------------------
 # Top GDS
@@ -216,12 +218,14 @@ $(TOP)/final.gds: $(TOP)/final.def $(SLICE_GDS) flow/common/gds.py
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-PICTURES := $(SLICE)/floorplan.png $(SLICE)/place.png $(TOP)/floorplan.png $(TOP)/place.png
+PICTURES := $(SLICE)/floorplan.png $(SLICE)/place.png $(SLICE)/final.png \
+            $(TOP)/floorplan.png $(TOP)/place.png $(TOP)/final.png
 
 pictures: $(PICTURES)
 
 $(BUILD)/%/floorplan.png: export FLOW_VIEW := grid
 $(BUILD)/%/place.png:     export FLOW_VIEW := cells
+$(BUILD)/%/final.png:     export FLOW_VIEW := routed
 $(TOP)/%.png:             export FLOW_BLOCK_LEFS := $(SLICE)/subid_slice.lef
 
 $(BUILD)/%.png: $(BUILD)/%.odb
@@ -350,6 +354,28 @@ define run_scan_shift
 	  status=$$?; grep -E "^(PASS|FAIL)" $(4)/simulation.log | tee $(4)/result; \
 	  [ $$status -eq 0 ] && grep -q "^PASS scan shift" $(4)/result
 endef
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level to GDS and its views, then the sign-off command on the slice
+# and the top, each in full and in both modes, then the project's own checks.
+# Every part runs, and the target fails if any of them fails.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_LEVELS := subid_slice subid_top
+
+.PHONY: signoff
+
+signoff: slice-gds slice-views top-gds
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j 4 > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
+	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
+	done; \
+	$(MAKE) -k targets flat-timing clock-skew eqcheck scan-shift fourstate || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Reference model and integration checks

@@ -199,12 +199,13 @@ descriptor tap is on the slice's north edge and the engine result port on its
 south edge.
 
 The slice's size follows from its contents. Eight SRAMs take
-8 x 16.72 x 84.0 = 11,236 um2. Two stacked SRAMs (168 um) set the height. The
-slice's outline is chosen so that cells and macros fill 56% of its core.
-With three engines a slice this gives 158.11 x 169.29 um (26,451 um2 of
-core, of which 11,236 um2 SRAM and 3,809 um2 cells after placement). Two
-columns with the 12 um spine, and four rows with three 12 um channels and
-the two bands, give a die of 329.08 x 780.30 um (run 03 of the run records).
+8 x 16.72 x 84.0 = 11,236 um2. Two stacked SRAMs set the height, 0.96 um
+apart so that the router reaches the lower SRAM's top pins without touching
+the upper one. The slice's outline is chosen so that cells and macros fill
+56% of its core. With three engines a slice this gives 157.68 x 170.10 um
+(26,505 um2 of core, of which 11,236 um2 SRAM and 3,844 um2 cells after
+placement, 56.9%). Two columns with the 12 um spine, and four rows with three
+12 um channels and the two bands, give the die of the top.
 
 Slices route on M1 to M6 and the top on M1 to M7. The top crosses a slice
 only on M7, which runs north-south, and places its repeaters in the channels,

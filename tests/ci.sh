@@ -8,32 +8,31 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=""
+rm -f "$out"/*.result
 
 # ----------------------------------------------------------------------------
 # Step runner
 # ----------------------------------------------------------------------------
-# Each step logs to build/ci/NAME.log; a step that cannot run fails.
+# Each step logs to build/ci/NAME.log and leaves NAME.result; a step that
+# cannot run fails. Steps in the background run beside the layout flow.
 step() {
   local name=$1
   shift
   local start=$SECONDS
   echo "ci: $name"
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo "passed $((SECONDS - start))" > "$out/$name.result"
     echo "ci: $name passed ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    echo "FAILED $((SECONDS - start))" > "$out/$name.result"
     echo "ci: $name FAILED ($((SECONDS - start)) s)"
     tail -n 25 "$out/$name.log"
   fi
 }
 
 # A sign-off run passes on OPEN or PARTIAL only when its exit code is 0 and
-# its last line is a verdict.
+# its last line is a verdict. OPEN means that every miss is listed in
+# signoff/pending.
 signoff_step() {
   local log=$1
   shift
@@ -45,59 +44,65 @@ signoff_step() {
 }
 
 # ----------------------------------------------------------------------------
+# Layout flow at full size, through detailed routing of both levels
+# ----------------------------------------------------------------------------
+# The flow runs in the background. Each level's routed layout is then held to
+# its constraints, macros, supplies, routing and slack by the sign-off
+# command, and the last netlists are proved equal to the RTL.
+layout() {
+  step flow make -j 2 slice-gds slice-views top-gds pictures
+  step slice_early signoff_step "$out/slice_early" signoff/subid_slice.toml \
+    --early build/subid_slice/place.def --out "$out/signoff_slice_early"
+  step top_early signoff_step "$out/top_early" signoff/subid_top.toml \
+    --early build/subid_top/place.def --out "$out/signoff_top_early"
+  step floorplan_check make check
+  step targets make targets
+  step slice_routed signoff_step "$out/slice_routed" signoff/subid_slice.toml \
+    --only sdc,constrained,macros,grid,routing,slack --out "$out/signoff_slice_routed" -j 4
+  step top_routed signoff_step "$out/top_routed" signoff/subid_top.toml \
+    --only sdc,constrained,macros,grid,routing,slack --out "$out/signoff_top_routed" -j 4
+  step eqcheck make eqcheck
+}
+layout > "$out/layout.out" 2>&1 &
+layout_job=$!
+
+# ----------------------------------------------------------------------------
 # Reference model
 # ----------------------------------------------------------------------------
 step fill_test make fill-test
 
 # ----------------------------------------------------------------------------
-# Four-state reset check of both levels
-# ----------------------------------------------------------------------------
-step fourstate make fourstate
-
-# ----------------------------------------------------------------------------
-# Function: lock, design and bench of both levels
+# Function: lock, design, bench and coverage of both levels
 # ----------------------------------------------------------------------------
 step slice_function signoff_step "$out/slice_function" signoff/subid_slice.toml \
-  --only lock,design,bench --out "$out/signoff_slice_function"
+  --only lock,design,bench,coverage --out "$out/signoff_slice_function" -j 4
 step top_function signoff_step "$out/top_function" signoff/subid_top.toml \
-  --only lock,design,bench --out "$out/signoff_top_function"
+  --only lock,design,bench,coverage --out "$out/signoff_top_function" -j 4
 
 # ----------------------------------------------------------------------------
 # Mutants of both levels
 # ----------------------------------------------------------------------------
 step slice_mutants signoff_step "$out/slice_mutants" signoff/subid_slice.toml \
-  --only mutants --out "$out/signoff_slice_mutants" -j 8
+  --only mutants --out "$out/signoff_slice_mutants" -j 6
 step top_mutants signoff_step "$out/top_mutants" signoff/subid_top.toml \
-  --only mutants --out "$out/signoff_top_mutants" -j 8
+  --only mutants --out "$out/signoff_top_mutants" -j 6
 
 # ----------------------------------------------------------------------------
-# Flow at full size, as far as it goes
+# Four-state reset simulation and scan shift
 # ----------------------------------------------------------------------------
-step flow make -j 2 slice-views top-place pictures
+step fourstate make fourstate
 
-# ----------------------------------------------------------------------------
-# Equivalence of the last netlists to the RTL
-# ----------------------------------------------------------------------------
-step equivalence make eqcheck
-
-# ----------------------------------------------------------------------------
-# Constraints and taps on the placed layouts
-# ----------------------------------------------------------------------------
-step slice_early signoff_step "$out/slice_early" signoff/subid_slice.toml \
-  --early build/subid_slice/place.def --out "$out/signoff_slice_early"
-step top_early signoff_step "$out/top_early" signoff/subid_top.toml \
-  --early build/subid_top/place.def --out "$out/signoff_top_early"
-
-# ----------------------------------------------------------------------------
-# Floorplan and scan targets
-# ----------------------------------------------------------------------------
-step floorplan_check make check
+wait $layout_job
+cat "$out/layout.out"
+step scan_shift make scan-shift
 
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
-if [ -n "$failures" ]; then
-  echo "ci: failed:$failures"
+passed=$(grep -l "^passed" "$out"/*.result | wc -l)
+failed=$(grep -l "^FAILED" "$out"/*.result | wc -l)
+if [ "$failed" -gt 0 ]; then
+  echo "ci: failed: $(grep -l "^FAILED" "$out"/*.result | xargs -n 1 basename | sed 's/\.result$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
