@@ -7,6 +7,35 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $results/route.odb
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# Verilog forbids a wire and a cell of one name, which the detour repeaters
+# and the clock root of the placement and tree stages give their outputs.
+# Such a net takes a suffix before anything is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from their cells"
+
+# Repeaters on a port's wire were named after the port's bit, such as
+# scan_out[14]_run_1, which netlist readers take for a bit of a bus. Their
+# cells and nets lose the brackets.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[regexp {\]_run_} $name]} {
+    $object rename [string map {[ _ ] _} $name]
+    incr renamed
+  }
+}
+puts "final: $renamed cells and nets renamed without brackets"
+
+# ----------------------------------------------------------------------------
 # Layout and netlist
 # ----------------------------------------------------------------------------
 # Database and DEF are saved ahead of extraction. Fill and taps carry no
