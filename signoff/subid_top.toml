@@ -120,3 +120,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Inputs left unread
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[562]", "desc_data[563]", "desc_data[564]", "desc_data[565]", "desc_data[566]", "desc_data[567]", "desc_data[568]", "desc_data[569]", "desc_data[570]", "desc_data[571]", "desc_data[572]", "desc_data[573]", "desc_data[574]", "desc_data[575]"]
+reason = "the descriptor's 14 reserved bits, which the interface specification marks as ignored"
