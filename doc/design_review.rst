@@ -90,8 +90,12 @@ The state of each finding is listed below.
    ====  ===========  =====================================================================
    Id    State        Evidence
    ====  ===========  =====================================================================
-   R1    open         Run 03: placed WNS -1.35 ps, but the first global route overflows
-                      115,096 tracks (5.95% of gcells) at the die centre.
+   R1    open         Runs 10 and 11: with the crossbar wires turned out of the spine
+                      the top still overflows (4.2% of gcells after placement, 11.7%
+                      after the clock tree). Each channel's crossing with the spine
+                      carries about 430 wires a side against about 585 tracks. The
+                      fix proposed, the slice's crossbar pins on its north and south
+                      edges near the inner corner, changes the plan and awaits review.
    R2    covered      Fill test: 14,905 entries with probability 0.99; ``test=fill`` fills
                       1,300 entries and looks each up.
    R3    covered      ``test=workload`` window B: 1000 descriptors per 1,000 cycles.
@@ -99,12 +103,12 @@ The state of each finding is listed below.
    R5    covered      ``test=ring`` passes (write of ENTRY_DATA0 cut by core resets).
    R6    covered      ``test=pulse`` passes.
    R7    open         Spares are placed in the slice (design specification, section
-                      8.1), and the floorplan check finds the spare flip-flops in the
-                      chains. The clock-tree run with spares and the ECO's scan shift
-                      run are not made yet.
+                      8.1). Run 11 built the slice's clock tree with the 16 spare
+                      flip-flops in place, and the scan shift passes through the chains
+                      that hold them. The ECO's scan shift run is not made yet.
    R8    covered      ``test=reset`` passes.
-   R9    open         Result chains are placed in their channels (run 03); routing open
-                      with R1.
+   R9    open         Result chains are placed in their channels (run 03); the top's
+                      route is open with R1 (run 11).
    R10   covered      Run 03: crossbar paths meet at placement with 61 to 158 ps to spare;
                       ``test=latency`` measures a 9-cycle round trip.
    D1    fixed        Writes reserve the crossbar slot; ``test=race`` passes and the
