@@ -95,8 +95,8 @@ swap_gate_inputs   equivalence, slice    FAIL not equivalent, engine_result_data
                    layout netlist        differs
 =================  ====================  ==========================================
 
-5 Figures on the placed databases
-=================================
+5 Figures on the placed and routed databases
+============================================
 
 The figures below were measured on the placed databases of commit 41e04cc,
 with SPEFs estimated from the placement. They are estimates. The placed
@@ -119,6 +119,24 @@ Note that the top's SPEF names its nets' pins on the slices by the block's
 pin, which the hierarchical link does not find, so those nets of the top
 lose their parasitics and are counted as unannotated. The routed SPEFs must
 be checked for the same fault.
+
+Run 11 repeated the checks on the routed databases of commit 0d89e96, with
+the SPEFs that each level's final stage extracts. Its figures are listed
+below. Flat timing and clock arrival fail there, as the top's own timing
+does, and both stand in the pending list.
+
+======================================  ==============  ===================
+Figure                                  subid_slice     subid_top
+======================================  ==============  ===================
+SLVT share                              13.1%           21.9% (final stage)
+utilization (cells and macros)          58.58%          (not a target)
+nets with wires, none above the top     26,237, M6      98,997, M7
+flat setup WNS at SS                    (flat design)   -1,272 ps
+flat hold WNS at FF                     (flat design)   -810 ps
+drivers without parasitics (flat)       (flat design)   3,634
+arrival from the mean, SS and FF        (flat design)   263 ps, 207 ps
+latest arrival, SS and FF               (flat design)   1,266 ps, 912 ps
+======================================  ==============  ===================
 
 6 Equivalence to the RTL
 ========================

@@ -15,39 +15,44 @@ ideal clocks before the clock tree. Overflow is the global router's, in
 tracks over capacity. DRC is the detailed router's count; a dash means the
 stage was not reached. Rows of run 09 give the sign-off command's setup and
 hold on extracted wires with the clock tree built (TNS as the sum over
-failing endpoints).
+failing endpoints). Rows of run 11 give the slice's sign-off figures and
+the top's own final timing on extracted wires, with the trees built.
 
 .. table:: Runs
 
-   ===  ======================================  ===========  ============  ==========  ========  ============  =====  ==============
-   Run  Change                                  Stage        WNS (ps)      TNS (ns)    Hold      Overflow      DRC    Cell area
-                                                                                       (ps)                           (um2)
-   ===  ======================================  ===========  ============  ==========  ========  ============  =====  ==============
-   01   first synthesis, both levels,           synthesis    met (est.)    ..          ..        ..            ..     slice 2,385,
-        ENGINES_PER_SLICE = 2                                                                                         top 8,830
-   02   first placement, slice                  placement    -4.6          -0.005      -9.0      768           ..     2,889
-   02   first placement, top                    global       -219          -111.5      -6.6      790,889       ..     13,214
+   ===  ======================================  ===========  ============  ==========  ========  ============  =======  ==============
+   Run  Change                                  Stage        WNS (ps)      TNS (ns)    Hold      Overflow      DRC      Cell area
+                                                                                       (ps)                             (um2)
+   ===  ======================================  ===========  ============  ==========  ========  ============  =======  ==============
+   01   first synthesis, both levels,           synthesis    met (est.)    ..          ..        ..            ..       slice 2,385,
+        ENGINES_PER_SLICE = 2                                                                                           top 8,830
+   02   first placement, slice                  placement    -4.6          -0.005      -9.0      768           ..       2,889
+   02   first placement, top                    global       -219          -111.5      -6.6      790,889       ..       13,214
                                                 route
-   03   top units in regions, crossbar          global       -1.35         -0.001      -6.8      115,096       ..     12,795
+   03   top units in regions, crossbar          global       -1.35         -0.001      -6.8      115,096       ..       12,795
         lanes, three engines a slice            route
-   03   slice, three engines, pins by lane      placement    -12.95        -0.043      -6.5      540           ..     3,809
-   09   slice clock tree and first route        detailed     -50.4         -6.17       -1.3      55            8      4,150
+   03   slice, three engines, pins by lane      placement    -12.95        -0.043      -6.5      540           ..       3,809
+   09   slice clock tree and first route        detailed     -50.4         -6.17       -1.3      55            8        4,150
                                                 route
-   09   slice, extraction-based estimates,      detailed     -45.7         -6.62       -0.3      37            8      4,306
+   09   slice, extraction-based estimates,      detailed     -45.7         -6.62       -0.3      37            8        4,306
         port buffers, hold and slew on          route
         routed wires
-   10   top: crossbar pins leave the spine      global       -1.6          -0.002      -7.1      86,394        ..     12,502
+   10   top: crossbar pins leave the spine      global       -1.6          -0.002      -7.1      86,394        ..       12,502
         at the nearest strip, cross the         route
         slices on M7; core clock west
-   10   top, routed slice views                 global       +11.3         0.0         -7.5      84,088        ..     13,077
+   10   top, routed slice views                 global       +11.3         0.0         -7.5      84,088        ..       13,077
                                                 route
-   10   top clock tree, gate copy in each       clock tree,  -342.9        -279.7      -239.0    117,940       ..     14,759
+   10   top clock tree, gate copy in each       clock tree,  -342.9        -279.7      -239.0    117,940       ..       14,759
         fence, routed slice views               global
                                                 route
-   10   clock root buffer at the port,          clock tree,  -147.5        -44.3       -125.9    106,606       ..     13,868
+   10   clock root buffer at the port,          clock tree,  -147.5        -44.3       -125.9    106,606       ..       13,868
         tree stages within 80 um                global
                                                 route
-   ===  ======================================  ===========  ============  ==========  ========  ============  =====  ==============
+   11   slice: SRAM gap, input arrival 20 ps,   detailed     -117          -4.45       met       0             0        4,291
+        setup repair on extracted wires         route
+   11   top routed with two router passes,      detailed     -1,272        -1,453      -336      164,434       477,868  16,569
+        routed slice views                      route
+   ===  ======================================  ===========  ============  ==========  ========  ============  =======  ==============
 
 2 Records
 =========
@@ -70,3 +75,6 @@ failing endpoints).
   spine over the slices on M7, the first clock tree of the top with a gate
   copy in each fence, and why the overflow left (4.21% at placement, 8.27%
   after the tree) still bars detailed routing.
+* ``11_first_pass.rst``: both levels routed to GDS and judged once by the
+  whole sign-off command; the slice routes clean and misses setup on its
+  descriptor inputs, and the top is routed dirty while it still overflows.
