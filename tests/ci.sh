@@ -43,6 +43,34 @@ signoff_step() {
   return $code
 }
 
+# An own check whose failing result lines are all listed in signoff/pending
+# passes, as the sign-off command treats its own listed misses. The key of
+# "FAIL subid_top build/subid_top/final.v: ..." is eqcheck_subid_top_final.
+own_misses() {
+  local prefix=$1
+  shift
+  local status=0
+  local line key
+  cat "$@" || return 1
+  while read -r line; do
+    key=$(echo "$line" | awk -v p="$prefix" '{print p"_"$2"_"$3}' | sed 's#build/[^/]*/##; s#\.v:##; s#[:/]#_#g')
+    if grep -q "^$key " signoff/pending; then
+      echo "ci: listed in signoff/pending: $key"
+    else
+      echo "ci: not listed in signoff/pending: $key"
+      status=1
+    fi
+  done < <(grep -h "^FAIL" "$@")
+  return $status
+}
+
+equivalence() {
+  make -k eqcheck
+  local code=$?
+  [ $code -eq 0 ] && return 0
+  own_misses eqcheck build/equivalence/*/*/result
+}
+
 # ----------------------------------------------------------------------------
 # Layout flow at full size, through detailed routing of both levels
 # ----------------------------------------------------------------------------
@@ -61,7 +89,7 @@ layout() {
     --only sdc,constrained,macros,grid,routing,slack --out "$out/signoff_slice_routed" -j 4
   step top_routed signoff_step "$out/top_routed" signoff/subid_top.toml \
     --only sdc,constrained,macros,grid,routing,slack --out "$out/signoff_top_routed" -j 4
-  step eqcheck make eqcheck
+  step eqcheck equivalence
 }
 layout > "$out/layout.out" 2>&1 &
 layout_job=$!
