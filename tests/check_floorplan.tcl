@@ -141,15 +141,20 @@ if {$level eq "subid_slice" && [dict size $named] == 8} {
   }
   check sram_orientation $orientation_ok "ways 0 and 2 MY, ways 1 and 3 R0 [join $details {, }]"
 
+  set gaps {}
   set order_ok [expr {[dict get $column_x 0] < [dict get $column_x 1] && [dict get $column_x 1] < [dict get $column_x 2] && [dict get $column_x 2] < [dict get $column_x 3]}]
   foreach way {0 1 2 3} {
     lassign [box [dict get $named $way]] bx0 by0 bx1 by1
     lassign [box [dict get $named [expr {$way + 4}]]] tx0 ty0 tx1 ty1
-    if {![near $bx0 $tx0 0.001] || ![near $ty0 $by1 0.001]} {
+    # Stacked: same x, the upper SRAM at most 1 um above the lower one (the
+    # floorplan leaves 0.96 um between them for the lower one's top pins).
+    set gap [expr {$ty0 - $by1}]
+    lappend gaps [format %.2f $gap]
+    if {![near $bx0 $tx0 0.001] || $gap < -0.001 || $gap > 1.0} {
       set order_ok 0
     }
   }
-  check sram_columns $order_ok "four columns of two stacked SRAMs, way = column from the west"
+  check sram_columns $order_ok "four columns of two stacked SRAMs, way = column from the west, gaps [join $gaps { }] um"
 
   set west [expr {[dict get $column_x 0] - [um [$core xMin]]}]
   check sram_west_side [expr {$west < 1.0 && [dict get $column_right 3] < [um [$die xMax]] / 2 + 20}] \
