@@ -35,6 +35,26 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 }
 puts "final: $renamed cells and nets renamed without brackets"
 
+# A run of repeaters towards an output port leaves the port on the last
+# repeater's net, which the netlist then joins to the port by an assign.
+# Some netlist readers merge the two sides of such an assign with the run's
+# input, so the port's net takes the port's name back.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} {
+    continue
+  }
+  set other [$block findNet $name]
+  if {$other ne "NULL"} {
+    $other rename [string map {[ _ ] _} $name]_feed
+  }
+  $net rename $name
+  incr renamed
+}
+puts "final: $renamed port nets given their port's name"
+
 # ----------------------------------------------------------------------------
 # Layout and netlist
 # ----------------------------------------------------------------------------
