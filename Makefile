@@ -364,10 +364,19 @@ endef
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_LEVELS := subid_slice subid_top
 
-.PHONY: signoff
+.PHONY: signoff power-sources
+
+# The top's feed points, where the chip's M8 straps cross its M7 straps, are
+# a committed include of its sign-off configuration. power-sources writes
+# them again, and signoff fails if the committed copy differs from the DEF.
+power-sources: $(TOP)/final.def
+	python3 flow/subid_top/power_sources.py --def $< --out signoff/subid_top.sources.toml
 
 signoff: slice-gds slice-views top-gds
 	@mkdir -p $(SIGNOFF_OUT)
+	@python3 flow/subid_top/power_sources.py --def $(TOP)/final.def --out $(SIGNOFF_OUT)/subid_top.sources.toml
+	@cmp -s $(SIGNOFF_OUT)/subid_top.sources.toml signoff/subid_top.sources.toml || \
+	  (echo "signoff: signoff/subid_top.sources.toml differs from the top's DEF; run make power-sources"; exit 1)
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: $$level"; \

@@ -248,6 +248,15 @@ in the channels and bands take the same M1 to M6 pattern. Each SRAM is taken
 at 2.5 mW. The 3% limit on static drop is shared as 1.5% for the slice and
 1.5% for the top, since the drops of the two levels add.
 
+The chip's grid meets the top at its M7 straps. Its M8 straps run east to
+west, one VDD and one VSS strap in every 40 um, VDD 10 um and VSS 30 um
+above each multiple of 40 um from the die's south edge. Each crossing of
+such a strap with an M7 strap of the same net is a feed point of the top's
+static IR analysis, 620 for VDD and 589 for VSS. The points are written by
+``flow/subid_top/power_sources.py`` from the top's DEF into
+``signoff/subid_top.sources.toml``, which ``make signoff`` compares with the
+DEF. A chip grid with a coarser pitch needs the analysis again.
+
 8 Preparation for the ECOs
 ==========================
 

@@ -2,7 +2,7 @@
 # subid_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/subid_top.limits.toml"
+include = ["signoff/subid_top.limits.toml", "signoff/subid_top.sources.toml"]
 design  = "designs/subid_top.json"
 
 # The slice's abstract and timing views, as its layout writes them
