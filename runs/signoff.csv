@@ -19,3 +19,16 @@ subid_slice,setup_slack_ns,-0.117126
 subid_slice,synth_cells,17366
 subid_slice,timed_endpoints,27014
 subid_slice,wire_length_um,363450
+subid_top,bench_descriptors_per_kcycle,1000
+subid_top,bench_descriptors_per_kcycle_without_option82,1000
+subid_top,bench_fill_entries,1100
+subid_top,bench_lookup_round_trip_cycles,9
+subid_top,bench_window_a_end_ns,21979
+subid_top,bench_window_a_start_ns,14888
+subid_top,bench_window_b_end_ns,29779
+subid_top,bench_window_b_start_ns,22688
+subid_top,cell_area_um2,16569.3
+subid_top,core_area_um2,256137
+subid_top,die_area_um2,257167
+subid_top,synth_cells,47869
+subid_top,wire_length_um,2.69325e+06
