@@ -9,7 +9,8 @@ if {$level eq "subid_slice"} {
   set sides {
     north {tap_* credit_* rst_n slice_id* scan_*}
     south {engine_result_*}
-    east  {lookup_req_* lookup_rsp_* bank_req_* bank_rsp_* cfg_* core_clk}
+    east  {core_clk}
+    inner {lookup_req_* lookup_rsp_* bank_req_* bank_rsp_* cfg_*}
   }
 } else {
   set sides {
@@ -18,7 +19,7 @@ if {$level eq "subid_slice"} {
     west  {ring_* scan_in* scan_out* core_clk}
   }
 }
-set layers {north M5 south M5 east M4 west M4}
+set layers {north M5 south M5 east M4 west M4 inner M5}
 
 set wrong {}
 set counted 0
@@ -48,6 +49,14 @@ foreach port [$block getBTerms] {
       } elseif {[$shape xMin] == [$die xMin]} {
         set side west
       }
+    }
+  }
+  # Crossbar pins stand on the north or the south edge over the east half,
+  # the slice's inner side.
+  if {$want eq "inner" && $side in {north south}} {
+    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    if {[$box xMin] + [$box xMax] > [$die xMax]} {
+      set side inner
     }
   }
   incr counted

@@ -186,13 +186,12 @@ pdngen
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# The crossbar ports, the table write bus and the clock face the spine on
-# the east edge. The top's crossbars stand as three lanes of bits in the
-# channels beside the middle rows, so the pins are spread over the whole
-# edge in the order of their lanes from north to south, each bus by bit
-# within its lane, and the control pins with the centre lane. From any row
-# the bits of the outer lanes then leave the spine at the nearer end of the
-# slice, and no stretch of the spine carries all the ports of a row.
+# The top's crossbars stand as three lanes of bits in the channels beside
+# the middle rows. The crossbar ports and the table write bus of lanes 0
+# and 1 stand on the north edge and those of lane 2 on the south edge, on
+# M5 over the inner side, so that each wire enters a channel at its own x
+# and crosses the rows between on M7. The control pins go with lane 1. The
+# clock stays on the east edge, which faces the spine.
 # Descriptor tap, credits, reset, position and scan stand on the north
 # edge, in bit order and evenly spread over the SRAM columns, so that the
 # top carries the descriptor copy on M7 over the outer part of each slice
@@ -216,33 +215,90 @@ proc port_names {block patterns} {
 }
 set north [port_names $block {tap_* credit_* rst_n slice_id* scan_*}]
 set south [port_names $block {engine_result_*}]
-set east  [port_names $block {lookup_req_* lookup_rsp_* bank_req_* bank_rsp_* cfg_* core_clk}]
-set placed [concat $north $south $east]
+set east  [port_names $block {core_clk}]
+set crossbar [port_names $block {lookup_req_* lookup_rsp_* bank_req_* bank_rsp_* cfg_*}]
+set crossbar_north {}
+set crossbar_south {}
+foreach pair [lsort -integer -index 0 [lmap name $crossbar { list [port_lane $name] $name }]] {
+  lassign $pair lane name
+  if {$lane < 2} {
+    lappend crossbar_north $name
+  } else {
+    lappend crossbar_south $name
+  }
+}
+set placed [concat $north $south $east $crossbar]
 foreach port [port_names $block *] {
   if {$port ni $placed} {
     error "floorplan: port $port has no edge"
   }
 }
 
-set m5_offset 0.012
-set step [expr {max(2, floor(($logic_x - $margin_x - 2.0) / [llength $north] / $m5_pitch)) * $m5_pitch}]
-set x [expr {ceil(($margin_x + 1.0) / $m5_pitch) * $m5_pitch + $m5_offset}]
-foreach name $north {
-  place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $die_height] -force_to_die_boundary
-  set x [expr {$x + $step}]
+# M5 tracks along an edge between x0 and x1, clear of the slice's own M5
+# straps, so that the wire from each pin drops straight into the core.
+proc free_m5_tracks {block x0 x1 pitch offset clearance} {
+  set dbu [$block getDbUnitsPerMicron]
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        if {[[$box getTechLayer] getName] eq "M5" && [$box getDX] < [$box getDY]} {
+          lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+        }
+      }
+    }
+  }
+  set tracks {}
+  for {set x [expr {ceil(($x0 - $offset) / $pitch) * $pitch + $offset}]} {$x <= $x1} {set x [expr {$x + $pitch}]} {
+    set clear 1
+    foreach strap $straps {
+      lassign $strap low high
+      if {$x > $low - $clearance && $x < $high + $clearance} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend tracks $x
+    }
+  }
+  return $tracks
 }
+
+# Pins spread evenly over the free tracks of a span.
+proc spread_pins {names tracks y layer} {
+  set count [llength $names]
+  if {$count > [llength $tracks]} {
+    error "floorplan: [llength $tracks] tracks for $count pins"
+  }
+  set index 0
+  foreach name $names {
+    set track [expr {int($index * [llength $tracks] / double($count))}]
+    place_pin -pin_name $name -layer $layer -location [list [lindex $tracks $track] $y] -force_to_die_boundary
+    incr index
+  }
+}
+
+set m5_offset  0.012
+set clearance  0.060
+set inner_x1   [expr {$die_width - 1.5}]
+spread_pins $north [free_m5_tracks $block [expr {$margin_x + 1.0}] [expr {$logic_x - 1.0}] $m5_pitch $m5_offset $clearance] $die_height $pin_layer_vertical
+spread_pins $crossbar_north [free_m5_tracks $block [expr {$logic_x + 1.0}] $inner_x1 $m5_pitch $m5_offset $clearance] $die_height $pin_layer_vertical
 
 set result_band 30.0
-set_io_pin_constraint -pin_names $south -region bottom:[expr {$logic_x + 1.0}]-[expr {$logic_x + 1.0 + $result_band}]
+set result_x1   [expr {$logic_x + 1.0 + $result_band}]
+set_io_pin_constraint -pin_names $south -region bottom:[expr {$logic_x + 1.0}]-$result_x1
+spread_pins $crossbar_south [free_m5_tracks $block [expr {$result_x1 + 1.0}] $inner_x1 $m5_pitch $m5_offset $clearance] 0 $pin_layer_vertical
 
 set m4_offset 0.012
-set ordered [lsort -integer -index 0 [lmap name $east { list [port_lane $name] $name }]]
-set step [expr {floor(($die_height - 2.0) / [llength $ordered] / $m4_pitch) * $m4_pitch}]
-set y [expr {floor(($die_height - 1.0) / $m4_pitch) * $m4_pitch + $m4_offset}]
-foreach pair $ordered {
-  place_pin -pin_name [lindex $pair 1] -layer $pin_layer_horizontal -location [list $die_width $y] -force_to_die_boundary
-  set y [expr {$y - $step}]
-}
+set y [expr {round($die_height / 2 / $m4_pitch) * $m4_pitch + $m4_offset}]
+place_pin -pin_name core_clk -layer $pin_layer_horizontal -location [list $die_width $y] -force_to_die_boundary
 
 place_pins \
   -hor_layers       $pin_layer_horizontal \

@@ -81,8 +81,8 @@ write_chains $results/chains.txt [lsort -dictionary -index 1 $listed]
 # ----------------------------------------------------------------------------
 # Planned repeaters
 # ----------------------------------------------------------------------------
-# Nets between the bands and channels, such as the descriptor copies, the
-# table write bus, the result chains, resets and credits, get a repeater in
+# Nets between the bands and channels, such as the crossbar ports, the
+# descriptor copies, the result chains, resets and credits, get a repeater in
 # each band or channel that they cross, and their stretches are routed and
 # estimated on M6 and M7, since M7 is all they have over a slice. A pin up
 # to 60 um from a slice's corner counts to the channel there. A net between
@@ -95,38 +95,6 @@ set reach     [expr {round(60.0 * $dbu)}]
 set spacing   [expr {round(120.0 * $dbu)}]
 set trunks    {}
 set runs      {}
-
-# Crossbar nets go first, since the spine beside the middle rows cannot
-# hold them all. The turns keep 6 um off the spine.
-set spine_x0 0
-set spine_x1 [[$block getDieArea] xMax]
-set middle   [expr {$spine_x1 / 2}]
-foreach inst $slices {
-  set bbox [$inst getBBox]
-  if {[$bbox xMax] < $middle} {
-    set spine_x0 [expr {max($spine_x0, [$bbox xMax])}]
-  } else {
-    set spine_x1 [expr {min($spine_x1, [$bbox xMin])}]
-  }
-}
-set offset  [expr {round(6.0 * $dbu)}]
-set drops   {}
-set detours 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
-    continue
-  }
-  set plan [plan_detours $block $net $strips $repeater $spine_x0 $spine_x1 $offset]
-  if {[llength $plan] > 0} {
-    lassign $plan fixed dropped
-    lappend drops {*}$dropped
-    incr detours
-    foreach fixed_net $fixed {
-      $fixed_net setDoNotTouch 1
-    }
-  }
-}
-puts "place: $detours crossbar nets turn out of the spine, [llength $drops] drops over the slices"
 
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
@@ -142,7 +110,7 @@ foreach net [$block getNets] {
 foreach net [concat $trunks $runs] {
   $net setDoNotTouch 1
 }
-set_net_routing -layers M6-M7 [get_nets [lmap net [concat $trunks $runs $drops] { $net getName }]]
+set_net_routing -layers M6-M7 [get_nets [lmap net [concat $trunks $runs] { $net getName }]]
 puts "place: [llength $trunks] planned stretches, [llength $runs] along a channel or band"
 puts "place: [adopt_new_cells $block] new cells join their fences"
 
