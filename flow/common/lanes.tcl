@@ -2,10 +2,11 @@
 # lanes.tcl : bit lanes of the crossbars, shared by slice and top
 # ============================================================================
 
-# The top's crossbars are placed as three lanes of bits, in the channel
-# above the middle rows, the centre channel and the channel below them, and
-# each slice orders its crossbar pins by the same lanes from north to south.
-set lane_shares {0.34 0.33 0.33}
+# The top's crossbars are placed as four lanes of bits, in the north band
+# and in the three channels between the rows, from north to south. The
+# centre channel's lane also holds the control.
+set lane_shares {0.25 0.25 0.25 0.25}
+set centre_lane 2
 
 proc lane_of_bit {bit width} {
   global lane_shares
@@ -26,6 +27,7 @@ proc lane_of_bit {bit width} {
 # register holds the location in its low bits and the entry above them.
 # Control, such as valid bits, banks, slices and credits, goes to the centre.
 proc port_lane {name} {
+  global centre_lane
   foreach {pattern width offset} {
     {^(lookup_req|bank_req)_data\[([0-9]+)\]$} 95 0
     {^(lookup_rsp|bank_rsp)_data\[([0-9]+)\]$} 41 0
@@ -36,5 +38,5 @@ proc port_lane {name} {
       return [lane_of_bit [expr {$bit + $offset}] $width]
     }
   }
-  return 1
+  return $centre_lane
 }

@@ -253,11 +253,12 @@ puts "floorplan: [swap_scan_flops $block scan_en] flip-flops swapped to scan"
 # the grant pops that queue and decides every other queue's next cycle. Its
 # switch alone, 8 queue heads of 103 bits into 8 bank selects, needs about
 # 800 wires across any cut, more than a 12 um channel or the spine holds.
-# The crossbars are therefore placed as three lanes of bits, each a whole
-# switch for a third of the bits, in the centre channel and in the
-# channels beside the middle rows, next to the spine. Arbiters, pointers
-# and the other control stand in the centre lane, and only their selects
-# and pointers run to the outer lanes. The lanes follow the bits of the
+# The crossbars are therefore placed as four lanes of bits, each a whole
+# switch for a quarter of the bits, in the three channels and in the north
+# band, around the spine. Three lanes in the channels alone overflowed the
+# channels' horizontal tracks. Arbiters, pointers and the other control
+# stand in the centre lane, and only their selects and pointers run to the
+# other lanes. The lanes follow the bits of the
 # request (95), the response (41 for each slice) and the table write bus
 # (139). Queue entries hold the request bits and then a one-hot bank, and
 # output registers the request bits and then the requesting slice.
@@ -275,7 +276,7 @@ proc crossbar_lane {name} {
   return control
 }
 set lanes [bit_lanes $block $crossbar_scope crossbar_lane]
-dict lappend lanes 1 {*}[dict get $lanes control]
+dict lappend lanes $centre_lane {*}[dict get $lanes control]
 dict unset lanes control
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set area 0.0
@@ -332,12 +333,20 @@ foreach row {0 1 2} {
   dict set fences chain_1_$row [list [list [expr {$core_x1 - [fence_length chain_1_$row $stage_density $channel_height]}] $y0 $core_x1 $y1]]
 }
 
-# All three lanes take the width that the centre channel leaves between its
-# chain stages, so that the lanes line up over each other.
+# Every lane takes the width that the centre channel leaves between its
+# chain stages, so that the lanes line up over each other. The lane in the
+# north band stands along its south edge, over the slices' pins, and is
+# 18 um tall, half again a channel; the dispatcher keeps the rest of the band.
 set lane_x0 [lindex [lindex [dict get $fences chain_0_1] 0] 2]
 set lane_x1 [lindex [lindex [dict get $fences chain_1_1] 0] 0]
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-  lassign [channel_below $lane] y0 y1
+set band_lane_y1 [expr {$north_y0 + round(18.0 / $row_height) * $row_height}]
+dict set fences crossbar_0 [list [list $lane_x0 $north_y0 $lane_x1 $band_lane_y1]]
+dict set fences dispatch [list \
+  [list $core_x0 $north_y0 $lane_x0 $core_y1] \
+  [list $lane_x0 $band_lane_y1 $lane_x1 $core_y1] \
+  [list $lane_x1 $north_y0 $core_x1 $core_y1]]
+for {set lane 1} {$lane < $lane_count} {incr lane} {
+  lassign [channel_below [expr {$lane - 1}]] y0 y1
   dict set fences crossbar_$lane [list [list $lane_x0 $y0 $lane_x1 $y1]]
 }
 
