@@ -7,9 +7,10 @@
 # repairs buffer a long net along its shortest tree, often over a block,
 # and the legalizer then moves such a buffer to the nearest free site, far
 # off the net. Nets that run between bands and channels therefore get their
-# repeaters by plan: one in each band or channel that the net crosses or
-# reaches, each driving the cells of that band or channel and the next
-# stretch. These stretches are kept from the repairs.
+# repeaters by plan: one in each band or channel that the net reaches, each
+# driving the cells of that band or channel and the next stretch, and one
+# at least every second row where it only crosses. These stretches are kept
+# from the repairs.
 
 # Horizontal strips free of blocks, from south to north, as {y0 y1} in
 # database units.
@@ -104,8 +105,11 @@ proc load_x {loads} {
 # Plans the repeaters of one net and returns its trunk nets, or nothing
 # where the net stays beside a block or within one strip. Strips other than
 # the driver's with more loads than the fanout get a local buffer, whose net
-# the repairs may still buffer.
-proc plan_repeaters {block net strips master reach fanout} {
+# the repairs may still buffer. A strip that the net only passes gets a
+# repeater only where the trunk would otherwise cross more than span rows of
+# blocks in one stretch, since each repeater takes a via stack from M7 down
+# to the cells in a channel that is short of horizontal tracks.
+proc plan_repeaters {block net strips master reach fanout span} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
     return {}
@@ -151,14 +155,20 @@ proc plan_repeaters {block net strips master reach fanout} {
     }
     set feed $start
     set x $driver_x
+    set last $home
     for {set strip [expr {$home + $step}]} {1} {incr strip $step} {
       set here [loads_in $loads $strip]
       if {[llength $here] > 0} {
         set x [load_x $here]
       }
-      if {$strip != $far} {
+      set next $strip
+      while {$next != $far && [llength [loads_in $loads $next]] == 0} {
+        incr next $step
+      }
+      if {$strip != $far && ([llength $here] > 0 || ($next - $last) * $step > $span)} {
         set feed [new_repeater $block $master ${name}_stretch_$strip $x [strip_middle $strips $strip] $feed]
         lappend trunk $feed
+        set last $strip
       }
       if {[llength $here] > $fanout} {
         set buffered [new_repeater $block $master ${name}_local_$strip $x [strip_middle $strips $strip] $feed]

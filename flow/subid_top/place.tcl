@@ -83,7 +83,8 @@ write_chains $results/chains.txt [lsort -dictionary -index 1 $listed]
 # ----------------------------------------------------------------------------
 # Nets between the bands and channels, such as the crossbar ports, the
 # descriptor copies, the result chains, resets and credits, get a repeater in
-# each band or channel that they cross, and their stretches are routed and
+# each band or channel that they reach, and at least every second row in
+# those that they only cross. Their stretches are routed and
 # estimated on M6 and M7, since M7 is all they have over a slice. A pin up
 # to 60 um from a slice's corner counts to the channel there. A net between
 # two pins far apart along one channel or band gets a repeater every 120 um,
@@ -100,7 +101,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
     continue
   }
-  set planned [plan_repeaters $block $net $strips $repeater $reach 4]
+  set planned [plan_repeaters $block $net $strips $repeater $reach 4 2]
   if {[llength $planned] > 0} {
     lappend trunks {*}$planned
   } else {
