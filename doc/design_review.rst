@@ -80,6 +80,46 @@ section 2 gives the state of each.
 
 No requirement was eased in either round.
 
+The plan's crossbar pins and lanes were changed after runs 10 and 11, and
+the changed plan was reviewed in the same way. Its findings are listed
+below. Lane figures count the request data (95 bits), the response data
+(41 bits) and the table write bus (139 bits) that cross the spine once in
+each lane for every slice port.
+
+.. table:: Review findings on the changed pins and lanes
+
+   ====  ========  ============================================  ============================================  ============================================
+   Id    Severity  Failing case                                  Fix or reason for none                        Test or run that covers it
+   ====  ========  ============================================  ============================================  ============================================
+   P1    high      Crossbar pins on the spine edge: at each      The crossbar pins stand on M5 on the slice's  First global route of the top, overflow
+                   channel's mouth about 430 wires a side of     north and south edges over its inner side,    figure and congestion map (run 12).
+                   two rows leave the spine, against about 585   lanes 0 and 1 north and lanes 2 and 3 south,
+                   horizontal tracks; beside rows 2 and 3 the    so that each wire enters its band or channel
+                   spine also carries both columns' exits.       at its own x. The clock stays on the spine
+                                                                 edge.
+   P2    high      Three lanes in the channels: each lane's      Four lanes, the first in a 18 um fence along  First global route of the top (run 12).
+                   switch crosses the spine with at least 8 x    the north band's south edge, the centre
+                   32 request bits, 8 x 14 response bits and 46  channel's with the control. A lane then
+                   table write bits, about 410 wires against     crosses with about 8 x 24 + 8 x 10 + 35,
+                   about 570 tracks, before any wire of its      about 310 wires.
+                   own cells.
+   P3    medium    A wire that crosses a channel without loads   A channel that a net only crosses gets a      First global route of the top (run 12).
+                   there gets a repeater in it, with two via     repeater only where the trunk would
+                   stacks from M7 to the cells: about 430 such   otherwise cross more than two rows, about
+                   repeaters a side in the first channel, all    364 um of M7 and 100 ps at SS.
+                   within 65 um of the spine.
+   P4    medium    M7 over the inner side of a row-2 slice       None in the plan: about 870 M7 tracks over    M7 overflow at the first global route
+                   carries about 640 crossing wires per column   the inner 63 um after the straps, and the     (run 12).
+                   (rows 1, 3 and 4 passing and its own lane-1   router may spread over the SRAM side.
+                   wires).
+   P5    medium    A lane-0 wire from a row-4 slice crosses      None in the plan: about 160 ps of wire and    Placed and routed timing of the top at SS
+                   three rows, about 560 um of M7, within the    repeaters at SS; the control's selects to     (run 12).
+                   496 ps that the slice's budget leaves the     the north band cross two rows within the
+                   top, and the control lane's selects reach     loop, and are judged by timing.
+                   the north band over two rows inside the
+                   crossbar's one-cycle loop.
+   ====  ========  ============================================  ============================================  ============================================
+
 2 State in this revision
 ========================
 
