@@ -137,7 +137,11 @@ for {set strip [expr {$centre - 1}]} {$strip >= 0} {incr strip -1} {
 }
 
 # Sinks by strip, and the slices by the channel that feeds them. Cells in
-# the spine beside a slice count to the nearest strip.
+# the spine beside a slice count to the nearest strip. The clock gates of a
+# strip get a tap of their own: the registers behind a gate came out 130 to
+# 150 ps later than the free ones of the same tap, and hold repair then put
+# 10,111 buffers into the channels. With two taps a strip, the free
+# registers' tap gets the delay chain instead.
 proc nearest_strip {strips y} {
   set best 0
   set distance inf
@@ -163,6 +167,8 @@ foreach iterm [$root_net getITerms] {
   if {[[$inst getMaster] isBlock]} {
     set strip [expr {$y > [strip_middle $strips $centre] ? $centre + 1 : $centre - 1}]
     dict lappend sinks slices_$strip $iterm
+  } elseif {[$inst findITerm GCLK] ne "NULL"} {
+    dict lappend sinks gated_[nearest_strip $strips $y] $iterm
   } else {
     dict lappend sinks [nearest_strip $strips $y] $iterm
   }
