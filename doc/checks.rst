@@ -87,6 +87,8 @@ slvt_heavy         check_slvt            FAIL slvt_share, 100.0% SLVT
 large_core         check_utilization     FAIL utilization, 45.10%
 wide_channel       check_channels        FAIL channels, 11.958 11.958 13.958 um
 pin_moved          check_pin_sides       FAIL pin_sides, desc_data[0] on south M5
+pin_outer          check_pin_sides,      FAIL pin_sides, bank_req_data[0] on north
+                   slice                 M5, inner wanted
 (placed database)  check_routing_layers  FAIL routed, no signal or clock wires
 (no routed views)  flat_timing           FAIL setup, no final.v                    
 (no clock tree)    clock_skew            FAIL skew, arrivals up to 121,824 ps from

@@ -86,13 +86,13 @@ inside the slice at its edge.
    ====  ========================================================  =====================
    0     slice request (next-template decision, key, bank hash,    slice, inner edge
          engine merge)
-   1     crossbar input queue (transport along the spine)          spine
-   2     crossbar output (arbitration, 8-way select)               spine
+   1     crossbar input queue (transport over the rows)            lanes
+   2     crossbar output (arbitration, 8-way select)               lanes
    3     bank input                                                slice, inner edge
    4     SRAM address latch (four way indices)                     SRAM
    5     read data of the addressed SRAM of each way               compare channels
    6     bank response (four compares, way select)                 slice, inner edge
-   7     response crossbar (select by the requesting slice)        spine
+   7     response crossbar (select by the requesting slice)        lanes
    8     slice response                                            slice, inner edge
    9     next request of the same slot                             slice, inner edge
    ====  ========================================================  =====================
@@ -167,13 +167,25 @@ first stage. Each slice has four chains, and the top has one core chain and
 one ring chain. Clock gates are the kit's ICG cell behind a wrapper, with the
 test enable driven by scan_en.
 
+The top's core clock enters on the west edge at the centre channel. A root
+buffer at the port drives the centre channel to the spine, and a trunk of
+buffers runs up and down the spine on M6 and M7, one buffer in each band and
+channel. Each band and channel has a tap, whose tree the tree builder makes
+inside that strip, with a copy of each clock gate in every fence that it
+serves. The slices' clock pins face the spine at mid-height and are fed from
+the trunk in the channels between rows 1 and 2 and between rows 3 and 4. A
+slice's registers see the pin's arrival plus the slice's own tree, 203 to 245
+ps at SS, so each tap carries a chain of delay buffers that brings the mean
+arrival at its registers to the slices' pin arrival plus 225 ps.
+
 6 Floorplan
 ===========
 
 The slices stand in two columns of four, as drawn below. The left column is
 placed R0 and the right column MY, so that every slice's inner edge faces the
-central spine. All crossbar ports are on the inner edge, so traffic between
-the columns crosses the 12 um spine and never runs east-west in a channel.
+central spine. The crossbars stand as four lanes of bits in the north band
+and the three channels, around the spine, and each slice's crossbar pins
+stand on its north and south edges over its inner side.
 
 ::
 
@@ -213,29 +225,40 @@ bands and spine. The descriptor bus is carried on M7 over each column, one
 copy a column, and drops into each slice from the channel above it. The
 result chain of each column also runs on M7 over the slices.
 
-The crossbars are split by bit into three lanes, placed in the channel
-between rows 1 and 2, the centre channel and the channel between rows 3 and
-4, beside the spine. The arbiters and queue pointers sit in the centre lane
-and steer all three. The switch needs about 800 wires across any cut through
-it, more than one 12 um channel holds (about 700 horizontal tracks), so a
-single switch at the centre cannot be wired. The slice's crossbar pins are
-spread along its whole inner edge and ordered by lane from north to south.
-Every net that crosses a row of slices has a repeater in each channel.
+The crossbars are split by bit into four lanes, each a whole switch for a
+quarter of the request data, the response data and the table write bus.
+Lane 0 stands in an 18 um fence along the north band's south edge, and
+lanes 1 to 3 in the channels between rows 1 and 2, 2 and 3, and 3 and 4.
+The arbiters and queue pointers sit in the centre lane (lane 2) and steer
+the others. Each lane's switch crosses the spine with about 310 wires, 8 x 24
+request bits, 8 x 10 response bits and 35 table write bits, against about
+570 horizontal tracks in a 12 um channel. With three lanes in the channels
+alone the crossing took about 410 wires, and the first global route
+overflowed at the spine in every channel (run 12).
+
+A slice's crossbar pins of lanes 0 and 1 stand on M5 on its north edge and
+those of lanes 2 and 3 on its south edge, over the inner side between the
+SRAM columns and the spine. Each wire then enters a band or channel at its
+own x and crosses the rows between on M7, and the spine carries none of
+them. A net that reaches a band or channel has a repeater there. A channel
+that a net only crosses gets one only where the wire would otherwise cross
+more than two rows, since each repeater brings two via stacks from M7 into
+the channel. The slice's clock pin stays on its inner edge at mid-height.
 
 Each slice port carries 99 request bits out (valid, bank and 95 data bits),
 100 bank request bits in, 45 bank response bits out and 42 response bits in,
-286 wires. The boundary between rows 1 and 2, the worst place above the
-centre, is crossed by the wires below. The same holds below the centre.
+286 wires, and 140 table write bits in. The wires over the inner side of a
+row-2 slice, the most loaded row, are listed below for one column.
 
-.. table:: Wires across the boundary of rows 1 and 2
+.. table:: Wires over the inner side of a row-2 slice, one column
 
    ============================  ======================================  =====  =============
    Route                         Bus                                     Wires  Tracks
    ============================  ======================================  =====  =============
-   spine (M3, M5, M7, 12 um)     crossbar ports of row 2, both columns   572    about 770
-   M7 over a row-2 slice         crossbar ports of row 1, one column     286    about 2,000
-   M7 over a row-2 slice         descriptor copy, result chain, table    about
-                                 write bus                               840
+   M7 over the inner 63 um       crossbar pins of rows 1, 3 and 4        about  about 870
+                                 passing, row 2's lane-1 pins            640
+   M7 over the SRAM side         descriptor copy, result chain           about  about 1,200
+                                                                         700
    ============================  ======================================  =====  =============
 
 7 Power

@@ -54,6 +54,21 @@ switch $::env(FLOW_CASE) {
     odb::dbBox_create $pin $layer $x $y [expr {$x + $width}] [expr {$y + $depth}]
     $pin setPlacementStatus PLACED
   }
+  pin_outer {
+    # A slice's first bank request pin goes to the north edge's outer end.
+    set port [$block findBTerm {bank_req_data[0]}]
+    set pin  [lindex [$port getBPins] 0]
+    set box  [lindex [$pin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set depth [expr {[$box yMax] - [$box yMin]}]
+    set x [expr {[[$block getDieArea] xMin] + 2 * $dbu}]
+    set y [expr {[[$block getDieArea] yMax] - $depth}]
+    odb::dbBPin_destroy $pin
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin $layer $x $y [expr {$x + $width}] [expr {$y + $depth}]
+    $pin setPlacementStatus PLACED
+  }
   default {
     puts "unknown case $::env(FLOW_CASE)"
     exit 1
