@@ -362,6 +362,106 @@ dict for {group arrival} $before {
 }
 
 # ----------------------------------------------------------------------------
+# Core scan chain by clock leaf
+# ----------------------------------------------------------------------------
+# The core chain was stitched by location before the tree, so that it passed
+# between registers of different leaves at almost every step, and hold
+# repair padded thousands of scan inputs. It is stitched again leaf by leaf:
+# the leaves' centres run north along the west half of the die and back
+# south along the east half, each leaf's registers from west to east. Only
+# the step from one leaf to the next then sees the tree's skew.
+proc leaf_order {flops band} {
+  set leaves [dict create]
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {name members} $leaves {
+    set x 0
+    set y 0
+    foreach inst $members {
+      incr x [inst_x $inst]
+      incr y [inst_y $inst]
+    }
+    set count [llength $members]
+    set members [lsort -command {apply {{a b} {expr {[inst_x $a] - [inst_x $b]}}}} $members]
+    lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $members]
+  }
+  set centres [lsort -integer -index 0 $centres]
+  set half [expr {[llength $centres] / 2}]
+  set order {}
+  foreach part [list [lrange $centres 0 [expr {$half - 1}]] [lrange $centres $half end]] direction {north south} {
+    set bands [dict create]
+    foreach centre $part {
+      dict lappend bands [expr {[lindex $centre 1] / $band}] $centre
+    }
+    set keys [lsort -integer [dict keys $bands]]
+    if {$direction eq "south"} {
+      set keys [lreverse $keys]
+    }
+    set east 1
+    foreach key $keys {
+      set row [lsort -integer -index 0 [dict get $bands $key]]
+      if {!$east} {
+        set row [lreverse $row]
+      }
+      foreach centre $row {
+        lappend order {*}[lindex $centre 2]
+      }
+      set east [expr {!$east}]
+    }
+  }
+  return $order
+}
+
+# The chain keeps its ends: the repeaters from scan_in[0] to the first
+# scan input and from the last output to scan_out[0] stay, and only the
+# flip-flops between them are joined again.
+proc through_buffers {net} {
+  while {1} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1 || [[$loads getInst] findITerm Y] eq "NULL" || [[$loads getMTerm] getName] ne "A"} {
+      return $net
+    }
+    set net [[[$loads getInst] findITerm Y] getNet]
+  }
+}
+
+proc back_through_buffers {net} {
+  set input "NULL"
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" || [[$driver getMTerm] getName] ne "Y"} {
+      return $input
+    }
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+  }
+}
+
+set head [through_buffers [[$block findBTerm scan_in\[0\]] getNet]]
+set tail [back_through_buffers [[$block findBTerm scan_out\[0\]] getNet]]
+set core_flops [scan_flops $block core_clk]
+set order [lindex [pair_synchronizers $block [list [leaf_order $core_flops 2700]]] 0]
+set previous $head
+foreach inst $order {
+  set input [$inst findITerm SI]
+  set net [$input getNet]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+    $input disconnect
+  }
+  $previous setDoNotTouch 0
+  $input connect $previous
+  set previous [output_net $block $inst]
+}
+[$tail getNet] setDoNotTouch 0
+$previous setDoNotTouch 0
+$tail disconnect
+$tail connect $previous
+puts "cts: core chain of [llength $order] flip-flops stitched again by clock leaf"
+
+# ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
 # Port budgets count from the mean arrival at the registers, which the SDC
