@@ -7,9 +7,10 @@
 # repairs buffer a long net along its shortest tree, often over a block,
 # and the legalizer then moves such a buffer to the nearest free site, far
 # off the net. Nets that run between bands and channels therefore get their
-# repeaters by plan: one in each band or channel that the net crosses or
-# reaches, each driving the cells of that band or channel and the next
-# stretch. These stretches are kept from the repairs.
+# repeaters by plan: one in each band or channel that the net reaches, each
+# driving the cells of that band or channel and the next stretch, and one
+# at least every second row where it only crosses. These stretches are kept
+# from the repairs.
 
 # Horizontal strips free of blocks, from south to north, as {y0 y1} in
 # database units.
@@ -104,8 +105,11 @@ proc load_x {loads} {
 # Plans the repeaters of one net and returns its trunk nets, or nothing
 # where the net stays beside a block or within one strip. Strips other than
 # the driver's with more loads than the fanout get a local buffer, whose net
-# the repairs may still buffer.
-proc plan_repeaters {block net strips master reach fanout} {
+# the repairs may still buffer. A strip that the net only passes gets a
+# repeater only where the trunk would otherwise cross more than span rows of
+# blocks in one stretch, since each repeater takes a via stack from M7 down
+# to the cells in a channel that is short of horizontal tracks.
+proc plan_repeaters {block net strips master reach fanout span} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
     return {}
@@ -151,14 +155,20 @@ proc plan_repeaters {block net strips master reach fanout} {
     }
     set feed $start
     set x $driver_x
+    set last $home
     for {set strip [expr {$home + $step}]} {1} {incr strip $step} {
       set here [loads_in $loads $strip]
       if {[llength $here] > 0} {
         set x [load_x $here]
       }
-      if {$strip != $far} {
+      set next $strip
+      while {$next != $far && [llength [loads_in $loads $next]] == 0} {
+        incr next $step
+      }
+      if {$strip != $far && ([llength $here] > 0 || ($next - $last) * $step > $span)} {
         set feed [new_repeater $block $master ${name}_stretch_$strip $x [strip_middle $strips $strip] $feed]
         lappend trunk $feed
+        set last $strip
       }
       if {[llength $here] > $fanout} {
         set buffered [new_repeater $block $master ${name}_local_$strip $x [strip_middle $strips $strip] $feed]
@@ -234,150 +244,4 @@ proc plan_run {block net strips master reach spacing} {
   }
   $load connect $feed
   return [concat [list $net] $trunk]
-}
-
-# ----------------------------------------------------------------------------
-# Detours over the blocks
-# ----------------------------------------------------------------------------
-# Every crossbar pin of a block sits on its edge along the spine, and the
-# spine's vertical tracks hold about half of the wires that pass it beside
-# the middle rows. A pin on such an edge therefore leaves the spine at the
-# strip nearest to it, and a wire to any other strip turns out of the spine
-# there and crosses the blocks between on M7, through a repeater in each
-# strip on its way at one x. That x is the far end's, kept at least some
-# distance off the spine and spread, so that the turns fan out along the
-# strip.
-
-# The block of an iterm on the edge that faces the spine, or NULL.
-proc spine_block {iterm spine_x0 spine_x1} {
-  set inst [$iterm getInst]
-  if {![[$inst getMaster] isBlock]} {
-    return "NULL"
-  }
-  lassign [$iterm getAvgXY] ok x y
-  if {abs($x - $spine_x0) < 1000 || abs($x - $spine_x1) < 1000} {
-    return $inst
-  }
-  return "NULL"
-}
-
-# Strip where a pin on a block's spine edge leaves the spine.
-proc exit_strip {strips iterm} {
-  set bbox [[$iterm getInst] getBBox]
-  lassign [$iterm getAvgXY] ok x y
-  if {$y - [$bbox yMin] < [$bbox yMax] - $y} {
-    return [strip_of $strips $x [expr {[$bbox yMin] - 1}]]
-  }
-  return [strip_of $strips $x [expr {[$bbox yMax] + 1}]]
-}
-
-# An x over the blocks on the far end's side of the spine, at least the
-# given offset from it. Turns that the offset moves are spread over 32
-# steps of a micron, counted for each strip and side.
-set detour_counts [dict create]
-
-proc detour_x {x spine_x0 spine_x1 offset strip} {
-  global detour_counts
-  set left [expr {$x < ($spine_x0 + $spine_x1) / 2}]
-  dict incr detour_counts "$strip $left"
-  set spread [expr {([dict get $detour_counts "$strip $left"] % 32) * 1000}]
-  if {$left} {
-    return [expr {min($x, $spine_x0 - $offset - $spread)}]
-  }
-  return [expr {max($x, $spine_x1 + $offset + $spread)}]
-}
-
-# Repeaters from strip from to strip to, both included, at one x. Returns
-# the last repeater's net and the nets between repeaters.
-proc detour_chain {block master strips name net x from to} {
-  set step [expr {$to > $from ? 1 : -1}]
-  set drops {}
-  for {set strip $from} {1} {incr strip $step} {
-    set net [new_repeater $block $master ${name}_detour_$strip $x [strip_middle $strips $strip] $net]
-    if {$strip == $to} {
-      break
-    }
-    lappend drops $net
-  }
-  return [list $net $drops]
-}
-
-# Plans the detours of one net. Returns the nets that the plan fixes and,
-# among them, the drops between strips, or nothing for a net that needs
-# no detour.
-proc plan_detours {block net strips master spine_x0 spine_x1 offset} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
-    return {}
-  }
-  set edges {}
-  foreach iterm [$net getITerms] {
-    if {[spine_block $iterm $spine_x0 $spine_x1] ne "NULL"} {
-      lappend edges $iterm
-    }
-  }
-  if {[llength $edges] == 0} {
-    return {}
-  }
-  set name  [$net getName]
-  set fixed {}
-  set drops {}
-
-  if {[spine_block $driver $spine_x0 $spine_x1] ne "NULL"} {
-    # A block drives cells: the wire leaves the spine at the block's exit
-    # strip and runs at the cells' x to each other strip.
-    set home [exit_strip $strips $driver]
-    set groups [dict create]
-    foreach iterm [$net getITerms] {
-      if {$iterm eq $driver || ![$iterm isInputSignal]} {
-        continue
-      }
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        return {}
-      }
-      lassign [$iterm getAvgXY] ok x y
-      set strip [strip_of $strips $x $y]
-      if {$strip >= 0 && $strip != $home} {
-        dict lappend groups $strip $iterm
-      }
-    }
-    dict for {strip loads} $groups {
-      set step [expr {$strip > $home ? 1 : -1}]
-      set x [detour_x [load_x $loads] $spine_x0 $spine_x1 $offset $home]
-      lassign [detour_chain $block $master $strips ${name}_$strip $net $x $home [expr {$strip - $step}]] last chain
-      move_loads $loads $last
-      lappend fixed {*}$chain $last
-      lappend drops {*}$chain $last
-    }
-  } else {
-    # A cell drives block pins: each group of pins with one exit strip is
-    # reached from its own chain at the driver's x.
-    lassign [$driver getAvgXY] ok driver_x driver_y
-    set home [strip_of $strips $driver_x $driver_y]
-    if {$home < 0} {
-      return {}
-    }
-    set groups [dict create]
-    foreach iterm $edges {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set strip [exit_strip $strips $iterm]
-      if {$strip != $home} {
-        dict lappend groups $strip $iterm
-      }
-    }
-    dict for {strip pins} $groups {
-      set step [expr {$strip > $home ? 1 : -1}]
-      set x [detour_x $driver_x $spine_x0 $spine_x1 $offset $strip]
-      lassign [detour_chain $block $master $strips ${name}_$strip $net $x [expr {$home + $step}] $strip] last chain
-      move_loads $pins $last
-      lappend fixed {*}$chain $last
-      lappend drops {*}$chain
-    }
-  }
-  if {[llength $fixed] > 0} {
-    lappend fixed $net
-  }
-  return [list $fixed $drops]
 }
