@@ -130,12 +130,10 @@ The state of each finding is listed below.
    ====  ===========  =====================================================================
    Id    State        Evidence
    ====  ===========  =====================================================================
-   R1    open         Runs 10 and 11: with the crossbar wires turned out of the spine
-                      the top still overflows (4.2% of gcells after placement, 11.7%
-                      after the clock tree). Each channel's crossing with the spine
-                      carries about 430 wires a side against about 585 tracks. The
-                      fix proposed, the slice's crossbar pins on its north and south
-                      edges near the inner corner, changes the plan and awaits review.
+   R1    open         Replaced by P1 and P2 (run 12): the crossbar pins now stand on the
+                      slices' north and south edges and the crossbars in four lanes.
+                      The top still overflows 2.6% of gcells at placement and 6.5%
+                      after the clock tree, at the spine in each channel.
    R2    covered      Fill test: 14,905 entries with probability 0.99; ``test=fill`` fills
                       1,300 entries and looks each up.
    R3    covered      ``test=workload`` window B: 1000 descriptors per 1,000 cycles.
@@ -159,4 +157,14 @@ The state of each finding is listed below.
                       option 82 in ``test=random`` (no effect in the base). ECO A not built.
    D4    fixed        The figure comes from window A of ``test=workload``.
    D5    fixed        Held payloads have no reset; ``test=ring`` reads across core resets.
+   P1    fixed        Run 12: the spine carries no crossbar wire; placement's first
+                      global route fell from 100,711 to 62,581 tracks over with P2 and
+                      P3 (runs 11 and 12).
+   P2    open         Run 12: four lanes took the overflow at placement from 128,014 to
+                      70,556 tracks; the channels still overflow at the spine.
+   P3    fixed        Run 12: 70,556 to 62,581 tracks over at placement.
+   P4    open         Run 12: M7 overflows 1,026 tracks after the tree, 1% of the
+                      overflow.
+   P5    open         Run 12: setup at placement -52 ps on a select from the centre lane;
+                      the routed top misses by 470 ps, with the overflow's detours.
    ====  ===========  =====================================================================

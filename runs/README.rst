@@ -15,8 +15,9 @@ ideal clocks before the clock tree. Overflow is the global router's, in
 tracks over capacity. DRC is the detailed router's count; a dash means the
 stage was not reached. Rows of run 09 give the sign-off command's setup and
 hold on extracted wires with the clock tree built (TNS as the sum over
-failing endpoints). Rows of run 11 give the slice's sign-off figures and
-the top's own final timing on extracted wires, with the trees built.
+failing endpoints). Rows of runs 11 and 12 give the slice's sign-off
+figures and the top's own final timing on extracted wires, with the trees
+built, except run 12's placement row, which gives the first global route.
 
 .. table:: Runs
 
@@ -52,6 +53,14 @@ the top's own final timing on extracted wires, with the trees built.
         setup repair on extracted wires         route
    11   top routed with two router passes,      detailed     -1,272        -1,453      -336      164,434       477,868  16,569
         routed slice views                      route
+   12   slice: crossbar pins north and south    detailed     -106          -4.96       met       37            0        4,227
+        over the inner side, four lanes         route
+   12   top: crossbar pins north and south,     global       -52.2         -1.63       -7.5      62,581        ..       12,346
+        four lanes, a repeater every second     route
+        row (placement step d)
+   12   top: clock trunk in the spine, taps     detailed     -470          -634.9      -366      101,298       455,139  14,986
+        by strip and gates, core chain by       route
+        leaf, two router passes
    ===  ======================================  ===========  ============  ==========  ========  ============  =======  ==============
 
 2 Records
@@ -78,3 +87,6 @@ the top's own final timing on extracted wires, with the trees built.
 * ``11_first_pass.rst``: both levels routed to GDS and judged once by the
   whole sign-off command; the slice routes clean and misses setup on its
   descriptor inputs, and the top is routed dirty while it still overflows.
+* ``12_pins_lanes_trunk.rst``: the slices' crossbar pins on their north and
+  south edges, four crossbar lanes, repeaters every second row and the
+  spine clock trunk; the routed top against run 11.
