@@ -18,7 +18,7 @@ subid_slice,power_mw,59.6838
 subid_slice,setup_slack_ns,-0.117126
 subid_slice,synth_cells,17366
 subid_slice,timed_endpoints,27014
-subid_slice,wire_length_um,363450
+subid_slice,wire_length_um,353969
 subid_top,bench_descriptors_per_kcycle,1000
 subid_top,bench_descriptors_per_kcycle_without_option82,1000
 subid_top,bench_fill_entries,1100
