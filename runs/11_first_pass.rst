@@ -17,7 +17,7 @@ both modes (``signoff run signoff/LEVEL.toml --record``). The slice took
 from its routed database and extracted parasitics, one session a corner.
 The top was routed while it still overflows, with two passes of the
 detailed router, as the first pass asks for a routed top however dirty.
-Pictures: ``pictures/slice_final.png`` and ``pictures/top_final.png``.
+Pictures: ``pictures/11_slice_final.png`` and ``pictures/11_top_final.png``.
 
 2 Slice
 =======

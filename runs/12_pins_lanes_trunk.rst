@@ -16,7 +16,10 @@ clock tree step by its stage figures and the tree's latencies, with the
 slice rebuilt where its pins changed (``make slice-views top-place``, then
 ``make top-cts``, 4 threads a session). The last step was taken through
 detailed routing and the GDS (``make top-gds``). Overflow is the global
-router's, in tracks over capacity, with the margins of run 10.
+router's, in tracks over capacity, with the margins of run 10. Pictures:
+``pictures/12_top_congestion.png`` (global route after the tree, drawn by
+the congestion map of ``flow/common/stage.tcl``), ``pictures/top_final.png``
+and ``pictures/slice_final.png`` (the routed layouts of this run).
 
 2 Placement
 ===========

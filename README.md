@@ -15,76 +15,81 @@ crossbars, the result chains and merge, the buckets and the ring node.
 
 ## Status
 
-The block is not signed off. Both levels now run from RTL through the clock
-tree, global and detailed routing, extraction and the GDS merge, and both
-were judged once by the sign-off command. The slice routes with no router
-violation but misses setup at SS by 117 ps on its descriptor inputs. The top
-still overflows its global route (11.7% of gcells after the clock tree), so
-its detailed route is a first, dirty pass, and its timing after the clock
-tree is far from met. Every miss stands in `signoff/pending` with its
-figure.
+The block is not signed off. Both levels run from RTL through the clock
+tree, global and detailed routing, extraction and the GDS merge. The slice
+routes with no router violation and misses setup at SS by 106 ps inside its
+engines. The top's plan was changed in run 12 (design review findings P1 to
+P5): the slices' crossbar pins moved to their north and south edges, the
+crossbars stand as four lanes in the north band and the three channels, and
+the core clock runs as a trunk down the spine with a tap in each band and
+channel. That halved the top's congestion at every stage, but its global
+route after the clock tree still overflows 6.5% of its gcells, so its
+detailed route is a dirty pass and its timing is far from met. Every miss
+stands in `signoff/pending` with its figure.
 
-The figures below come from the build of commit 0d89e96 (the layout and
-sign-off runs named in each row); later commits change only documents and
-the integration run.
+The top's whole sign-off run in both modes was made on run 11's layout
+(commit 042c13e, the first pass); run 12's layout was judged by the subsets
+that the integration run makes (constraints, macros, grid, routing and
+slack). The slice's whole sign-off run was made on run 12's slice. Figures
+below name their run; they come from the build of commit 796ada6 unless
+the run is 11.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| core clock at SS, routed, 5% OCV, 21 ps | 709 ps | slice WNS -117 ps (312 of 13,220 endpoints), top top -1,272 ps in the flow's final timing (the sign-off timer cannot read its own extraction of the dirty top) | run 11 | open |
-| hold at FF, routed | 0 ps | slice met; top -336 ps in the flow's final timing | run 11 | slice met, top open |
-| ring clock | 4 ns | met at placement (ideal clocks) | run 03 | not judged routed |
+| core clock at SS, routed, 5% OCV, 21 ps | 709 ps | slice WNS -106 ps (278 of 13,220 endpoints, sign-off); top -470 ps in the flow's final timing (the sign-off timer cannot read its own extraction of the dirty top) | 12 | open |
+| hold at FF, routed | 0 ps | slice met; top -366 ps in the flow's final timing | 12 | slice met, top open |
+| ring clock | 4 ns | met at placement (ideal clocks) | 03 | not judged routed |
 | descriptor, result, punt, ring port budgets | 461, 320, 285, 2,000 ps | in the SDC; `signoff --early` passes | CI | constrained |
 | throughput, four lookups a chain | 1000 per 1,000 cycles | 1000 (window A), 1000 without option 82 (window B) | bench `test=workload` | met |
 | lookup round trip without contention | at most 10 cycles | 9 cycles | bench `test=latency` | met |
-| mutants caught | 26 of 30, 14 of 20 in control | both levels pass | run 04, CI | met |
-| line and branch coverage | 90% each | top 99.3% / 99.1%, slice 100% / 100% | run 08, CI | met |
+| mutants caught | sign-off's bars | both levels pass | 11, 12, CI | met |
+| line and branch coverage | 90% each | top 99.3% / 99.1%, slice 100% / 100% | 08, CI | met |
 | usable table capacity | stated by the model | 14,905 of 16,384 entries, p = 0.99 | `make fill-test` | stated |
-| SLVT share | at most 35% per level | slice 13.1% routed, top 21.9% routed | run 11 | met |
-| slice utilization | 56% | 56.9% placed, 58.6% routed (sized at 56%) | run 11 | met |
-| channels and spine | at most 12 um | 11.958 and 11.976 um | run 03, `make targets` | met |
-| routing congestion | no overflow | slice 0 router violations; top 11.69% of gcells over, 477,868 router violations | runs 10, 11 | slice met, top open |
-| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 | run 11 | slice met |
-| static IR drop | 1.5% per level, 2.5 mW per SRAM | slice passes the sign-off check (its supply pins as feeds); top not judged yet | run 11 | slice met, top open |
+| SLVT share | at most 35% per level | slice 11.8%, top 24.7% routed | 12 | met |
+| slice utilization | 56% | 56.9% placed, 58.3% routed (sized at 56%) | 12 | met |
+| channels and spine | at most 12 um | 11.964 and 11.976 um | 12, `make check` | met |
+| routing congestion | no overflow | slice 0 router violations; top 6.5% of gcells over after the tree (11.7% in run 11), 455,139 router violations (477,868 in run 11) | 11, 12 | slice met, top open |
+| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 | 12 | slice met |
+| static IR drop | 1.5% per level, 2.5 mW per SRAM | slice passes; the top's check stops on the sign-off extraction of the dirty top (feed points now where the chip's M8 straps cross its M7 straps) | 11, 12 | slice met, top open |
+| DRC and LVS | no class beyond a stock block's | slice passes both; top fails both (dirty route) | 11, 12 | slice met, top open |
 | equivalence to the RTL | proven | slice synthesized and routed, top synthesized: equivalent; routed top: no answer (gate copies of the tree stage) | `make eqcheck` | top open |
 | scan shift | every chain | 4 slice chains, 34 top chains pass on the routed netlists | `make scan-shift` | met |
 | control outputs after reset, four states | never unknown | none unknown at either level | `make fourstate` | met |
-| cells, slice / top | plan 38,000 / 35,000 | 24,395 routed slice; top 96,285 routed (47,869 at the floorplan) | run 11 | slice below plan with ENGINES_PER_SLICE = 3 |
+| cells, slice / top | plan 38,000 / 35,000 | 23,867 routed slice; top 77,314 routed | 12 | slice below plan with ENGINES_PER_SLICE = 3 |
 
-Closed: the specification and review table, the reference model and fill
+Closed: the specification and review tables, the reference model and fill
 test, the RTL at full size with three engines a slice (frozen, below), the
 testbench and its mutant and coverage bars at both levels, constraints for
 both modes, synthesis, floorplan, scan, placement, clock tree, routing,
 extraction, GDS and hand-off views of the slice, the spare cells for the
-ECOs, equivalence of every netlist to the RTL, the scan shift and four-state
-reset simulations, and the integration run.
+ECOs, equivalence of every netlist but the routed top's to the RTL, the
+scan shift and four-state reset simulations, the top's IR feed points, and
+the integration run. Both levels were judged once by the whole sign-off
+command in both modes.
 
 Open, each with its figure in `signoff/pending`:
 
-* the top's congestion (finding R1): every crossbar pin of a slice stands on
-  its spine edge, so each channel's crossing with the spine carries about
-  430 wires a side against about 585 tracks (run 10). The fix proposed is a
-  plan change, the slice's crossbar pins on M5 along its north and south
-  edges near the inner corner, which needs its design review first;
-* setup of the slice's descriptor inputs: the tap pins stand over the SRAM
-  columns, far from the descriptor registers (run 11);
-* the top's clock tree, timing and hold after the tree;
-* the remaining sign-off items of both levels listed in `signoff/pending`;
-  the whole sign-off run of the top in run 11 had reported lock, design,
-  bench, coverage, size, structure, crossings, grid, macros, lvs,
-  constrained and corners when this revision was written, and its other
-  checks (timing, power, IR drop, DRC, gate-level simulation, mutants) had
-  not finished;
+* the top's congestion after the clock tree (6.5% of gcells over in run 12):
+  the timing repair on global routes adds about 10,000 cells, most of them
+  hold buffers, into channels that are full at the spine;
+* the top's clock: the taps are even to 20 ps, but registers within a tap
+  still spread by up to 80 ps, which the descriptor input registers and the
+  scan inputs pay for in hold buffers;
+* the top's timing and hold, and every sign-off check that reads the top's
+  extraction (the sign-off extractor writes nets without connections for
+  the dirty route, and its timer refuses them; a `tool:` row);
+* the slice's setup inside its engines (-106 ps), 4 pins over the slew limit
+  at SS and one spare flip-flop's clock slew at TT (60.9 ps against 60);
 * the routed top's proof of equivalence, which ends with no answer because
-  the tree stage copies the crossbar's clock gates;
-* the top's feed points for IR drop (power.sources where the chip's grid
-  meets its M7 straps), not set yet;
-* `make signoff` was written and its parts run one by one in run 11, not yet
-  in one call from a clean checkout;
+  the tree stage copies the clock gates;
+* flat timing and clock arrival across both levels, measured on run 11's
+  layout only (flat setup -1,272 ps, hold -810 ps), and the top's LVS, DRC,
+  power and IR checks, which ran on run 11's layout alone;
+* `make signoff` in one call from a clean checkout;
 * the two functional ECOs.
 
 The integration run takes both levels through detailed routing, so it runs
-for well over the 30 minutes aimed at, about 80 minutes on 15 cores, most of
-it in the top's timing repair on global routes.
+for well over the 30 minutes aimed at, about two hours on 15 cores.
 
 ## RTL freeze
 
@@ -97,6 +102,9 @@ below, from run 11.
 |---|---|---|---|---|
 | subid_slice | 24,395 routed (17,361 synthesized) | 4,291 routed, 3,844 placed | 11,236 (8 SRAMs) | 157.68 x 170.10 |
 | subid_top | 96,285 routed (47,869 at the floorplan) | 16,569 routed | 214,571 (8 slices) | 328.21 x 783.54 |
+
+Run 12 changed the layout alone, with the same outlines: the routed slice
+has 23,867 cells (4,227 um2) and the routed top 77,314 cells (14,986 um2).
 
 ## Documents
 
