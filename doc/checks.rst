@@ -140,6 +140,23 @@ arrival from the mean, SS and FF        (flat design)   263 ps, 207 ps
 latest arrival, SS and FF               (flat design)   1,266 ps, 912 ps
 ======================================  ==============  ===================
 
+Run 12 repeated them on the routed databases of commit 796ada6, with the
+figures below. Flat timing and clock arrival still fail, and stand in the
+pending list.
+
+======================================  ==============  ===================
+Figure                                  subid_slice     subid_top
+======================================  ==============  ===================
+SLVT share                              11.8%           24.7%
+pins on a wrong edge                    0 of 1148       0 of 961
+nets with wires, none above the top     25,709, M6      80,121, M7
+flat setup WNS at SS                    (flat design)   -1,353 ps
+flat hold WNS at FF                     (flat design)   -770 ps
+drivers without parasitics (flat)       (flat design)   3,560
+arrival from the mean, SS and FF        (flat design)   337 ps, 259 ps
+latest arrival, SS and FF               (flat design)   1,518 ps, 905 ps
+======================================  ==============  ===================
+
 6 Equivalence to the RTL
 ========================
 

@@ -82,9 +82,10 @@ Open, each with its figure in `signoff/pending`:
   at SS and one spare flip-flop's clock slew at TT (60.9 ps against 60);
 * the routed top's proof of equivalence, which ends with no answer because
   the tree stage copies the clock gates;
-* flat timing and clock arrival across both levels, measured on run 11's
-  layout only (flat setup -1,272 ps, hold -810 ps), and the top's LVS, DRC,
-  power and IR checks, which ran on run 11's layout alone;
+* flat timing and clock arrival across both levels (run 12: flat setup
+  -1,353 ps at SS, hold -770 ps at FF, 3,560 drivers without parasitics in
+  the dirty top, arrivals up to 337 ps from the mean), and the top's LVS,
+  DRC, power and IR checks, which ran on run 11's layout alone;
 * `make signoff` in one call from a clean checkout;
 * the two functional ECOs.
 
