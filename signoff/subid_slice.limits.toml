@@ -26,3 +26,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# Outline at RTL freeze: 157.68 x 170.10 um, cells and SRAMs at 56% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 26822

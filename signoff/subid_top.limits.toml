@@ -69,3 +69,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_descriptors_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze, 328.21 x 783.54 um (257,167 um2): two slice columns,
+# a 12 um spine and 12 um channels; the width is fixed by them, and the
+# bound leaves the two bands up to 60 um more height for the crossbars
+[[goal]]
+figure = "die_area_um2"
+max = 277000
