@@ -17,6 +17,9 @@ LAYOUT_TOOL    := laypnr
 LAYOUT_THREADS := 4
 LAYOUT         := $(LAYOUT_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit
 
+# Steps that need laypnr's own commands, sourced by each level's setup
+export FLOW_HOOKS := tools/layout_hooks.tcl
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------

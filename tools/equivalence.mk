@@ -1,0 +1,60 @@
+# ============================================================================
+# equivalence.mk : equivalence of each level's netlists to the RTL
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+EQCHECK_THREADS := 4
+EQCHECK_WALL    := 3600
+EQCHECK         := python3 tools/eqcheck_job.py --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL)
+EQUIVALENCE     := $(BUILD)/equivalence
+EQCHECK_INPUTS  := tools/eqcheck_job.py $(wildcard rtl/*.sv designs/*.json)
+
+# The routed netlist where the route has written one, else the placed one.
+SLICE_LAYOUT_NETLIST = $(if $(wildcard $(SLICE)/final.v),$(SLICE)/final.v,$(SLICE)/place.v)
+TOP_LAYOUT_NETLIST   = $(if $(wildcard $(TOP)/final.v),$(TOP)/final.v,$(TOP)/place.v)
+
+.PHONY: equivalence equivalence-bad
+
+equivalence: $(EQUIVALENCE)/subid_slice/synth.pass $(EQUIVALENCE)/subid_slice/layout.pass \
+         $(EQUIVALENCE)/subid_top/synth.pass $(EQUIVALENCE)/subid_top/layout.pass
+	@cat $^
+
+# A pass is recorded only on exit 0, so a failed or unanswered proof runs
+# again on the next call.
+define prove
+	@echo "equivalence: $(1) $(2)"
+	@$(EQCHECK) --level $(1) --netlist $(3) --stages $(SYNTHDIR)/$(1)/stages --out $(EQUIVALENCE)/$(1)/$(2) $(4)
+	@cp $(EQUIVALENCE)/$(1)/$(2)/result $@
+endef
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+$(EQUIVALENCE)/subid_slice/synth.pass: $(SLICE_NETLIST) $(EQCHECK_INPUTS)
+	$(call prove,subid_slice,synth,$<,)
+
+$(EQUIVALENCE)/subid_slice/layout.pass: $(SLICE_LAYOUT_NETLIST) $(EQCHECK_INPUTS)
+	$(call prove,subid_slice,layout,$<,--scan-chains)
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+# Each slice is a box of the slice's slow view, compared at its pins.
+$(EQUIVALENCE)/subid_top/synth.pass: $(TOP_NETLIST) $(SLICE)/subid_slice_slow.lib $(EQCHECK_INPUTS)
+	$(call prove,subid_top,synth,$<,--block-lib $(SLICE)/subid_slice_slow.lib)
+
+$(EQUIVALENCE)/subid_top/layout.pass: $(TOP_LAYOUT_NETLIST) $(SLICE)/subid_slice_slow.lib $(EQCHECK_INPUTS)
+	$(call prove,subid_top,layout,$<,--block-lib $(SLICE)/subid_slice_slow.lib --scan-chains)
+
+# ----------------------------------------------------------------------------
+# Bad input
+# ----------------------------------------------------------------------------
+# A copy of the slice's layout netlist with two inputs of one gate swapped.
+# The proof must end in "not equivalent" (exit 1), so this target fails.
+equivalence-bad: $(SLICE_LAYOUT_NETLIST)
+	@mkdir -p $(EQUIVALENCE)/bad
+	@python3 tests/cases/swap_gate_inputs.py $< $(EQUIVALENCE)/bad/swapped.v
+	@$(EQCHECK) --level subid_slice --netlist $(EQUIVALENCE)/bad/swapped.v --stages $(SYNTHDIR)/subid_slice/stages \
+	  --out $(EQUIVALENCE)/bad/subid_slice --scan-chains
