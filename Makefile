@@ -19,7 +19,7 @@ TOP_SDC       := constraints/subid_top/func.sdc
 CORNERS     := slow fast typical
 SLICE_VIEWS := $(SLICE)/subid_slice.lef $(foreach corner,$(CORNERS),$(SLICE)/subid_slice_$(corner).lib)
 
-COMMON_FLOW := $(sort $(wildcard flow/common/*.tcl)) tools/flow.mk
+COMMON_FLOW := $(sort $(wildcard flow/common/*.tcl)) tools/flow.mk $(FLOW_HOOKS)
 SLICE_FLOW  := $(COMMON_FLOW) flow/subid_slice/setup.tcl $(wildcard constraints/subid_slice/*.sdc)
 TOP_FLOW    := $(COMMON_FLOW) flow/subid_top/setup.tcl $(wildcard constraints/subid_top/*.sdc)
 
@@ -306,7 +306,7 @@ $(BUILD)/%/place.v: $(BUILD)/%/place.odb tests/write_netlist.tcl
 	@FLOW_DATABASE=$< FLOW_NETLIST_OUT=$@ $(LAYOUT) -log $@.log tests/write_netlist.tcl > /dev/null 2>&1 || \
 	  (tail -n 20 $@.log; exit 1)
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -383,7 +383,7 @@ signoff: slice-gds slice-views top-gds
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j 4 > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
 	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
-	$(MAKE) -k targets flat-timing clock-skew eqcheck scan-shift fourstate || status=1; \
+	$(MAKE) -k targets flat-timing clock-skew equivalence scan-shift fourstate || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

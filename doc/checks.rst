@@ -72,7 +72,7 @@ keeps that charge within the rule's 30 ps.
 The equivalence check is spoiled differently, on a netlist rather than a
 database. ``tests/cases/swap_gate_inputs.py`` copies the slice's layout
 netlist and swaps the A1 and B inputs of its first AO21 gate whose two nets
-differ, and ``make eqcheck-bad`` proves that copy, which must fail.
+differ, and ``make equivalence-bad`` proves that copy, which must fail.
 
 Each check was seen to fail once on a spoiled copy of a placed database.
 ``tests/cases/bad_database.tcl`` writes the copy from ``FLOW_DATABASE`` to
@@ -160,7 +160,7 @@ latest arrival, SS and FF               (flat design)   1,518 ps, 905 ps
 6 Equivalence to the RTL
 ========================
 
-``make eqcheck`` proves four netlists equal to the RTL: the synthesized
+``make equivalence`` proves four netlists equal to the RTL: the synthesized
 netlist of each level, and the last layout netlist of each level. That is
 the routed ``final.v`` where the route has written one, and otherwise a
 netlist written from ``place.odb`` without taps, fillers and decaps. The
@@ -188,7 +188,7 @@ crossings are left to the sign-off's crossing check.
 The results are listed in the table below. They were measured at commit
 4aaaf34 on the placed databases (no routed netlist existed), with four
 threads. The time and memory are those of the checker alone, and the whole
-``make eqcheck``, with the two netlist exports and four references, took
+``make equivalence``, with the two netlist exports and four references, took
 67 s.
 
 =============  ======================  ==========  =========  ===========

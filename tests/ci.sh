@@ -45,7 +45,7 @@ signoff_step() {
 
 # An own check whose failing result lines are all listed in signoff/pending
 # passes, as the sign-off command treats its own listed misses. The key of
-# "FAIL subid_top build/subid_top/final.v: ..." is eqcheck_subid_top_final.
+# "FAIL subid_top build/subid_top/final.v: ..." is equivalence_subid_top_final.
 own_misses() {
   local prefix=$1
   shift
@@ -65,10 +65,10 @@ own_misses() {
 }
 
 equivalence() {
-  make -k eqcheck
+  make -k equivalence
   local code=$?
   [ $code -eq 0 ] && return 0
-  own_misses eqcheck build/equivalence/*/*/result
+  own_misses equivalence build/equivalence/*/*/result
 }
 
 # ----------------------------------------------------------------------------
@@ -89,7 +89,7 @@ layout() {
     --only sdc,constrained,macros,grid,routing,slack --out "$out/signoff_slice_routed" -j 4
   step top_routed signoff_step "$out/top_routed" signoff/subid_top.toml \
     --only sdc,constrained,macros,grid,routing,slack --out "$out/signoff_top_routed" -j 4
-  step eqcheck equivalence
+  step equivalence equivalence
 }
 layout > "$out/layout.out" 2>&1 &
 layout_job=$!

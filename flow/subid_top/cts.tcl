@@ -183,7 +183,7 @@ dict for {group members} $sinks {
   }
   dict set taps $group [[$tap getFirstOutput] getInst]
 }
-set_net_routing -layers M6-M7 [get_nets [concat [list [$root_net getName]] [lmap net [dict values $trunk] { $net getName }]]]
+restrict_routing_layers [concat [list [$root_net getName]] [lmap net [dict values $trunk] { $net getName }]] M6 M7
 puts "cts: [dict size $trunk] trunk buffers, [dict size $taps] taps"
 puts "cts: [adopt_new_cells $block] new cells join their fences"
 detailed_placement

@@ -111,7 +111,7 @@ foreach net [$block getNets] {
 foreach net [concat $trunks $runs] {
   $net setDoNotTouch 1
 }
-set_net_routing -layers M6-M7 [get_nets [lmap net [concat $trunks $runs] { $net getName }]]
+restrict_routing_layers [lmap net [concat $trunks $runs] { $net getName }] M6 M7
 puts "place: [llength $trunks] planned stretches, [llength $runs] along a channel or band"
 puts "place: [adopt_new_cells $block] new cells join their fences"
 

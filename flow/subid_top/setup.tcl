@@ -26,6 +26,7 @@ source $common/stage.tcl
 source $common/regions.tcl
 source $common/repeaters.tcl
 source $common/lanes.tcl
+source $::env(FLOW_HOOKS)
 
 # ----------------------------------------------------------------------------
 # Layers

@@ -52,7 +52,7 @@ the run is 11.
 | routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 | 12 | slice met |
 | static IR drop | 1.5% per level, 2.5 mW per SRAM | slice passes; the top's check stops on the sign-off extraction of the dirty top (feed points now where the chip's M8 straps cross its M7 straps) | 11, 12 | slice met, top open |
 | DRC and LVS | no class beyond a stock block's | slice passes both; top fails both (dirty route) | 11, 12 | slice met, top open |
-| equivalence to the RTL | proven | slice synthesized and routed, top synthesized: equivalent; routed top: no answer (gate copies of the tree stage) | `make eqcheck` | top open |
+| equivalence to the RTL | proven | slice synthesized and routed, top synthesized: equivalent; routed top: no answer (gate copies of the tree stage) | `make equivalence` | top open |
 | scan shift | every chain | 4 slice chains, 34 top chains pass on the routed netlists | `make scan-shift` | met |
 | control outputs after reset, four states | never unknown | none unknown at either level | `make fourstate` | met |
 | cells, slice / top | plan 38,000 / 35,000 | 23,867 routed slice; top 77,314 routed | 12 | slice below plan with ENGINES_PER_SLICE = 3 |
@@ -136,7 +136,7 @@ installed sign-off command `signoff`, which judges every level
 | `make slice-gds slice-views` | the slice through clock tree, routing, extraction, GDS and hand-off views (LEF, Liberty a corner, netlist, SPEF, SDC) |
 | `make top-gds` | the top through clock tree, routing, extraction and GDS with the slices' layouts |
 | `make signoff` | every level to GDS, the sign-off command on the slice and the top, and the project's own checks |
-| `make eqcheck` | each level's synthesized and last layout netlist proven equal to the RTL |
+| `make equivalence` | each level's synthesized and last layout netlist proven equal to the RTL |
 | `make scan-shift` | a shift through every scan chain of both levels |
 | `make fourstate` | the four-state reset simulation of both levels |
 | `make checks` | the target checks, flat timing and clock arrival across both levels |
