@@ -55,16 +55,79 @@ unannotated drivers) and the worst endpoints and paths are written to
 ``make clock-skew`` loads the same flat design and takes the late rising
 arrival of core_clk at every register clock pin of the top and of every
 slice copy, and at the clock pin of every SRAM, at SS and at FF. The spread
-of these arrivals is the skew, and the latest is the insertion delay.
-
-The bounds are derived as follows. The port-register rule of the sign-off
+of these arrivals is the skew. The port-register rule of the sign-off
 command allows a register on a port path 5% of the period or 30 ps from the
 mean arrival on ASAP7, and the larger is 35.45 ps at 709 ps. A slice's port
 registers talk to the top's registers, so the rule is applied to every
-register of the flat design, which bounds the skew to 70.9 ps. Insertion
-delay is bounded at 300 ps because the 5% early and late derates cost a path
-about a tenth of the clock delay that its two ends do not share, and 300 ps
-keeps that charge within the rule's 30 ps.
+register of the flat design, which bounds the skew to 70.9 ps.
+
+The second bound is on the clock delay that the two ends of a path across a
+slice boundary do not share. The launch and capture clocks of such a path
+run together from the core_clk port to their last shared pin, which in the
+top's clock plan is the output of the trunk buffer where they part, and
+then apart, for a delay A to the launching register and B to the capturing
+one. Sign-off applies the late derate of 1.05 to the launch clock and the
+early derate of 0.95 to the capture clock, and removes the common-path
+pessimism, so the shared part costs nothing and the path is charged
+0.05 x (A + B). Hold at FF is charged the same, with the two derates the
+other way round. This charge takes slack from a crossing just as a
+register's distance from the mean arrival does, so it is allowed the same
+share of the period as the port-register rule allows that distance, 5%, or
+35.45 ps at 709 ps. A + B must therefore be at most 709 ps, one period, at
+both corners. A crossing at every bound then loses 106.35 ps to the clock,
+15% of the period, of which 70.9 ps are the distances of its two registers
+from the mean arrival.
+
+The skew bound is kept as it was. The latest arrival, which was bounded at
+300 ps before, is still written to the figures file for information and is
+no longer bounded, because the derates charge only the part of it that the
+two ends do not share.
+
+The crossings are found from the slices' data ports. Scan ports are left
+out, since they carry data only in shift mode at 10 ns. Every path through
+a port starts at a register clock pin in the port's fan-in and ends at a
+register, SRAM or clock gate in its fan-out, and every such pair of clock
+pins is checked. The clock path of each end is followed back through the
+netlist, from the driver of its clock net through that cell's clock input,
+up to the core_clk port, and the last pin on both paths is the shared pin.
+A and B are the late rising arrivals at the two clock pins less the arrival
+at the shared pin, with the derates removed. Without derates the early
+arrivals are a few percent below the late ones, 1,074 against 1,109 ps at
+the capture pin of the worst pair below at SS. The check fails when A + B
+of any pair exceeds 709 ps, and prints the worst pair: launch pin, capture
+pin, shared pin, A and B. The figures file of each corner lists the worst
+pair of each slice copy and direction, with the number of pairs and how
+many exceed the bound, and the pairs by shared pin.
+
+The results on the routed databases of run 12 (commit 796ada6) are listed
+below. They were measured with the script of commit b6400c3.
+
+================================  ====================  ====================
+Figure                            SS                    FF
+================================  ====================  ====================
+data ports with a crossing        9,016                 9,016
+register pairs                    31,696                31,696
+pairs over 709 ps                 31,696                19,472
+least A + B                       758 ps                431 ps
+worst A + B                       1,945 ps              1,127 ps
+worst A, B                        1,141 ps, 805 ps      440 ps, 687 ps
+================================  ====================  ====================
+
+The worst pair at SS runs from ``u_dispatch.g_column[0].u_tap.q[204]`` to
+``u_slice4/descriptor_data[204]``, and the worst at FF from
+``u_slice2/u_request_merge.merged_data[79]`` to
+``u_request_crossbar.g_queue[2].u_queue.g_entry[2].u_entry.q[79]``. Both
+part at ``clk_trunk_2/Y``, the centre trunk buffer, as do 18,434 pairs,
+while 8,556 part at ``clk_trunk_3/Y`` and 4,706 at ``clk_trunk_1/Y``. Every
+pair runs between the top and one slice copy, and no path goes from one
+copy to another without a register of the top. The timer's own report of
+the worst pair at SS, with the derates, names the same shared pin, since its
+common-path pessimism credit of 37.51 ps is the late less the early arrival
+at ``clk_trunk_2/Y`` (319.33 and 281.83 ps).
+
+Run 12 fails at both corners, so no whole design has yet been seen to pass.
+At FF, 12,224 pairs are within the bound and 19,472 exceed it, so one run
+sorts pairs to both sides of it.
 
 4 Bad inputs
 ============
@@ -93,6 +156,8 @@ pin_outer          check_pin_sides,      FAIL pin_sides, bank_req_data[0] on nor
 (no routed views)  flat_timing           FAIL setup, no final.v                    
 (no clock tree)    clock_skew            FAIL skew, arrivals up to 121,824 ps from
                                          the mean
+(run 12, routed)   clock_skew            FAIL unshared, A + B 1,945 ps at SS and
+                                         1,127 ps at FF, at most 709 ps
 swap_gate_inputs   equivalence, slice    FAIL not equivalent, engine_result_data[98]
                    layout netlist        differs
 =================  ====================  ==========================================
