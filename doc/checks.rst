@@ -33,7 +33,9 @@ check_routing_layers.tcl   both         router limit at M6 (slice) or M7 (top), 
 flat_timing.tcl            flat         setup slack at SS, hold slack at FF, not negative,
                                         and every driver annotated
 clock_skew.tcl             flat         every core_clk register and SRAM clock pin within
-                                        35 ps of the mean arrival, none later than 300 ps
+                                        35 ps of the mean arrival, and on every crossing of
+                                        a slice's edge at most 709 ps of clock delay that
+                                        the two ends do not share
 =========================  ===========  =====================================================
 
 2 Flat timing
