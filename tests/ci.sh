@@ -76,20 +76,28 @@ equivalence() {
 # ----------------------------------------------------------------------------
 # The flow runs in the background. Each level's routed layout is then held to
 # its constraints, macros, supplies, routing and slack by the sign-off
-# command, and the last netlists are proved equal to the RTL.
-layout() {
-  step flow make -j 2 slice-gds slice-views top-gds pictures
+# command, and the last netlists are proved equal to the RTL. The slice's
+# checks run beside the top's flow, and the top's checks beside each other.
+slice_checks() {
   step slice_early signoff_step "$out/slice_early" signoff/subid_slice.toml \
     --early build/subid_slice/place.def --out "$out/signoff_slice_early"
-  step top_early signoff_step "$out/top_early" signoff/subid_top.toml \
-    --early build/subid_top/place.def --out "$out/signoff_top_early"
-  step floorplan_check make check
-  step targets make targets
   step slice_routed signoff_step "$out/slice_routed" signoff/subid_slice.toml \
-    --only sdc,constrained,macros,grid,routing,slack --out "$out/signoff_slice_routed" -j 4
+    --only sdc,constrained,macros,grid,routing,slack --out "$out/signoff_slice_routed" -j 2
+}
+
+layout() {
+  step slice_flow make slice-gds slice-views
+  slice_checks &
+  local slice_job=$!
+  step top_flow make top-gds pictures
+  step top_early signoff_step "$out/top_early" signoff/subid_top.toml \
+    --early build/subid_top/place.def --out "$out/signoff_top_early" &
+  step floorplan_check make check &
+  step targets make targets &
   step top_routed signoff_step "$out/top_routed" signoff/subid_top.toml \
-    --only sdc,constrained,macros,grid,routing,slack --out "$out/signoff_top_routed" -j 4
+    --only sdc,constrained,macros,grid,routing,slack --out "$out/signoff_top_routed" -j 4 &
   step equivalence equivalence
+  wait
 }
 layout > "$out/layout.out" 2>&1 &
 layout_job=$!
