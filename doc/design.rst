@@ -61,6 +61,7 @@ The RTL units are listed below, one module a file.
    subid_punt_queue            16-entry punt record queue
    subid_ring_node             ring slot handling and the ring side of the handshake
    subid_reg_file              core side of the handshake and the register map
+   subid_config_stage          one register stage of the configuration bus
    subid_reset                 reset synchronizers, core reset stretch and distribution
    subid_event_counter         32-bit event counter in two halves
    subid_queue                 small register queue
@@ -102,9 +103,25 @@ of 10. The tenth cycle is kept in reserve for a stage that fails timing.
 
 A table write reserves its bank's slot in the request crossbar. In that
 cycle no lookup is granted to the bank, and the write travels on the bank
-request port with its data on the ``cfg_`` bus. Once a lookup is granted, its
-latency to the bank and back is fixed, so two responses never reach one slice
-in the same cycle and the response crossbar needs no queue.
+request port. Once a lookup is granted, its latency to the bank and back is
+fixed, so two responses never reach one slice in the same cycle and the
+response crossbar needs no queue.
+
+The write's data reach the banks ahead of the request, on a configuration
+bus of 19 wires (cfg_valid, a 2-bit command and 16 data bits) that every
+slice receives. Command 0 shifts the 16 data bits into a 139-bit write
+register in every bank. Command 1 is reserved for the per-bank register
+write of ECO B, and commands 2 and 3 are reserved. The base design ignores
+all three. The register file sends the entry and location in 9 beats of
+command 0, waits 7 cycles, and then raises the crossbar's write request. The
+bank that the request names commits its write register to the SRAM. The bus
+passes one register stage in the south band beside the register file, and
+one stage for each row of slices (u_config_stage_file, then
+u_config_stage_row4 up to u_config_stage_row1), each a cycle. The slice
+registers the bus at its edge and shifts the write register in the next
+cycle, so a beat reaches the write registers of row 1 after 7 cycles, which
+is the wait. The table write bus of 139 wires no longer runs to the
+crossbars or over the rows.
 
 The digest fold takes 8 cycles, one message word a cycle, and runs while the
 access-interface lookup is under way. The access-interface response arrives

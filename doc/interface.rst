@@ -89,7 +89,7 @@ rst_n.
    lookup_rsp_valid       in   1      lookup response
    lookup_rsp_data        in   41     {id[3:0], hit, subscriber[19:0], profile[14:0], spare}
    bank_req_valid         in   1      lookup or table write for this slice's bank
-   bank_req_write         in   1      with bank_req_valid: write cfg_entry at cfg_location
+   bank_req_write         in   1      with bank_req_valid: commit the bank's write register
    bank_req_slice         in   3      requesting slice
    bank_req_data          in   95     as lookup_req_data
    bank_rsp_valid         out  1      bank response, 3 cycles after bank_req is registered
@@ -99,8 +99,9 @@ rst_n.
    engine_result_data     out  134    tag, port, VLANs, MAC, known, template, reason,
                                       subscriber, profile
    engine_result_credit   in   1      one entry of the result chain's buffer freed
-   cfg_entry              in   128    table write data
-   cfg_location           in   11     {index[8:0], way[1:0]}
+   cfg_valid              in   1      configuration command valid (section 7.1)
+   cfg_command            in   2      configuration command
+   cfg_data               in   16     configuration data
    cfg_sweep_done         out  1      low from reset until every SRAM word is zero
    scan_en                in   1      scan shift enable
    scan_in                in   4      scan chain inputs
@@ -362,6 +363,43 @@ capacity is the number of random entries that fit, with probability 0.99,
 before the first insertion fails, with a breadth-first search of at most
 1,024 places for each insertion. The reference model's fill test measured
 14,905 of 16,384 entries (91%) over 1,000 trials.
+
+7.1 Configuration bus
+---------------------
+
+The top carries table write data to the slices on a narrow configuration
+bus (cfg_valid, cfg_command and cfg_data), which every slice receives. Each
+command is one cycle with cfg_valid high. The commands are listed below.
+The base design ignores the reserved codes.
+
+.. table:: Configuration commands
+
+   =======  ==============  ==========================================================
+   Command  Name            Function
+   =======  ==============  ==========================================================
+   0        write word      shift cfg_data into the top of the bank's 139-bit write
+                            register, whose 16 lowest bits are dropped
+   1        bank register   reserved for ECO B: cfg_data[2:0] names a bank and
+                            cfg_data[3] is its GENERATION bit; ignored in the base
+   2, 3     (reserved)      ignored
+   =======  ==============  ==========================================================
+
+The write register holds ``{location[10:0], entry[127:0]}``, with the
+location as on the bank port (``{index[8:0], way[1:0]}``). A write word
+command is registered at the slice edge and shifts the register one cycle
+later. Every bank loads the same data, and only the bank that receives
+bank_req_valid with bank_req_write commits its register to the SRAM. The
+request may reach the slice port one cycle after the last write word
+command at the earliest, and the register must not shift again before the
+cycle in which the request reaches the port.
+
+For each write of TABLE_WRITE the register file sends the staged word in 9
+write word commands, lowest 16 bits first, above 5 padding bits of zero:
+beat k carries bits ``16k+15 : 16k`` of ``{location, entry, 5'b0}``. It
+then waits 7 cycles, the depth of the bus to the write registers of the
+farthest row, before it reserves the crossbar slot. A second table write
+starts only after the first has completed, so no bank shifts its register
+between the commands and the commit.
 
 8 Register ring
 ===============

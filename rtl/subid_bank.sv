@@ -5,21 +5,22 @@
 module subid_bank
   import subid_pkg::*;
 (
-  input  logic                    core_clk,
-  input  logic                    rst_n,
-  input  logic                    scan_en,
+  input  logic                     core_clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
 
-  input  logic                    bank_req_valid,
-  input  logic                    bank_req_write,
-  input  logic [2:0]              bank_req_slice,
-  input  logic [LOOKUP_REQ_W-1:0] bank_req_data,
-  input  logic [ENTRY_W-1:0]      cfg_entry,
-  input  logic [LOCATION_W-1:0]   cfg_location,
+  input  logic                     bank_req_valid,
+  input  logic                     bank_req_write,
+  input  logic [2:0]               bank_req_slice,
+  input  logic [LOOKUP_REQ_W-1:0]  bank_req_data,
+  input  logic                     cfg_valid,
+  input  logic [CFG_COMMAND_W-1:0] cfg_command,
+  input  logic [CFG_DATA_W-1:0]    cfg_data,
 
-  output logic                    bank_rsp_valid,
-  output logic [2:0]              bank_rsp_slice,
-  output logic [LOOKUP_RSP_W-1:0] bank_rsp_data,
-  output logic                    cfg_sweep_done
+  output logic                     bank_rsp_valid,
+  output logic [2:0]               bank_rsp_slice,
+  output logic [LOOKUP_RSP_W-1:0]  bank_rsp_data,
+  output logic                     cfg_sweep_done
 );
 
   localparam int SRAMS    = 2 * WAYS;
@@ -75,18 +76,49 @@ module subid_bank
     request_data  <= bank_req_data;
   end
 
-  // Table write data, loaded only with a write. The load enable arrives from
-  // the top late in the cycle, too late for a clock gate's enable at the root
-  // of the tree, so these registers hold their value by a multiplexer.
-  logic [ENTRY_W-1:0]    write_entry;
-  logic [LOCATION_W-1:0] write_location;
+  // ==========================================================================
+  // Configuration register (slice edge) and table write register
+  // ==========================================================================
+  logic                     config_valid;
+  logic [CFG_COMMAND_W-1:0] config_command;
+  logic [CFG_DATA_W-1:0]    config_data;
 
   always_ff @(posedge core_clk) begin
-    if (bank_req_valid & bank_req_write) begin
-      write_entry    <= cfg_entry;
-      write_location <= cfg_location;
+    if (!rst_n) begin
+      config_valid <= 1'b0;
+    end else begin
+      config_valid <= cfg_valid;
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    config_command <= cfg_command;
+    config_data    <= cfg_data;
+  end
+
+  // Each write-word command shifts one beat in from the top. The register
+  // holds the word until the write's request commits it, and the other
+  // commands leave it alone.
+  logic                    write_shift;
+  logic                    write_clk;
+  logic [WRITE_WORD_W-1:0] write_word;
+  logic [ENTRY_W-1:0]      write_entry;
+  logic [LOCATION_W-1:0]   write_location;
+
+  assign write_shift = config_valid & (config_command == C_WRITE_WORD);
+
+  subid_clock_gate u_write_gate (
+    .clk         (core_clk),
+    .enable      (write_shift),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_word <= {config_data, write_word[WRITE_WORD_W-1:CFG_DATA_W]};
+  end
+
+  assign {write_location, write_entry} = write_word;
 
   // Lookups during the sweep are dropped. A write then is lost as well,
   // because the sweep drives the address and data of every SRAM.

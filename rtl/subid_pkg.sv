@@ -103,6 +103,27 @@ package subid_pkg;
   localparam int LOCATION_W    = 11;
 
   // --------------------------------------------------------------------------
+  // Configuration bus (cfg_valid, cfg_command, cfg_data)
+  // --------------------------------------------------------------------------
+  localparam int CFG_COMMAND_W = 2;
+  localparam int CFG_DATA_W    = 16;
+
+  localparam logic [1:0] C_WRITE_WORD    = 2'd0;
+  localparam logic [1:0] C_BANK_REGISTER = 2'd1;
+
+  // The write word {location, entry} goes in nine beats, lowest first, above
+  // five padding bits that shift out of the banks' write registers.
+  localparam int WRITE_WORD_W  = LOCATION_W + ENTRY_W;
+  localparam int CFG_BEATS     = 9;
+  localparam int CFG_PADDING   = CFG_BEATS * CFG_DATA_W - WRITE_WORD_W;
+
+  // Cycles from a beat at the register file to the write registers of the
+  // farthest row: the register file's stage, one stage a row of slices, and
+  // the slice's input and write registers.
+  localparam int CFG_ROWS      = 4;
+  localparam int CFG_DEPTH     = 1 + CFG_ROWS + 2;
+
+  // --------------------------------------------------------------------------
   // Ring flit
   // --------------------------------------------------------------------------
   localparam int FLIT_W        = 64;

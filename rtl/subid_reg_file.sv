@@ -28,9 +28,10 @@ module subid_reg_file
   output logic         table_write_valid,
   output logic         table_write_broadcast,
   output logic [2:0]   table_write_bank,
-  output logic [127:0] table_write_entry,
-  output logic [10:0]  table_write_location,
-  input  logic         table_write_done
+  input  logic         table_write_done,
+  output logic         cfg_valid,
+  output logic [1:0]   cfg_command,
+  output logic [15:0]  cfg_data
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5B1D_0001;
@@ -42,11 +43,16 @@ module subid_reg_file
     IDLE,
     EXECUTE,
     RESPOND,
+    TABLE_STREAM,
     TABLE_WAIT,
     ACKNOWLEDGE
   } access_state_t;
 
+  // The write request follows the last beat once it has reached every bank.
+  localparam int STREAM_END = CFG_BEATS - 1 + CFG_DEPTH;
+
   access_state_t state;
+  logic [4:0]    table_step;
   logic          request_sync;
   logic          armed;
   logic          orphan;
@@ -165,6 +171,7 @@ module subid_reg_file
       state             <= IDLE;
       acknowledge       <= 1'b0;
       orphan            <= 1'b0;
+      table_step        <= '0;
       table_write_valid <= 1'b0;
     end else begin
       case (state)
@@ -177,10 +184,18 @@ module subid_reg_file
 
         EXECUTE: begin
           if (register_write && select == SELECT_TABLE_WRITE) begin
-            state             <= TABLE_WAIT;
-            table_write_valid <= 1'b1;
+            state      <= TABLE_STREAM;
+            table_step <= '0;
           end else begin
             state <= RESPOND;
+          end
+        end
+
+        TABLE_STREAM: begin
+          table_step <= table_step + 1'b1;
+          if (table_step == 5'(STREAM_END)) begin
+            state             <= TABLE_WAIT;
+            table_write_valid <= 1'b1;
           end
         end
 
@@ -202,7 +217,7 @@ module subid_reg_file
       // A ring reset during an access lets the access finish but withholds
       // the acknowledge, because the ring has forgotten the request and a
       // request seen later is a new one.
-      if ((execute || state == RESPOND || state == TABLE_WAIT) && ring_reset_in_core) begin
+      if ((execute || state == RESPOND || state == TABLE_STREAM || state == TABLE_WAIT) && ring_reset_in_core) begin
         orphan <= 1'b1;
       end
 
@@ -363,10 +378,31 @@ module subid_reg_file
   assign location_value = {15'd0, location_broadcast, 2'd0, location_bank, location_way, location_h8, location_word};
 
   // table write request, held stable by the access sequence until done
-  assign table_write_entry     = {entry_data[3], entry_data[2], entry_data[1], entry_data[0]};
-  assign table_write_location  = {location_h8, location_word, location_way};
   assign table_write_bank      = location_bank;
   assign table_write_broadcast = location_broadcast;
+
+  // --------------------------------------------------------------------------
+  // Configuration beats
+  // --------------------------------------------------------------------------
+  // Every bank loads the staged write word, beat by beat, into its write
+  // register, and the bank that the request names commits it.
+  logic [CFG_BEATS*CFG_DATA_W-1:0] write_stream;
+
+  assign write_stream = {location_h8, location_word, location_way,
+                         entry_data[3], entry_data[2], entry_data[1], entry_data[0],
+                         CFG_PADDING'(0)};
+
+  assign cfg_valid   = state == TABLE_STREAM && table_step < 5'(CFG_BEATS);
+  assign cfg_command = C_WRITE_WORD;
+
+  always_comb begin
+    cfg_data = '0;
+    for (int beat = 0; beat < CFG_BEATS; beat++) begin
+      if (table_step == 5'(beat)) begin
+        cfg_data = write_stream[beat * CFG_DATA_W +: CFG_DATA_W];
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Token bucket access

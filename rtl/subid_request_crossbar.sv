@@ -16,14 +16,10 @@ module subid_request_crossbar (
   output logic [subid_pkg::BANKS-1:0]                 bank_req_write,
   output logic [subid_pkg::BANKS-1:0][2:0]            bank_req_slice,
   output logic [subid_pkg::BANKS-1:0][subid_pkg::LOOKUP_REQ_W-1:0] bank_req_data,
-  output logic [subid_pkg::ENTRY_W-1:0]               cfg_entry,
-  output logic [subid_pkg::LOCATION_W-1:0]            cfg_location,
 
   input  logic                                        table_write_valid,
   input  logic                                        table_write_broadcast,
   input  logic [2:0]                                  table_write_bank,
-  input  logic [subid_pkg::ENTRY_W-1:0]               table_write_entry,
-  input  logic [subid_pkg::LOCATION_W-1:0]            table_write_location,
   output logic                                        table_write_done
 );
 
@@ -98,16 +94,6 @@ module subid_request_crossbar (
       end
     end
   end
-
-  subid_payload_register #(
-    .WIDTH (ENTRY_W + LOCATION_W)
-  ) u_cfg (
-    .core_clk (core_clk),
-    .scan_en  (scan_en),
-    .load     (write_start),
-    .d        ({table_write_entry, table_write_location}),
-    .q        ({cfg_entry, cfg_location})
-  );
 
   // --------------------------------------------------------------------------
   // Bank arbitration and output registers

@@ -35,8 +35,9 @@ module subid_slice
   output logic [ENGINE_RESULT_W-1:0]   engine_result_data,
   input  logic                         engine_result_credit,
 
-  input  logic [ENTRY_W-1:0]           cfg_entry,
-  input  logic [LOCATION_W-1:0]        cfg_location,
+  input  logic                         cfg_valid,
+  input  logic [CFG_COMMAND_W-1:0]     cfg_command,
+  input  logic [CFG_DATA_W-1:0]        cfg_data,
   output logic                         cfg_sweep_done,
 
   input  logic                         scan_en,
@@ -209,8 +210,9 @@ module subid_slice
     .bank_req_write (bank_req_write),
     .bank_req_slice (bank_req_slice),
     .bank_req_data  (bank_req_data),
-    .cfg_entry      (cfg_entry),
-    .cfg_location   (cfg_location),
+    .cfg_valid      (cfg_valid),
+    .cfg_command    (cfg_command),
+    .cfg_data       (cfg_data),
     .bank_rsp_valid (bank_rsp_valid),
     .bank_rsp_slice (bank_rsp_slice),
     .bank_rsp_data  (bank_rsp_data),

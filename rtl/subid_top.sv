@@ -66,6 +66,7 @@ module subid_top #(
   logic       response_reset;
   logic [1:0] chain_reset;
   logic       merge_reset;
+  logic       config_reset;
 
   always_ff @(posedge core_clk) begin
     dispatch_reset <= core_reset;
@@ -73,6 +74,7 @@ module subid_top #(
     response_reset <= core_reset;
     chain_reset    <= {2{core_reset}};
     merge_reset    <= core_reset;
+    config_reset   <= core_reset;
   end
 
   // --------------------------------------------------------------------------
@@ -97,9 +99,10 @@ module subid_top #(
   logic                  table_write_valid;
   logic                  table_write_broadcast;
   logic [2:0]            table_write_bank;
-  logic [ENTRY_W-1:0]    table_write_entry;
-  logic [LOCATION_W-1:0] table_write_location;
   logic                  table_write_done;
+  logic                  file_cfg_valid;
+  logic [1:0]            file_cfg_command;
+  logic [15:0]           file_cfg_data;
 
   subid_ring_node #(
     .NODE_ID (NODE_ID)
@@ -142,9 +145,80 @@ module subid_top #(
     .table_write_valid     (table_write_valid),
     .table_write_broadcast (table_write_broadcast),
     .table_write_bank      (table_write_bank),
-    .table_write_entry     (table_write_entry),
-    .table_write_location  (table_write_location),
-    .table_write_done      (table_write_done)
+    .table_write_done      (table_write_done),
+    .cfg_valid             (file_cfg_valid),
+    .cfg_command           (file_cfg_command),
+    .cfg_data              (file_cfg_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Configuration bus
+  // --------------------------------------------------------------------------
+  // One stage takes the register file's beats, and one stage for each row
+  // of slices passes them on from the south band to the north. Index 0 is
+  // the register file's stage and index r the stage of row r.
+  logic [CFG_ROWS:0]                    config_valid;
+  logic [CFG_ROWS:0][CFG_COMMAND_W-1:0] config_command;
+  logic [CFG_ROWS:0][CFG_DATA_W-1:0]    config_data;
+
+  subid_config_stage u_config_stage_file (
+    .core_clk    (core_clk),
+    .core_reset  (config_reset),
+    .scan_en     (scan_en),
+    .in_valid    (file_cfg_valid),
+    .in_command  (file_cfg_command),
+    .in_data     (file_cfg_data),
+    .out_valid   (config_valid[0]),
+    .out_command (config_command[0]),
+    .out_data    (config_data[0])
+  );
+
+  subid_config_stage u_config_stage_row4 (
+    .core_clk    (core_clk),
+    .core_reset  (config_reset),
+    .scan_en     (scan_en),
+    .in_valid    (config_valid[0]),
+    .in_command  (config_command[0]),
+    .in_data     (config_data[0]),
+    .out_valid   (config_valid[4]),
+    .out_command (config_command[4]),
+    .out_data    (config_data[4])
+  );
+
+  subid_config_stage u_config_stage_row3 (
+    .core_clk    (core_clk),
+    .core_reset  (config_reset),
+    .scan_en     (scan_en),
+    .in_valid    (config_valid[4]),
+    .in_command  (config_command[4]),
+    .in_data     (config_data[4]),
+    .out_valid   (config_valid[3]),
+    .out_command (config_command[3]),
+    .out_data    (config_data[3])
+  );
+
+  subid_config_stage u_config_stage_row2 (
+    .core_clk    (core_clk),
+    .core_reset  (config_reset),
+    .scan_en     (scan_en),
+    .in_valid    (config_valid[3]),
+    .in_command  (config_command[3]),
+    .in_data     (config_data[3]),
+    .out_valid   (config_valid[2]),
+    .out_command (config_command[2]),
+    .out_data    (config_data[2])
+  );
+
+  subid_config_stage u_config_stage_row1 (
+    .core_clk    (core_clk),
+    .core_reset  (config_reset),
+    .scan_en     (scan_en),
+    .in_valid    (config_valid[2]),
+    .in_command  (config_command[2]),
+    .in_data     (config_data[2]),
+    .out_valid   (config_valid[1]),
+    .out_command (config_command[1]),
+    .out_data    (config_data[1])
   );
 
   // --------------------------------------------------------------------------
@@ -190,8 +264,6 @@ module subid_top #(
   logic [BANKS-1:0]                    bank_rsp_valid;
   logic [BANKS-1:0][2:0]               bank_rsp_slice;
   logic [BANKS-1:0][LOOKUP_RSP_W-1:0]  bank_rsp_data;
-  logic [ENTRY_W-1:0]                  cfg_entry;
-  logic [LOCATION_W-1:0]               cfg_location;
 
   subid_request_crossbar u_request_crossbar (
     .core_clk              (core_clk),
@@ -205,13 +277,9 @@ module subid_top #(
     .bank_req_write        (bank_req_write),
     .bank_req_slice        (bank_req_slice),
     .bank_req_data         (bank_req_data),
-    .cfg_entry             (cfg_entry),
-    .cfg_location          (cfg_location),
     .table_write_valid     (table_write_valid),
     .table_write_broadcast (table_write_broadcast),
     .table_write_bank      (table_write_bank),
-    .table_write_entry     (table_write_entry),
-    .table_write_location  (table_write_location),
     .table_write_done      (table_write_done)
   );
 
@@ -317,8 +385,9 @@ module subid_top #(
     .engine_result_valid  (engine_result_valid[0]),
     .engine_result_data   (engine_result_data[0]),
     .engine_result_credit (engine_result_credit[0]),
-    .cfg_entry            (cfg_entry),
-    .cfg_location         (cfg_location),
+    .cfg_valid            (config_valid[1]),
+    .cfg_command          (config_command[1]),
+    .cfg_data             (config_data[1]),
     .cfg_sweep_done       (sweep_done[0]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[2 +: 4]),
@@ -349,8 +418,9 @@ module subid_top #(
     .engine_result_valid  (engine_result_valid[1]),
     .engine_result_data   (engine_result_data[1]),
     .engine_result_credit (engine_result_credit[1]),
-    .cfg_entry            (cfg_entry),
-    .cfg_location         (cfg_location),
+    .cfg_valid            (config_valid[1]),
+    .cfg_command          (config_command[1]),
+    .cfg_data             (config_data[1]),
     .cfg_sweep_done       (sweep_done[1]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[6 +: 4]),
@@ -381,8 +451,9 @@ module subid_top #(
     .engine_result_valid  (engine_result_valid[2]),
     .engine_result_data   (engine_result_data[2]),
     .engine_result_credit (engine_result_credit[2]),
-    .cfg_entry            (cfg_entry),
-    .cfg_location         (cfg_location),
+    .cfg_valid            (config_valid[2]),
+    .cfg_command          (config_command[2]),
+    .cfg_data             (config_data[2]),
     .cfg_sweep_done       (sweep_done[2]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[10 +: 4]),
@@ -413,8 +484,9 @@ module subid_top #(
     .engine_result_valid  (engine_result_valid[3]),
     .engine_result_data   (engine_result_data[3]),
     .engine_result_credit (engine_result_credit[3]),
-    .cfg_entry            (cfg_entry),
-    .cfg_location         (cfg_location),
+    .cfg_valid            (config_valid[2]),
+    .cfg_command          (config_command[2]),
+    .cfg_data             (config_data[2]),
     .cfg_sweep_done       (sweep_done[3]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[14 +: 4]),
@@ -445,8 +517,9 @@ module subid_top #(
     .engine_result_valid  (engine_result_valid[4]),
     .engine_result_data   (engine_result_data[4]),
     .engine_result_credit (engine_result_credit[4]),
-    .cfg_entry            (cfg_entry),
-    .cfg_location         (cfg_location),
+    .cfg_valid            (config_valid[3]),
+    .cfg_command          (config_command[3]),
+    .cfg_data             (config_data[3]),
     .cfg_sweep_done       (sweep_done[4]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[18 +: 4]),
@@ -477,8 +550,9 @@ module subid_top #(
     .engine_result_valid  (engine_result_valid[5]),
     .engine_result_data   (engine_result_data[5]),
     .engine_result_credit (engine_result_credit[5]),
-    .cfg_entry            (cfg_entry),
-    .cfg_location         (cfg_location),
+    .cfg_valid            (config_valid[3]),
+    .cfg_command          (config_command[3]),
+    .cfg_data             (config_data[3]),
     .cfg_sweep_done       (sweep_done[5]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[22 +: 4]),
@@ -509,8 +583,9 @@ module subid_top #(
     .engine_result_valid  (engine_result_valid[6]),
     .engine_result_data   (engine_result_data[6]),
     .engine_result_credit (engine_result_credit[6]),
-    .cfg_entry            (cfg_entry),
-    .cfg_location         (cfg_location),
+    .cfg_valid            (config_valid[4]),
+    .cfg_command          (config_command[4]),
+    .cfg_data             (config_data[4]),
     .cfg_sweep_done       (sweep_done[6]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[26 +: 4]),
@@ -541,8 +616,9 @@ module subid_top #(
     .engine_result_valid  (engine_result_valid[7]),
     .engine_result_data   (engine_result_data[7]),
     .engine_result_credit (engine_result_credit[7]),
-    .cfg_entry            (cfg_entry),
-    .cfg_location         (cfg_location),
+    .cfg_valid            (config_valid[4]),
+    .cfg_command          (config_command[4]),
+    .cfg_data             (config_data[4]),
     .cfg_sweep_done       (sweep_done[7]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[30 +: 4]),

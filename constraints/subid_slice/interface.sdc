@@ -28,7 +28,7 @@ set edge_inputs [get_ports {
   tap_valid tap_engine* tap_data*
   lookup_req_credit lookup_rsp_valid lookup_rsp_data*
   bank_req_valid bank_req_write bank_req_slice* bank_req_data*
-  engine_result_credit cfg_entry* cfg_location*
+  engine_result_credit cfg_valid cfg_command* cfg_data*
 }]
 set edge_outputs [get_ports {
   credit_return* lookup_req_valid lookup_req_bank* lookup_req_data*

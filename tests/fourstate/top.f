@@ -6,6 +6,7 @@ rtl/subid_dispatch.sv
 rtl/subid_event_counter.sv
 rtl/subid_sync.sv
 rtl/subid_reg_file.sv
+rtl/subid_config_stage.sv
 rtl/subid_queue.sv
 rtl/subid_request_crossbar.sv
 rtl/subid_reset.sv
