@@ -29,6 +29,7 @@
       "rtl/subid_reg_file.sv",
       "rtl/subid_config_stage.sv",
       "rtl/subid_queue.sv",
+      "rtl/subid_write_request_stage.sv",
       "rtl/subid_request_crossbar.sv",
       "rtl/subid_reset.sv",
       "rtl/subid_response_crossbar.sv",

@@ -97,6 +97,13 @@ swap_gate_inputs   equivalence, slice    FAIL not equivalent, engine_result_data
                    layout netlist        differs
 =================  ====================  ==========================================
 
+The top's assertion that the two crossbar halves hold the same queues and
+give the same grants in every cycle was seen to fail once, on a copy of the
+top, not committed, whose south request half never saw slice 3's requests.
+In the four-state simulator, run ``test=latency`` on that copy failed the
+assertion first at 430,563 ps, then the credit bound of slice 3's request
+merge, and ended with BENCH FAIL on its watchdog.
+
 5 Figures on the placed and routed databases
 ============================================
 

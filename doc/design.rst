@@ -51,8 +51,10 @@ The RTL units are listed below, one module a file.
    subid_slice_merge           round-robin merge with credits into a port register
    subid_top                   top level of the block
    subid_dispatch              descriptor input register, engine credits, round-robin dispatch, broadcast
-   subid_request_crossbar      per-slice input queues, per-bank arbitration, table-write reservation
-   subid_response_crossbar     bank responses to the requesting slices
+   subid_request_crossbar      one half of the request data bits: per-slice input queues, per-bank
+                               arbitration, table-write reservation
+   subid_response_crossbar     one half of the response data bits, to the requesting slices
+   subid_write_request_stage   one register stage of the table write request
    subid_result_chain          a column's result chain
    subid_result_chain_stage    two-way merge register of one channel
    subid_result_chain_skid     credit buffer of a slice's results
@@ -87,13 +89,13 @@ inside the slice at its edge.
    ====  ========================================================  =====================
    0     slice request (next-template decision, key, bank hash,    slice, inner edge
          engine merge)
-   1     crossbar input queue (transport over the rows)            lanes
-   2     crossbar output (arbitration, 8-way select)               lanes
+   1     crossbar input queue (transport over the rows)            north and south bands
+   2     crossbar output (arbitration, 8-way select)               north and south bands
    3     bank input                                                slice, inner edge
    4     SRAM address latch (four way indices)                     SRAM
    5     read data of the addressed SRAM of each way               compare channels
    6     bank response (four compares, way select)                 slice, inner edge
-   7     response crossbar (select by the requesting slice)        lanes
+   7     response crossbar (select by the requesting slice)        north and south bands
    8     slice response                                            slice, inner edge
    9     next request of the same slot                             slice, inner edge
    ====  ========================================================  =====================
@@ -200,8 +202,8 @@ arrival at its registers to the slices' pin arrival plus 225 ps.
 
 The slices stand in two columns of four, as drawn below. The left column is
 placed R0 and the right column MY, so that every slice's inner edge faces the
-central spine. The crossbars stand as four lanes of bits in the north band
-and the three channels, around the spine, and each slice's crossbar pins
+central spine. Each crossbar stands as two halves of its data bits, one in
+the north band and one in the south band, and each slice's crossbar pins
 stand on its north and south edges over its inner side.
 
 ::
@@ -242,41 +244,66 @@ bands and spine. The descriptor bus is carried on M7 over each column, one
 copy a column, and drops into each slice from the channel above it. The
 result chain of each column also runs on M7 over the slices.
 
-The crossbars are split by bit into four lanes, each a whole switch for a
-quarter of the request data, the response data and the table write bus.
-Lane 0 stands in an 18 um fence along the north band's south edge, and
-lanes 1 to 3 in the channels between rows 1 and 2, 2 and 3, and 3 and 4.
-The arbiters and queue pointers sit in the centre lane (lane 2) and steer
-the others. Each lane's switch crosses the spine with about 310 wires, 8 x 24
-request bits, 8 x 10 response bits and 35 table write bits, against about
-570 horizontal tracks in a 12 um channel. With three lanes in the channels
-alone the crossing took about 410 wires, and the first global route
-overflowed at the spine in every channel (run 12).
+The request and the response crossbar are each split by data bit into a
+north half in the north band (u_request_crossbar_north,
+u_response_crossbar_north) and a south half in the south band
+(u_request_crossbar_south, u_response_crossbar_south). The table write bus
+no longer runs in the crossbars (section 3), and the channels carry no
+crossbar. The data bits of each half are listed below. The north half of the
+request takes the low 48 key bits, and the south half the rest of the key,
+the template and the lookup identifier.
 
-A slice's crossbar pins of lanes 0 and 1 stand on M5 on its north edge and
-those of lanes 2 and 3 on its south edge, over the inner side between the
-SRAM columns and the spine. Each wire then enters a band or channel at its
-own x and crosses the rows between on M7, and the spine carries none of
-them. A net that reaches a band or channel has a repeater there. A channel
-that a net only crosses gets one only where the wire would otherwise cross
-more than two rows, since each repeater brings two via stacks from M7 into
-the channel. The slice's clock pin stays on its inner edge at mid-height.
+.. table:: Data bits of the crossbar halves
 
-Each slice port carries 99 request bits out (valid, bank and 95 data bits),
-100 bank request bits in, 45 bank response bits out and 42 response bits in,
-286 wires, and 140 table write bits in. The wires over the inner side of a
-row-2 slice, the most loaded row, are listed below for one column.
+   ========  ==================================  ======================================
+   Half      Request data bits                   Response data bits
+   ========  ==================================  ======================================
+   north     [47:0]: key[47:0]                   [20:0]: subscriber[4:0], profile, spare
+   south     [94:48]: id, template, key[87:48]   [40:21]: id, hit, subscriber[19:5]
+   ========  ==================================  ======================================
 
-.. table:: Wires over the inner side of a row-2 slice, one column
+Each half is a whole switch for its bits, with its own input queues and its
+own round-robin arbiters, so no control signal passes between the bands.
+Each slice drives its request valid and bank twice, from two registers, and
+each bank drives its response valid and slice index twice, one copy for each
+half. Synthesis keeps equal registers apart, so both copies survive at both
+levels. The table write request reaches each half through two register
+stages of its own (u_write_request_north1 and 2, u_write_request_south1 and
+2), so both halves reserve a write's slot in the same cycle. With equal
+inputs in the same cycle the two halves hold the same queues and give the
+same grants, which an assertion in the top checks in every cycle. The slice
+takes the credit and the response valid from the north half, and the bank
+takes valid, write and slice index from it. The register file takes the
+write's done from the south half, which stands beside it in the south band.
+The south half's own controls serve the assertion alone and are removed by
+synthesis.
 
-   ============================  ======================================  =====  =============
-   Route                         Bus                                     Wires  Tracks
-   ============================  ======================================  =====  =============
-   M7 over the inner 63 um       crossbar pins of rows 1, 3 and 4        about  about 870
-                                 passing, row 2's lane-1 pins            640
-   M7 over the SRAM side         descriptor copy, result chain           about  about 1,200
-                                                                         700
-   ============================  ======================================  =====  =============
+The wires of each half at one slice port are listed below. Eight slice
+ports give 1,224 wires at the north half and 1,136 at the south half.
+
+.. table:: Wires of one slice port by half
+
+   ========  ==============  ==============  ===========  ======
+   Half      Request data    Response data   Control      Total
+             (out and in)    (out and in)
+   ========  ==============  ==============  ===========  ======
+   north     48 + 48         21 + 21         15           153
+   south     47 + 47         20 + 20         8            142
+   ========  ==============  ==============  ===========  ======
+
+The north half's control at a slice port is lookup_req_valid_north,
+lookup_req_bank_north (3), lookup_req_credit, lookup_rsp_valid,
+bank_req_valid, bank_req_write, bank_req_slice (3), bank_rsp_valid_north and
+bank_rsp_slice_north (3). The south half's is lookup_req_valid_south,
+lookup_req_bank_south (3), bank_rsp_valid_south and bank_rsp_slice_south
+(3). The configuration bus adds 19 wires to every slice from its row's
+stage.
+
+A slice's crossbar pins of the north half stand on M5 on its north edge and
+those of the south half on its south edge, over the inner side between the
+SRAM columns and the spine. Each wire then enters a band at its own x and
+crosses the rows between on M7, and the spine carries none of them. The
+slice's clock pin stays on its inner edge at mid-height.
 
 7 Power
 =======

@@ -68,7 +68,11 @@ The chains are stitched in the layout.
 Each slice (subid_slice) is a hardened block placed eight times. Its ports
 are listed below; E is ENGINES_PER_SLICE. Every data port is registered
 inside the slice at its edge. The credit ports start with 4 credits after
-rst_n.
+rst_n. The request and response data bits [47:0] and [20:0] belong to the
+north half of the top's crossbars and the others to the south half. The
+two copies of a control output come from two registers and are equal in
+every cycle. lookup_req_credit, lookup_rsp_valid, bank_req_valid,
+bank_req_write and bank_req_slice come from the north half.
 
 .. table:: Ports of subid_slice
 
@@ -82,8 +86,10 @@ rst_n.
    tap_engine             in   5      global engine number, slice_id * E + local engine
    tap_data               in   562    descriptor bits 561:0
    credit_return          out  E      one-cycle pulse for each freed slot, by local engine
-   lookup_req_valid       out  1      lookup request to the request crossbar
-   lookup_req_bank        out  3      target bank
+   lookup_req_valid_north out  1      lookup request to the north half of the request crossbar
+   lookup_req_valid_south out  1      copy of the request valid for the south half
+   lookup_req_bank_north  out  3      target bank, to the north half
+   lookup_req_bank_south  out  3      copy of the target bank for the south half
    lookup_req_data        out  95     {id[3:0] = {local engine, slot}, template[2:0], key[87:0]}
    lookup_req_credit      in   1      one entry of the slice's crossbar queue freed
    lookup_rsp_valid       in   1      lookup response
@@ -92,8 +98,10 @@ rst_n.
    bank_req_write         in   1      with bank_req_valid: commit the bank's write register
    bank_req_slice         in   3      requesting slice
    bank_req_data          in   95     as lookup_req_data
-   bank_rsp_valid         out  1      bank response, 3 cycles after bank_req is registered
-   bank_rsp_slice         out  3      requesting slice
+   bank_rsp_valid_north   out  1      bank response, 3 cycles after bank_req is registered
+   bank_rsp_valid_south   out  1      copy of the response valid for the south half
+   bank_rsp_slice_north   out  3      requesting slice, to the north half
+   bank_rsp_slice_south   out  3      copy of the requesting slice for the south half
    bank_rsp_data          out  41     as lookup_rsp_data, of the lowest matching way
    engine_result_valid    out  1      a finished packet
    engine_result_data     out  134    tag, port, VLANs, MAC, known, template, reason,

@@ -17,8 +17,10 @@ module subid_bank
   input  logic [CFG_COMMAND_W-1:0] cfg_command,
   input  logic [CFG_DATA_W-1:0]    cfg_data,
 
-  output logic                     bank_rsp_valid,
-  output logic [2:0]               bank_rsp_slice,
+  output logic                     bank_rsp_valid_north,
+  output logic                     bank_rsp_valid_south,
+  output logic [2:0]               bank_rsp_slice_north,
+  output logic [2:0]               bank_rsp_slice_south,
   output logic [LOOKUP_RSP_W-1:0]  bank_rsp_data,
   output logic                     cfg_sweep_done
 );
@@ -333,17 +335,22 @@ module subid_bank
   assign hit    = read_valid & (channel_hit[0] | channel_hit[1]);
   assign fields = read_valid ? (channel_hit[0] ? channel_fields[0] : channel_fields[1]) : '0;
 
+  // Valid and slice leave in two copies, one for each crossbar half, and
+  // synthesis keeps equal registers apart (tools/synth.tcl), so both stay.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      bank_rsp_valid <= 1'b0;
+      bank_rsp_valid_north <= 1'b0;
+      bank_rsp_valid_south <= 1'b0;
     end else begin
-      bank_rsp_valid <= read_valid;
+      bank_rsp_valid_north <= read_valid;
+      bank_rsp_valid_south <= read_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    bank_rsp_slice <= read_slice;
-    bank_rsp_data  <= {read_id, hit, fields};
+    bank_rsp_slice_north <= read_slice;
+    bank_rsp_slice_south <= read_slice;
+    bank_rsp_data        <= {read_id, hit, fields};
   end
 
 endmodule

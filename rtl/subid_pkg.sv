@@ -102,6 +102,13 @@ package subid_pkg;
   // table write location: {index[8:0], way[1:0]}
   localparam int LOCATION_W    = 11;
 
+  // Each crossbar stands as two halves of the data bits, one in each band:
+  // the north half takes the low bits and the south half the rest.
+  localparam int REQ_NORTH_W   = 48;
+  localparam int REQ_SOUTH_W   = LOOKUP_REQ_W - REQ_NORTH_W;
+  localparam int RSP_NORTH_W   = 21;
+  localparam int RSP_SOUTH_W   = LOOKUP_RSP_W - RSP_NORTH_W;
+
   // --------------------------------------------------------------------------
   // Configuration bus (cfg_valid, cfg_command, cfg_data)
   // --------------------------------------------------------------------------

@@ -43,7 +43,8 @@ module subid_punt_queue (
     .push_data  (push_data),
     .pop        (pop),
     .head_valid (head_valid),
-    .head_data  (punt_data)
+    .head_data  (punt_data),
+    .count      ()
   );
 
   // A record is offered only once its result has left the result port, so

@@ -7,14 +7,15 @@ module subid_queue #(
   parameter int DEPTH         = 4,
   parameter bit HEAD_REGISTER = 1'b0
 ) (
-  input  logic             core_clk,
-  input  logic             core_reset,
-  input  logic             scan_en,
-  input  logic             push,
-  input  logic [WIDTH-1:0] push_data,
-  input  logic             pop,
-  output logic             head_valid,
-  output logic [WIDTH-1:0] head_data
+  input  logic                         core_clk,
+  input  logic                         core_reset,
+  input  logic                         scan_en,
+  input  logic                         push,
+  input  logic [WIDTH-1:0]             push_data,
+  input  logic                         pop,
+  output logic                         head_valid,
+  output logic [WIDTH-1:0]             head_data,
+  output logic [$clog2(DEPTH + 1)-1:0] count
 );
 
   // With HEAD_REGISTER the oldest entry is held in a register of its own,
@@ -90,6 +91,7 @@ module subid_queue #(
   end
 
   assign store_valid = (store_count != '0);
+  assign count       = $bits(count)'(store_count) + $bits(count)'(HEAD_REGISTER & head_valid);
 
   // Each entry is on its own gated clock. Every push is written at the
   // write pointer, even one that goes straight to a head register, because

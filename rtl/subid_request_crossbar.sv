@@ -1,38 +1,43 @@
 // ============================================================================
-// subid_request_crossbar.sv : slice lookups to banks, table write slots
+// subid_request_crossbar.sv : slice lookups to banks, one half of the bits
 // ============================================================================
 
-module subid_request_crossbar (
-  input  logic                                        core_clk,
-  input  logic                                        core_reset,
-  input  logic                                        scan_en,
+module subid_request_crossbar #(
+  parameter int DATA_W = 48
+) (
+  input  logic                                             core_clk,
+  input  logic                                             core_reset,
+  input  logic                                             scan_en,
 
-  input  logic [subid_pkg::SLICES-1:0]                lookup_req_valid,
-  input  logic [subid_pkg::SLICES-1:0][2:0]           lookup_req_bank,
-  input  logic [subid_pkg::SLICES-1:0][subid_pkg::LOOKUP_REQ_W-1:0] lookup_req_data,
-  output logic [subid_pkg::SLICES-1:0]                lookup_req_credit,
+  input  logic [subid_pkg::SLICES-1:0]                     lookup_req_valid,
+  input  logic [subid_pkg::SLICES-1:0][2:0]                lookup_req_bank,
+  input  logic [subid_pkg::SLICES-1:0][DATA_W-1:0]         lookup_req_data,
+  output logic [subid_pkg::SLICES-1:0]                     lookup_req_credit,
 
-  output logic [subid_pkg::BANKS-1:0]                 bank_req_valid,
-  output logic [subid_pkg::BANKS-1:0]                 bank_req_write,
-  output logic [subid_pkg::BANKS-1:0][2:0]            bank_req_slice,
-  output logic [subid_pkg::BANKS-1:0][subid_pkg::LOOKUP_REQ_W-1:0] bank_req_data,
+  output logic [subid_pkg::BANKS-1:0]                      bank_req_valid,
+  output logic [subid_pkg::BANKS-1:0]                      bank_req_write,
+  output logic [subid_pkg::BANKS-1:0][2:0]                 bank_req_slice,
+  output logic [subid_pkg::BANKS-1:0][DATA_W-1:0]          bank_req_data,
 
-  input  logic                                        table_write_valid,
-  input  logic                                        table_write_broadcast,
-  input  logic [2:0]                                  table_write_bank,
-  output logic                                        table_write_done
+  input  logic                                             table_write_valid,
+  input  logic                                             table_write_broadcast,
+  input  logic [2:0]                                       table_write_bank,
+  output logic                                             table_write_done,
+
+  output logic [subid_pkg::BANKS-1:0][subid_pkg::SLICES-1:0] grant,
+  output logic [subid_pkg::SLICES-1:0][2:0]                queue_count
 );
 
   import subid_pkg::*;
 
-  localparam int QUEUE_W = BANKS + LOOKUP_REQ_W;
+  localparam int QUEUE_W = BANKS + DATA_W;
 
   // --------------------------------------------------------------------------
   // Input queues, one a slice
   // --------------------------------------------------------------------------
   logic [SLICES-1:0]                   head_valid;
   logic [SLICES-1:0][BANKS-1:0]        head_bank;
-  logic [SLICES-1:0][LOOKUP_REQ_W-1:0] head_data;
+  logic [SLICES-1:0][DATA_W-1:0]       head_data;
   logic [SLICES-1:0]                   granted;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_queue
@@ -54,7 +59,8 @@ module subid_request_crossbar (
       .push_data  ({bank_onehot, lookup_req_data[s]}),
       .pop        (granted[s]),
       .head_valid (head_valid[s]),
-      .head_data  ({head_bank[s], head_data[s]})
+      .head_data  ({head_bank[s], head_data[s]}),
+      .count      (queue_count[s])
     );
 
     always_ff @(posedge core_clk) begin
@@ -98,13 +104,11 @@ module subid_request_crossbar (
   // --------------------------------------------------------------------------
   // Bank arbitration and output registers
   // --------------------------------------------------------------------------
-  logic [BANKS-1:0][SLICES-1:0] grant;
-
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [SLICES-1:0]       request;
-    logic [SLICES-1:0]       last;
-    logic [2:0]              slice_index;
-    logic [LOOKUP_REQ_W-1:0] data;
+    logic [SLICES-1:0] request;
+    logic [SLICES-1:0] last;
+    logic [2:0]        slice_index;
+    logic [DATA_W-1:0] data;
 
     always_comb begin
       for (int s = 0; s < SLICES; s++) begin
@@ -146,7 +150,7 @@ module subid_request_crossbar (
     // Any request for the bank is granted, so the request vector, ready
     // before the arbiter, enables the clock.
     subid_payload_register #(
-      .WIDTH (3 + LOOKUP_REQ_W)
+      .WIDTH (3 + DATA_W)
     ) u_output (
       .core_clk (core_clk),
       .scan_en  (scan_en),

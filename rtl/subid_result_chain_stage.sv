@@ -42,7 +42,8 @@ module subid_result_chain_stage #(
     .push_data  (slice_data),
     .pop        (slice_pop),
     .head_valid (slice_head_valid),
-    .head_data  (slice_head_data)
+    .head_data  (slice_head_data),
+    .count      ()
   );
 
   always_ff @(posedge core_clk) begin

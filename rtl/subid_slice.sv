@@ -16,8 +16,10 @@ module subid_slice
   input  logic [TAP_W-1:0]             tap_data,
   output logic [ENGINES_PER_SLICE-1:0] credit_return,
 
-  output logic                         lookup_req_valid,
-  output logic [2:0]                   lookup_req_bank,
+  output logic                         lookup_req_valid_north,
+  output logic                         lookup_req_valid_south,
+  output logic [2:0]                   lookup_req_bank_north,
+  output logic [2:0]                   lookup_req_bank_south,
   output logic [LOOKUP_REQ_W-1:0]      lookup_req_data,
   input  logic                         lookup_req_credit,
   input  logic                         lookup_rsp_valid,
@@ -27,8 +29,10 @@ module subid_slice
   input  logic                         bank_req_write,
   input  logic [2:0]                   bank_req_slice,
   input  logic [LOOKUP_REQ_W-1:0]      bank_req_data,
-  output logic                         bank_rsp_valid,
-  output logic [2:0]                   bank_rsp_slice,
+  output logic                         bank_rsp_valid_north,
+  output logic                         bank_rsp_valid_south,
+  output logic [2:0]                   bank_rsp_slice_north,
+  output logic [2:0]                   bank_rsp_slice_south,
   output logic [LOOKUP_RSP_W-1:0]      bank_rsp_data,
 
   output logic                         engine_result_valid,
@@ -46,7 +50,7 @@ module subid_slice
 );
 
   localparam int ENGINES   = ENGINES_PER_SLICE;
-  localparam int REQUEST_W = 3 + LOOKUP_REQ_W;
+  localparam int REQUEST_W = 6 + LOOKUP_REQ_W;
 
   assign scan_out = '0;
 
@@ -144,8 +148,9 @@ module subid_slice
       .credit_return       (engine_credit[engine])
     );
 
-    // {bank, id = {local engine, slot}, template, key}
+    // {bank twice, id = {local engine, slot}, template, key}
     assign request_offer[engine] = {request_bank[engine],
+                                    request_bank[engine],
                                     2'(engine),
                                     request_slot[engine],
                                     request_template[engine],
@@ -155,10 +160,13 @@ module subid_slice
   // ==========================================================================
   // Request merge (edge 0)
   // ==========================================================================
+  // Valid and bank leave in two copies, one for each crossbar half, and
+  // synthesis keeps equal registers apart (tools/synth.tcl), so both stay.
   subid_slice_merge #(
     .SOURCES (ENGINES),
     .WIDTH   (REQUEST_W),
-    .CREDITS (4)
+    .CREDITS (4),
+    .COPIES  (2)
   ) u_request_merge (
     .core_clk     (core_clk),
     .rst_n        (rst_n),
@@ -166,8 +174,8 @@ module subid_slice
     .offer_data   (request_offer),
     .offer_ready  (request_ready),
     .credit       (lookup_req_credit),
-    .merged_valid (lookup_req_valid),
-    .merged_data  ({lookup_req_bank, lookup_req_data})
+    .merged_valid ({lookup_req_valid_south, lookup_req_valid_north}),
+    .merged_data  ({lookup_req_bank_south, lookup_req_bank_north, lookup_req_data})
   );
 
   // ==========================================================================
@@ -203,20 +211,22 @@ module subid_slice
   // Table bank
   // ==========================================================================
   subid_bank u_bank (
-    .core_clk       (core_clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .bank_req_valid (bank_req_valid),
-    .bank_req_write (bank_req_write),
-    .bank_req_slice (bank_req_slice),
-    .bank_req_data  (bank_req_data),
-    .cfg_valid      (cfg_valid),
-    .cfg_command    (cfg_command),
-    .cfg_data       (cfg_data),
-    .bank_rsp_valid (bank_rsp_valid),
-    .bank_rsp_slice (bank_rsp_slice),
-    .bank_rsp_data  (bank_rsp_data),
-    .cfg_sweep_done (cfg_sweep_done)
+    .core_clk             (core_clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .bank_req_valid       (bank_req_valid),
+    .bank_req_write       (bank_req_write),
+    .bank_req_slice       (bank_req_slice),
+    .bank_req_data        (bank_req_data),
+    .cfg_valid            (cfg_valid),
+    .cfg_command          (cfg_command),
+    .cfg_data             (cfg_data),
+    .bank_rsp_valid_north (bank_rsp_valid_north),
+    .bank_rsp_valid_south (bank_rsp_valid_south),
+    .bank_rsp_slice_north (bank_rsp_slice_north),
+    .bank_rsp_slice_south (bank_rsp_slice_south),
+    .bank_rsp_data        (bank_rsp_data),
+    .cfg_sweep_done       (cfg_sweep_done)
   );
 
   // ==========================================================================

@@ -5,7 +5,8 @@
 module subid_slice_merge #(
   parameter int SOURCES = 2,
   parameter int WIDTH   = 8,
-  parameter int CREDITS = 4
+  parameter int CREDITS = 4,
+  parameter int COPIES  = 1
 ) (
   input  logic                          core_clk,
   input  logic                          rst_n,
@@ -15,7 +16,7 @@ module subid_slice_merge #(
   output logic [SOURCES-1:0]            offer_ready,
 
   input  logic                          credit,
-  output logic                          merged_valid,
+  output logic [COPIES-1:0]             merged_valid,
   output logic [WIDTH-1:0]              merged_data
 );
 
@@ -85,9 +86,9 @@ module subid_slice_merge #(
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      merged_valid <= 1'b0;
+      merged_valid <= '0;
     end else begin
-      merged_valid <= sent;
+      merged_valid <= {COPIES{sent}};
     end
   end
 

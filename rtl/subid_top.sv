@@ -62,16 +62,20 @@ module subid_top #(
   // so that every reset tree stays within the area of its unit. The units
   // leave reset one cycle after the register file and one before the slices.
   logic       dispatch_reset;
-  logic       request_reset;
-  logic       response_reset;
+  logic       request_reset_north;
+  logic       request_reset_south;
+  logic       response_reset_north;
+  logic       response_reset_south;
   logic [1:0] chain_reset;
   logic       merge_reset;
   logic       config_reset;
 
   always_ff @(posedge core_clk) begin
     dispatch_reset <= core_reset;
-    request_reset  <= core_reset;
-    response_reset <= core_reset;
+    request_reset_north  <= core_reset;
+    request_reset_south  <= core_reset;
+    response_reset_north <= core_reset;
+    response_reset_south <= core_reset;
     chain_reset    <= {2{core_reset}};
     merge_reset    <= core_reset;
     config_reset   <= core_reset;
@@ -249,10 +253,18 @@ module subid_top #(
   );
 
   // --------------------------------------------------------------------------
-  // Request and response crossbars
+  // Request and response crossbars, a north and a south half
   // --------------------------------------------------------------------------
-  logic [SLICES-1:0]                   lookup_req_valid;
-  logic [SLICES-1:0][2:0]              lookup_req_bank;
+  // Each half is a whole switch for its data bits, with its own queues and
+  // arbiters, and takes its own copy of the slices' and banks' control. Both
+  // halves therefore grant alike in every cycle. The slices take the credit
+  // and response valid from the north half, and the banks take valid, write
+  // and slice from it. The register file takes the write's done from the
+  // south half, which stands beside it in the south band.
+  logic [SLICES-1:0]                   lookup_req_valid_north;
+  logic [SLICES-1:0]                   lookup_req_valid_south;
+  logic [SLICES-1:0][2:0]              lookup_req_bank_north;
+  logic [SLICES-1:0][2:0]              lookup_req_bank_south;
   logic [SLICES-1:0][LOOKUP_REQ_W-1:0] lookup_req_data;
   logic [SLICES-1:0]                   lookup_req_credit;
   logic [SLICES-1:0]                   lookup_rsp_valid;
@@ -261,36 +273,169 @@ module subid_top #(
   logic [BANKS-1:0]                    bank_req_write;
   logic [BANKS-1:0][2:0]               bank_req_slice;
   logic [BANKS-1:0][LOOKUP_REQ_W-1:0]  bank_req_data;
-  logic [BANKS-1:0]                    bank_rsp_valid;
-  logic [BANKS-1:0][2:0]               bank_rsp_slice;
+  logic [BANKS-1:0]                    bank_rsp_valid_north;
+  logic [BANKS-1:0]                    bank_rsp_valid_south;
+  logic [BANKS-1:0][2:0]               bank_rsp_slice_north;
+  logic [BANKS-1:0][2:0]               bank_rsp_slice_south;
   logic [BANKS-1:0][LOOKUP_RSP_W-1:0]  bank_rsp_data;
 
-  subid_request_crossbar u_request_crossbar (
+  // data bits by half
+  logic [SLICES-1:0][REQ_NORTH_W-1:0]  lookup_req_data_north;
+  logic [SLICES-1:0][REQ_SOUTH_W-1:0]  lookup_req_data_south;
+  logic [BANKS-1:0][REQ_NORTH_W-1:0]   bank_req_data_north;
+  logic [BANKS-1:0][REQ_SOUTH_W-1:0]   bank_req_data_south;
+  logic [BANKS-1:0][RSP_NORTH_W-1:0]   bank_rsp_data_north;
+  logic [BANKS-1:0][RSP_SOUTH_W-1:0]   bank_rsp_data_south;
+  logic [SLICES-1:0][RSP_NORTH_W-1:0]  lookup_rsp_data_north;
+  logic [SLICES-1:0][RSP_SOUTH_W-1:0]  lookup_rsp_data_south;
+
+  for (genvar port = 0; port < SLICES; port++) begin : g_split
+    assign lookup_req_data_north[port] = lookup_req_data[port][REQ_NORTH_W-1:0];
+    assign lookup_req_data_south[port] = lookup_req_data[port][LOOKUP_REQ_W-1:REQ_NORTH_W];
+    assign bank_req_data[port]         = {bank_req_data_south[port], bank_req_data_north[port]};
+    assign bank_rsp_data_north[port]   = bank_rsp_data[port][RSP_NORTH_W-1:0];
+    assign bank_rsp_data_south[port]   = bank_rsp_data[port][LOOKUP_RSP_W-1:RSP_NORTH_W];
+    assign lookup_rsp_data[port]       = {lookup_rsp_data_south[port], lookup_rsp_data_north[port]};
+  end
+
+  // table write request, two stages to each half
+  logic [2:0]      write_north_valid;
+  logic [2:0]      write_north_broadcast;
+  logic [2:0][2:0] write_north_bank;
+  logic [2:0]      write_south_valid;
+  logic [2:0]      write_south_broadcast;
+  logic [2:0][2:0] write_south_bank;
+
+  assign write_north_valid[0]     = table_write_valid;
+  assign write_north_broadcast[0] = table_write_broadcast;
+  assign write_north_bank[0]      = table_write_bank;
+  assign write_south_valid[0]     = table_write_valid;
+  assign write_south_broadcast[0] = table_write_broadcast;
+  assign write_south_bank[0]      = table_write_bank;
+
+  subid_write_request_stage u_write_request_north1 (
+    .core_clk      (core_clk),
+    .core_reset    (request_reset_north),
+    .in_valid      (write_north_valid[0]),
+    .in_broadcast  (write_north_broadcast[0]),
+    .in_bank       (write_north_bank[0]),
+    .out_valid     (write_north_valid[1]),
+    .out_broadcast (write_north_broadcast[1]),
+    .out_bank      (write_north_bank[1])
+  );
+
+  subid_write_request_stage u_write_request_north2 (
+    .core_clk      (core_clk),
+    .core_reset    (request_reset_north),
+    .in_valid      (write_north_valid[1]),
+    .in_broadcast  (write_north_broadcast[1]),
+    .in_bank       (write_north_bank[1]),
+    .out_valid     (write_north_valid[2]),
+    .out_broadcast (write_north_broadcast[2]),
+    .out_bank      (write_north_bank[2])
+  );
+
+  subid_write_request_stage u_write_request_south1 (
+    .core_clk      (core_clk),
+    .core_reset    (request_reset_south),
+    .in_valid      (write_south_valid[0]),
+    .in_broadcast  (write_south_broadcast[0]),
+    .in_bank       (write_south_bank[0]),
+    .out_valid     (write_south_valid[1]),
+    .out_broadcast (write_south_broadcast[1]),
+    .out_bank      (write_south_bank[1])
+  );
+
+  subid_write_request_stage u_write_request_south2 (
+    .core_clk      (core_clk),
+    .core_reset    (request_reset_south),
+    .in_valid      (write_south_valid[1]),
+    .in_broadcast  (write_south_broadcast[1]),
+    .in_bank       (write_south_bank[1]),
+    .out_valid     (write_south_valid[2]),
+    .out_broadcast (write_south_broadcast[2]),
+    .out_bank      (write_south_bank[2])
+  );
+
+  // The south half's bank controls, credits and response valid and the north
+  // half's write done are read by the assertions alone.
+  logic [BANKS-1:0][SLICES-1:0] grant_north;
+  logic [BANKS-1:0][SLICES-1:0] grant_south;
+  logic [SLICES-1:0][2:0]       queue_count_north;
+  logic [SLICES-1:0][2:0]       queue_count_south;
+  logic [BANKS-1:0]             south_bank_req_valid;
+  logic [BANKS-1:0]             south_bank_req_write;
+  logic [BANKS-1:0][2:0]        south_bank_req_slice;
+  logic [SLICES-1:0]            south_lookup_req_credit;
+  logic [SLICES-1:0]            south_lookup_rsp_valid;
+  logic                         north_table_write_done;
+
+  subid_request_crossbar #(
+    .DATA_W (REQ_NORTH_W)
+  ) u_request_crossbar_north (
     .core_clk              (core_clk),
-    .core_reset            (request_reset),
+    .core_reset            (request_reset_north),
     .scan_en               (scan_en),
-    .lookup_req_valid      (lookup_req_valid),
-    .lookup_req_bank       (lookup_req_bank),
-    .lookup_req_data       (lookup_req_data),
+    .lookup_req_valid      (lookup_req_valid_north),
+    .lookup_req_bank       (lookup_req_bank_north),
+    .lookup_req_data       (lookup_req_data_north),
     .lookup_req_credit     (lookup_req_credit),
     .bank_req_valid        (bank_req_valid),
     .bank_req_write        (bank_req_write),
     .bank_req_slice        (bank_req_slice),
-    .bank_req_data         (bank_req_data),
-    .table_write_valid     (table_write_valid),
-    .table_write_broadcast (table_write_broadcast),
-    .table_write_bank      (table_write_bank),
-    .table_write_done      (table_write_done)
+    .bank_req_data         (bank_req_data_north),
+    .table_write_valid     (write_north_valid[2]),
+    .table_write_broadcast (write_north_broadcast[2]),
+    .table_write_bank      (write_north_bank[2]),
+    .table_write_done      (north_table_write_done),
+    .grant                 (grant_north),
+    .queue_count           (queue_count_north)
   );
 
-  subid_response_crossbar u_response_crossbar (
+  subid_request_crossbar #(
+    .DATA_W (REQ_SOUTH_W)
+  ) u_request_crossbar_south (
+    .core_clk              (core_clk),
+    .core_reset            (request_reset_south),
+    .scan_en               (scan_en),
+    .lookup_req_valid      (lookup_req_valid_south),
+    .lookup_req_bank       (lookup_req_bank_south),
+    .lookup_req_data       (lookup_req_data_south),
+    .lookup_req_credit     (south_lookup_req_credit),
+    .bank_req_valid        (south_bank_req_valid),
+    .bank_req_write        (south_bank_req_write),
+    .bank_req_slice        (south_bank_req_slice),
+    .bank_req_data         (bank_req_data_south),
+    .table_write_valid     (write_south_valid[2]),
+    .table_write_broadcast (write_south_broadcast[2]),
+    .table_write_bank      (write_south_bank[2]),
+    .table_write_done      (table_write_done),
+    .grant                 (grant_south),
+    .queue_count           (queue_count_south)
+  );
+
+  subid_response_crossbar #(
+    .DATA_W (RSP_NORTH_W)
+  ) u_response_crossbar_north (
     .core_clk         (core_clk),
-    .core_reset       (response_reset),
-    .bank_rsp_valid   (bank_rsp_valid),
-    .bank_rsp_slice   (bank_rsp_slice),
-    .bank_rsp_data    (bank_rsp_data),
+    .core_reset       (response_reset_north),
+    .bank_rsp_valid   (bank_rsp_valid_north),
+    .bank_rsp_slice   (bank_rsp_slice_north),
+    .bank_rsp_data    (bank_rsp_data_north),
     .lookup_rsp_valid (lookup_rsp_valid),
-    .lookup_rsp_data  (lookup_rsp_data)
+    .lookup_rsp_data  (lookup_rsp_data_north)
+  );
+
+  subid_response_crossbar #(
+    .DATA_W (RSP_SOUTH_W)
+  ) u_response_crossbar_south (
+    .core_clk         (core_clk),
+    .core_reset       (response_reset_south),
+    .bank_rsp_valid   (bank_rsp_valid_south),
+    .bank_rsp_slice   (bank_rsp_slice_south),
+    .bank_rsp_data    (bank_rsp_data_south),
+    .lookup_rsp_valid (south_lookup_rsp_valid),
+    .lookup_rsp_data  (lookup_rsp_data_south)
   );
 
   // --------------------------------------------------------------------------
@@ -362,267 +507,334 @@ module subid_top #(
   assign scan_out[1:0] = 2'b00;
 
   subid_slice u_slice0 (
-    .core_clk             (core_clk),
-    .rst_n                (slice_rst_n[0]),
-    .slice_id             (3'd0),
-    .tap_valid            (tap_valid[0]),
-    .tap_engine           (tap_engine[0]),
-    .tap_data             (tap_data[0]),
-    .credit_return        (credit_return[0 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
-    .lookup_req_valid     (lookup_req_valid[0]),
-    .lookup_req_bank      (lookup_req_bank[0]),
-    .lookup_req_data      (lookup_req_data[0]),
-    .lookup_req_credit    (lookup_req_credit[0]),
-    .lookup_rsp_valid     (lookup_rsp_valid[0]),
-    .lookup_rsp_data      (lookup_rsp_data[0]),
-    .bank_req_valid       (bank_req_valid[0]),
-    .bank_req_write       (bank_req_write[0]),
-    .bank_req_slice       (bank_req_slice[0]),
-    .bank_req_data        (bank_req_data[0]),
-    .bank_rsp_valid       (bank_rsp_valid[0]),
-    .bank_rsp_slice       (bank_rsp_slice[0]),
-    .bank_rsp_data        (bank_rsp_data[0]),
-    .engine_result_valid  (engine_result_valid[0]),
-    .engine_result_data   (engine_result_data[0]),
-    .engine_result_credit (engine_result_credit[0]),
-    .cfg_valid            (config_valid[1]),
-    .cfg_command          (config_command[1]),
-    .cfg_data             (config_data[1]),
-    .cfg_sweep_done       (sweep_done[0]),
-    .scan_en              (scan_en),
-    .scan_in              (scan_in[2 +: 4]),
-    .scan_out             (scan_out[2 +: 4])
+    .core_clk               (core_clk),
+    .rst_n                  (slice_rst_n[0]),
+    .slice_id               (3'd0),
+    .tap_valid              (tap_valid[0]),
+    .tap_engine             (tap_engine[0]),
+    .tap_data               (tap_data[0]),
+    .credit_return          (credit_return[0 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
+    .lookup_req_valid_north (lookup_req_valid_north[0]),
+    .lookup_req_valid_south (lookup_req_valid_south[0]),
+    .lookup_req_bank_north  (lookup_req_bank_north[0]),
+    .lookup_req_bank_south  (lookup_req_bank_south[0]),
+    .lookup_req_data        (lookup_req_data[0]),
+    .lookup_req_credit      (lookup_req_credit[0]),
+    .lookup_rsp_valid       (lookup_rsp_valid[0]),
+    .lookup_rsp_data        (lookup_rsp_data[0]),
+    .bank_req_valid         (bank_req_valid[0]),
+    .bank_req_write         (bank_req_write[0]),
+    .bank_req_slice         (bank_req_slice[0]),
+    .bank_req_data          (bank_req_data[0]),
+    .bank_rsp_valid_north   (bank_rsp_valid_north[0]),
+    .bank_rsp_valid_south   (bank_rsp_valid_south[0]),
+    .bank_rsp_slice_north   (bank_rsp_slice_north[0]),
+    .bank_rsp_slice_south   (bank_rsp_slice_south[0]),
+    .bank_rsp_data          (bank_rsp_data[0]),
+    .engine_result_valid    (engine_result_valid[0]),
+    .engine_result_data     (engine_result_data[0]),
+    .engine_result_credit   (engine_result_credit[0]),
+    .cfg_valid              (config_valid[1]),
+    .cfg_command            (config_command[1]),
+    .cfg_data               (config_data[1]),
+    .cfg_sweep_done         (sweep_done[0]),
+    .scan_en                (scan_en),
+    .scan_in                (scan_in[2 +: 4]),
+    .scan_out               (scan_out[2 +: 4])
   );
 
   subid_slice u_slice1 (
-    .core_clk             (core_clk),
-    .rst_n                (slice_rst_n[1]),
-    .slice_id             (3'd1),
-    .tap_valid            (tap_valid[1]),
-    .tap_engine           (tap_engine[1]),
-    .tap_data             (tap_data[1]),
-    .credit_return        (credit_return[1 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
-    .lookup_req_valid     (lookup_req_valid[1]),
-    .lookup_req_bank      (lookup_req_bank[1]),
-    .lookup_req_data      (lookup_req_data[1]),
-    .lookup_req_credit    (lookup_req_credit[1]),
-    .lookup_rsp_valid     (lookup_rsp_valid[1]),
-    .lookup_rsp_data      (lookup_rsp_data[1]),
-    .bank_req_valid       (bank_req_valid[1]),
-    .bank_req_write       (bank_req_write[1]),
-    .bank_req_slice       (bank_req_slice[1]),
-    .bank_req_data        (bank_req_data[1]),
-    .bank_rsp_valid       (bank_rsp_valid[1]),
-    .bank_rsp_slice       (bank_rsp_slice[1]),
-    .bank_rsp_data        (bank_rsp_data[1]),
-    .engine_result_valid  (engine_result_valid[1]),
-    .engine_result_data   (engine_result_data[1]),
-    .engine_result_credit (engine_result_credit[1]),
-    .cfg_valid            (config_valid[1]),
-    .cfg_command          (config_command[1]),
-    .cfg_data             (config_data[1]),
-    .cfg_sweep_done       (sweep_done[1]),
-    .scan_en              (scan_en),
-    .scan_in              (scan_in[6 +: 4]),
-    .scan_out             (scan_out[6 +: 4])
+    .core_clk               (core_clk),
+    .rst_n                  (slice_rst_n[1]),
+    .slice_id               (3'd1),
+    .tap_valid              (tap_valid[1]),
+    .tap_engine             (tap_engine[1]),
+    .tap_data               (tap_data[1]),
+    .credit_return          (credit_return[1 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
+    .lookup_req_valid_north (lookup_req_valid_north[1]),
+    .lookup_req_valid_south (lookup_req_valid_south[1]),
+    .lookup_req_bank_north  (lookup_req_bank_north[1]),
+    .lookup_req_bank_south  (lookup_req_bank_south[1]),
+    .lookup_req_data        (lookup_req_data[1]),
+    .lookup_req_credit      (lookup_req_credit[1]),
+    .lookup_rsp_valid       (lookup_rsp_valid[1]),
+    .lookup_rsp_data        (lookup_rsp_data[1]),
+    .bank_req_valid         (bank_req_valid[1]),
+    .bank_req_write         (bank_req_write[1]),
+    .bank_req_slice         (bank_req_slice[1]),
+    .bank_req_data          (bank_req_data[1]),
+    .bank_rsp_valid_north   (bank_rsp_valid_north[1]),
+    .bank_rsp_valid_south   (bank_rsp_valid_south[1]),
+    .bank_rsp_slice_north   (bank_rsp_slice_north[1]),
+    .bank_rsp_slice_south   (bank_rsp_slice_south[1]),
+    .bank_rsp_data          (bank_rsp_data[1]),
+    .engine_result_valid    (engine_result_valid[1]),
+    .engine_result_data     (engine_result_data[1]),
+    .engine_result_credit   (engine_result_credit[1]),
+    .cfg_valid              (config_valid[1]),
+    .cfg_command            (config_command[1]),
+    .cfg_data               (config_data[1]),
+    .cfg_sweep_done         (sweep_done[1]),
+    .scan_en                (scan_en),
+    .scan_in                (scan_in[6 +: 4]),
+    .scan_out               (scan_out[6 +: 4])
   );
 
   subid_slice u_slice2 (
-    .core_clk             (core_clk),
-    .rst_n                (slice_rst_n[2]),
-    .slice_id             (3'd2),
-    .tap_valid            (tap_valid[0]),
-    .tap_engine           (tap_engine[0]),
-    .tap_data             (tap_data[0]),
-    .credit_return        (credit_return[2 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
-    .lookup_req_valid     (lookup_req_valid[2]),
-    .lookup_req_bank      (lookup_req_bank[2]),
-    .lookup_req_data      (lookup_req_data[2]),
-    .lookup_req_credit    (lookup_req_credit[2]),
-    .lookup_rsp_valid     (lookup_rsp_valid[2]),
-    .lookup_rsp_data      (lookup_rsp_data[2]),
-    .bank_req_valid       (bank_req_valid[2]),
-    .bank_req_write       (bank_req_write[2]),
-    .bank_req_slice       (bank_req_slice[2]),
-    .bank_req_data        (bank_req_data[2]),
-    .bank_rsp_valid       (bank_rsp_valid[2]),
-    .bank_rsp_slice       (bank_rsp_slice[2]),
-    .bank_rsp_data        (bank_rsp_data[2]),
-    .engine_result_valid  (engine_result_valid[2]),
-    .engine_result_data   (engine_result_data[2]),
-    .engine_result_credit (engine_result_credit[2]),
-    .cfg_valid            (config_valid[2]),
-    .cfg_command          (config_command[2]),
-    .cfg_data             (config_data[2]),
-    .cfg_sweep_done       (sweep_done[2]),
-    .scan_en              (scan_en),
-    .scan_in              (scan_in[10 +: 4]),
-    .scan_out             (scan_out[10 +: 4])
+    .core_clk               (core_clk),
+    .rst_n                  (slice_rst_n[2]),
+    .slice_id               (3'd2),
+    .tap_valid              (tap_valid[0]),
+    .tap_engine             (tap_engine[0]),
+    .tap_data               (tap_data[0]),
+    .credit_return          (credit_return[2 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
+    .lookup_req_valid_north (lookup_req_valid_north[2]),
+    .lookup_req_valid_south (lookup_req_valid_south[2]),
+    .lookup_req_bank_north  (lookup_req_bank_north[2]),
+    .lookup_req_bank_south  (lookup_req_bank_south[2]),
+    .lookup_req_data        (lookup_req_data[2]),
+    .lookup_req_credit      (lookup_req_credit[2]),
+    .lookup_rsp_valid       (lookup_rsp_valid[2]),
+    .lookup_rsp_data        (lookup_rsp_data[2]),
+    .bank_req_valid         (bank_req_valid[2]),
+    .bank_req_write         (bank_req_write[2]),
+    .bank_req_slice         (bank_req_slice[2]),
+    .bank_req_data          (bank_req_data[2]),
+    .bank_rsp_valid_north   (bank_rsp_valid_north[2]),
+    .bank_rsp_valid_south   (bank_rsp_valid_south[2]),
+    .bank_rsp_slice_north   (bank_rsp_slice_north[2]),
+    .bank_rsp_slice_south   (bank_rsp_slice_south[2]),
+    .bank_rsp_data          (bank_rsp_data[2]),
+    .engine_result_valid    (engine_result_valid[2]),
+    .engine_result_data     (engine_result_data[2]),
+    .engine_result_credit   (engine_result_credit[2]),
+    .cfg_valid              (config_valid[2]),
+    .cfg_command            (config_command[2]),
+    .cfg_data               (config_data[2]),
+    .cfg_sweep_done         (sweep_done[2]),
+    .scan_en                (scan_en),
+    .scan_in                (scan_in[10 +: 4]),
+    .scan_out               (scan_out[10 +: 4])
   );
 
   subid_slice u_slice3 (
-    .core_clk             (core_clk),
-    .rst_n                (slice_rst_n[3]),
-    .slice_id             (3'd3),
-    .tap_valid            (tap_valid[1]),
-    .tap_engine           (tap_engine[1]),
-    .tap_data             (tap_data[1]),
-    .credit_return        (credit_return[3 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
-    .lookup_req_valid     (lookup_req_valid[3]),
-    .lookup_req_bank      (lookup_req_bank[3]),
-    .lookup_req_data      (lookup_req_data[3]),
-    .lookup_req_credit    (lookup_req_credit[3]),
-    .lookup_rsp_valid     (lookup_rsp_valid[3]),
-    .lookup_rsp_data      (lookup_rsp_data[3]),
-    .bank_req_valid       (bank_req_valid[3]),
-    .bank_req_write       (bank_req_write[3]),
-    .bank_req_slice       (bank_req_slice[3]),
-    .bank_req_data        (bank_req_data[3]),
-    .bank_rsp_valid       (bank_rsp_valid[3]),
-    .bank_rsp_slice       (bank_rsp_slice[3]),
-    .bank_rsp_data        (bank_rsp_data[3]),
-    .engine_result_valid  (engine_result_valid[3]),
-    .engine_result_data   (engine_result_data[3]),
-    .engine_result_credit (engine_result_credit[3]),
-    .cfg_valid            (config_valid[2]),
-    .cfg_command          (config_command[2]),
-    .cfg_data             (config_data[2]),
-    .cfg_sweep_done       (sweep_done[3]),
-    .scan_en              (scan_en),
-    .scan_in              (scan_in[14 +: 4]),
-    .scan_out             (scan_out[14 +: 4])
+    .core_clk               (core_clk),
+    .rst_n                  (slice_rst_n[3]),
+    .slice_id               (3'd3),
+    .tap_valid              (tap_valid[1]),
+    .tap_engine             (tap_engine[1]),
+    .tap_data               (tap_data[1]),
+    .credit_return          (credit_return[3 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
+    .lookup_req_valid_north (lookup_req_valid_north[3]),
+    .lookup_req_valid_south (lookup_req_valid_south[3]),
+    .lookup_req_bank_north  (lookup_req_bank_north[3]),
+    .lookup_req_bank_south  (lookup_req_bank_south[3]),
+    .lookup_req_data        (lookup_req_data[3]),
+    .lookup_req_credit      (lookup_req_credit[3]),
+    .lookup_rsp_valid       (lookup_rsp_valid[3]),
+    .lookup_rsp_data        (lookup_rsp_data[3]),
+    .bank_req_valid         (bank_req_valid[3]),
+    .bank_req_write         (bank_req_write[3]),
+    .bank_req_slice         (bank_req_slice[3]),
+    .bank_req_data          (bank_req_data[3]),
+    .bank_rsp_valid_north   (bank_rsp_valid_north[3]),
+    .bank_rsp_valid_south   (bank_rsp_valid_south[3]),
+    .bank_rsp_slice_north   (bank_rsp_slice_north[3]),
+    .bank_rsp_slice_south   (bank_rsp_slice_south[3]),
+    .bank_rsp_data          (bank_rsp_data[3]),
+    .engine_result_valid    (engine_result_valid[3]),
+    .engine_result_data     (engine_result_data[3]),
+    .engine_result_credit   (engine_result_credit[3]),
+    .cfg_valid              (config_valid[2]),
+    .cfg_command            (config_command[2]),
+    .cfg_data               (config_data[2]),
+    .cfg_sweep_done         (sweep_done[3]),
+    .scan_en                (scan_en),
+    .scan_in                (scan_in[14 +: 4]),
+    .scan_out               (scan_out[14 +: 4])
   );
 
   subid_slice u_slice4 (
-    .core_clk             (core_clk),
-    .rst_n                (slice_rst_n[4]),
-    .slice_id             (3'd4),
-    .tap_valid            (tap_valid[0]),
-    .tap_engine           (tap_engine[0]),
-    .tap_data             (tap_data[0]),
-    .credit_return        (credit_return[4 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
-    .lookup_req_valid     (lookup_req_valid[4]),
-    .lookup_req_bank      (lookup_req_bank[4]),
-    .lookup_req_data      (lookup_req_data[4]),
-    .lookup_req_credit    (lookup_req_credit[4]),
-    .lookup_rsp_valid     (lookup_rsp_valid[4]),
-    .lookup_rsp_data      (lookup_rsp_data[4]),
-    .bank_req_valid       (bank_req_valid[4]),
-    .bank_req_write       (bank_req_write[4]),
-    .bank_req_slice       (bank_req_slice[4]),
-    .bank_req_data        (bank_req_data[4]),
-    .bank_rsp_valid       (bank_rsp_valid[4]),
-    .bank_rsp_slice       (bank_rsp_slice[4]),
-    .bank_rsp_data        (bank_rsp_data[4]),
-    .engine_result_valid  (engine_result_valid[4]),
-    .engine_result_data   (engine_result_data[4]),
-    .engine_result_credit (engine_result_credit[4]),
-    .cfg_valid            (config_valid[3]),
-    .cfg_command          (config_command[3]),
-    .cfg_data             (config_data[3]),
-    .cfg_sweep_done       (sweep_done[4]),
-    .scan_en              (scan_en),
-    .scan_in              (scan_in[18 +: 4]),
-    .scan_out             (scan_out[18 +: 4])
+    .core_clk               (core_clk),
+    .rst_n                  (slice_rst_n[4]),
+    .slice_id               (3'd4),
+    .tap_valid              (tap_valid[0]),
+    .tap_engine             (tap_engine[0]),
+    .tap_data               (tap_data[0]),
+    .credit_return          (credit_return[4 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
+    .lookup_req_valid_north (lookup_req_valid_north[4]),
+    .lookup_req_valid_south (lookup_req_valid_south[4]),
+    .lookup_req_bank_north  (lookup_req_bank_north[4]),
+    .lookup_req_bank_south  (lookup_req_bank_south[4]),
+    .lookup_req_data        (lookup_req_data[4]),
+    .lookup_req_credit      (lookup_req_credit[4]),
+    .lookup_rsp_valid       (lookup_rsp_valid[4]),
+    .lookup_rsp_data        (lookup_rsp_data[4]),
+    .bank_req_valid         (bank_req_valid[4]),
+    .bank_req_write         (bank_req_write[4]),
+    .bank_req_slice         (bank_req_slice[4]),
+    .bank_req_data          (bank_req_data[4]),
+    .bank_rsp_valid_north   (bank_rsp_valid_north[4]),
+    .bank_rsp_valid_south   (bank_rsp_valid_south[4]),
+    .bank_rsp_slice_north   (bank_rsp_slice_north[4]),
+    .bank_rsp_slice_south   (bank_rsp_slice_south[4]),
+    .bank_rsp_data          (bank_rsp_data[4]),
+    .engine_result_valid    (engine_result_valid[4]),
+    .engine_result_data     (engine_result_data[4]),
+    .engine_result_credit   (engine_result_credit[4]),
+    .cfg_valid              (config_valid[3]),
+    .cfg_command            (config_command[3]),
+    .cfg_data               (config_data[3]),
+    .cfg_sweep_done         (sweep_done[4]),
+    .scan_en                (scan_en),
+    .scan_in                (scan_in[18 +: 4]),
+    .scan_out               (scan_out[18 +: 4])
   );
 
   subid_slice u_slice5 (
-    .core_clk             (core_clk),
-    .rst_n                (slice_rst_n[5]),
-    .slice_id             (3'd5),
-    .tap_valid            (tap_valid[1]),
-    .tap_engine           (tap_engine[1]),
-    .tap_data             (tap_data[1]),
-    .credit_return        (credit_return[5 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
-    .lookup_req_valid     (lookup_req_valid[5]),
-    .lookup_req_bank      (lookup_req_bank[5]),
-    .lookup_req_data      (lookup_req_data[5]),
-    .lookup_req_credit    (lookup_req_credit[5]),
-    .lookup_rsp_valid     (lookup_rsp_valid[5]),
-    .lookup_rsp_data      (lookup_rsp_data[5]),
-    .bank_req_valid       (bank_req_valid[5]),
-    .bank_req_write       (bank_req_write[5]),
-    .bank_req_slice       (bank_req_slice[5]),
-    .bank_req_data        (bank_req_data[5]),
-    .bank_rsp_valid       (bank_rsp_valid[5]),
-    .bank_rsp_slice       (bank_rsp_slice[5]),
-    .bank_rsp_data        (bank_rsp_data[5]),
-    .engine_result_valid  (engine_result_valid[5]),
-    .engine_result_data   (engine_result_data[5]),
-    .engine_result_credit (engine_result_credit[5]),
-    .cfg_valid            (config_valid[3]),
-    .cfg_command          (config_command[3]),
-    .cfg_data             (config_data[3]),
-    .cfg_sweep_done       (sweep_done[5]),
-    .scan_en              (scan_en),
-    .scan_in              (scan_in[22 +: 4]),
-    .scan_out             (scan_out[22 +: 4])
+    .core_clk               (core_clk),
+    .rst_n                  (slice_rst_n[5]),
+    .slice_id               (3'd5),
+    .tap_valid              (tap_valid[1]),
+    .tap_engine             (tap_engine[1]),
+    .tap_data               (tap_data[1]),
+    .credit_return          (credit_return[5 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
+    .lookup_req_valid_north (lookup_req_valid_north[5]),
+    .lookup_req_valid_south (lookup_req_valid_south[5]),
+    .lookup_req_bank_north  (lookup_req_bank_north[5]),
+    .lookup_req_bank_south  (lookup_req_bank_south[5]),
+    .lookup_req_data        (lookup_req_data[5]),
+    .lookup_req_credit      (lookup_req_credit[5]),
+    .lookup_rsp_valid       (lookup_rsp_valid[5]),
+    .lookup_rsp_data        (lookup_rsp_data[5]),
+    .bank_req_valid         (bank_req_valid[5]),
+    .bank_req_write         (bank_req_write[5]),
+    .bank_req_slice         (bank_req_slice[5]),
+    .bank_req_data          (bank_req_data[5]),
+    .bank_rsp_valid_north   (bank_rsp_valid_north[5]),
+    .bank_rsp_valid_south   (bank_rsp_valid_south[5]),
+    .bank_rsp_slice_north   (bank_rsp_slice_north[5]),
+    .bank_rsp_slice_south   (bank_rsp_slice_south[5]),
+    .bank_rsp_data          (bank_rsp_data[5]),
+    .engine_result_valid    (engine_result_valid[5]),
+    .engine_result_data     (engine_result_data[5]),
+    .engine_result_credit   (engine_result_credit[5]),
+    .cfg_valid              (config_valid[3]),
+    .cfg_command            (config_command[3]),
+    .cfg_data               (config_data[3]),
+    .cfg_sweep_done         (sweep_done[5]),
+    .scan_en                (scan_en),
+    .scan_in                (scan_in[22 +: 4]),
+    .scan_out               (scan_out[22 +: 4])
   );
 
   subid_slice u_slice6 (
-    .core_clk             (core_clk),
-    .rst_n                (slice_rst_n[6]),
-    .slice_id             (3'd6),
-    .tap_valid            (tap_valid[0]),
-    .tap_engine           (tap_engine[0]),
-    .tap_data             (tap_data[0]),
-    .credit_return        (credit_return[6 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
-    .lookup_req_valid     (lookup_req_valid[6]),
-    .lookup_req_bank      (lookup_req_bank[6]),
-    .lookup_req_data      (lookup_req_data[6]),
-    .lookup_req_credit    (lookup_req_credit[6]),
-    .lookup_rsp_valid     (lookup_rsp_valid[6]),
-    .lookup_rsp_data      (lookup_rsp_data[6]),
-    .bank_req_valid       (bank_req_valid[6]),
-    .bank_req_write       (bank_req_write[6]),
-    .bank_req_slice       (bank_req_slice[6]),
-    .bank_req_data        (bank_req_data[6]),
-    .bank_rsp_valid       (bank_rsp_valid[6]),
-    .bank_rsp_slice       (bank_rsp_slice[6]),
-    .bank_rsp_data        (bank_rsp_data[6]),
-    .engine_result_valid  (engine_result_valid[6]),
-    .engine_result_data   (engine_result_data[6]),
-    .engine_result_credit (engine_result_credit[6]),
-    .cfg_valid            (config_valid[4]),
-    .cfg_command          (config_command[4]),
-    .cfg_data             (config_data[4]),
-    .cfg_sweep_done       (sweep_done[6]),
-    .scan_en              (scan_en),
-    .scan_in              (scan_in[26 +: 4]),
-    .scan_out             (scan_out[26 +: 4])
+    .core_clk               (core_clk),
+    .rst_n                  (slice_rst_n[6]),
+    .slice_id               (3'd6),
+    .tap_valid              (tap_valid[0]),
+    .tap_engine             (tap_engine[0]),
+    .tap_data               (tap_data[0]),
+    .credit_return          (credit_return[6 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
+    .lookup_req_valid_north (lookup_req_valid_north[6]),
+    .lookup_req_valid_south (lookup_req_valid_south[6]),
+    .lookup_req_bank_north  (lookup_req_bank_north[6]),
+    .lookup_req_bank_south  (lookup_req_bank_south[6]),
+    .lookup_req_data        (lookup_req_data[6]),
+    .lookup_req_credit      (lookup_req_credit[6]),
+    .lookup_rsp_valid       (lookup_rsp_valid[6]),
+    .lookup_rsp_data        (lookup_rsp_data[6]),
+    .bank_req_valid         (bank_req_valid[6]),
+    .bank_req_write         (bank_req_write[6]),
+    .bank_req_slice         (bank_req_slice[6]),
+    .bank_req_data          (bank_req_data[6]),
+    .bank_rsp_valid_north   (bank_rsp_valid_north[6]),
+    .bank_rsp_valid_south   (bank_rsp_valid_south[6]),
+    .bank_rsp_slice_north   (bank_rsp_slice_north[6]),
+    .bank_rsp_slice_south   (bank_rsp_slice_south[6]),
+    .bank_rsp_data          (bank_rsp_data[6]),
+    .engine_result_valid    (engine_result_valid[6]),
+    .engine_result_data     (engine_result_data[6]),
+    .engine_result_credit   (engine_result_credit[6]),
+    .cfg_valid              (config_valid[4]),
+    .cfg_command            (config_command[4]),
+    .cfg_data               (config_data[4]),
+    .cfg_sweep_done         (sweep_done[6]),
+    .scan_en                (scan_en),
+    .scan_in                (scan_in[26 +: 4]),
+    .scan_out               (scan_out[26 +: 4])
   );
 
   subid_slice u_slice7 (
-    .core_clk             (core_clk),
-    .rst_n                (slice_rst_n[7]),
-    .slice_id             (3'd7),
-    .tap_valid            (tap_valid[1]),
-    .tap_engine           (tap_engine[1]),
-    .tap_data             (tap_data[1]),
-    .credit_return        (credit_return[7 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
-    .lookup_req_valid     (lookup_req_valid[7]),
-    .lookup_req_bank      (lookup_req_bank[7]),
-    .lookup_req_data      (lookup_req_data[7]),
-    .lookup_req_credit    (lookup_req_credit[7]),
-    .lookup_rsp_valid     (lookup_rsp_valid[7]),
-    .lookup_rsp_data      (lookup_rsp_data[7]),
-    .bank_req_valid       (bank_req_valid[7]),
-    .bank_req_write       (bank_req_write[7]),
-    .bank_req_slice       (bank_req_slice[7]),
-    .bank_req_data        (bank_req_data[7]),
-    .bank_rsp_valid       (bank_rsp_valid[7]),
-    .bank_rsp_slice       (bank_rsp_slice[7]),
-    .bank_rsp_data        (bank_rsp_data[7]),
-    .engine_result_valid  (engine_result_valid[7]),
-    .engine_result_data   (engine_result_data[7]),
-    .engine_result_credit (engine_result_credit[7]),
-    .cfg_valid            (config_valid[4]),
-    .cfg_command          (config_command[4]),
-    .cfg_data             (config_data[4]),
-    .cfg_sweep_done       (sweep_done[7]),
-    .scan_en              (scan_en),
-    .scan_in              (scan_in[30 +: 4]),
-    .scan_out             (scan_out[30 +: 4])
+    .core_clk               (core_clk),
+    .rst_n                  (slice_rst_n[7]),
+    .slice_id               (3'd7),
+    .tap_valid              (tap_valid[1]),
+    .tap_engine             (tap_engine[1]),
+    .tap_data               (tap_data[1]),
+    .credit_return          (credit_return[7 * ENGINES_PER_SLICE +: ENGINES_PER_SLICE]),
+    .lookup_req_valid_north (lookup_req_valid_north[7]),
+    .lookup_req_valid_south (lookup_req_valid_south[7]),
+    .lookup_req_bank_north  (lookup_req_bank_north[7]),
+    .lookup_req_bank_south  (lookup_req_bank_south[7]),
+    .lookup_req_data        (lookup_req_data[7]),
+    .lookup_req_credit      (lookup_req_credit[7]),
+    .lookup_rsp_valid       (lookup_rsp_valid[7]),
+    .lookup_rsp_data        (lookup_rsp_data[7]),
+    .bank_req_valid         (bank_req_valid[7]),
+    .bank_req_write         (bank_req_write[7]),
+    .bank_req_slice         (bank_req_slice[7]),
+    .bank_req_data          (bank_req_data[7]),
+    .bank_rsp_valid_north   (bank_rsp_valid_north[7]),
+    .bank_rsp_valid_south   (bank_rsp_valid_south[7]),
+    .bank_rsp_slice_north   (bank_rsp_slice_north[7]),
+    .bank_rsp_slice_south   (bank_rsp_slice_south[7]),
+    .bank_rsp_data          (bank_rsp_data[7]),
+    .engine_result_valid    (engine_result_valid[7]),
+    .engine_result_data     (engine_result_data[7]),
+    .engine_result_credit   (engine_result_credit[7]),
+    .cfg_valid              (config_valid[4]),
+    .cfg_command            (config_command[4]),
+    .cfg_data               (config_data[4]),
+    .cfg_sweep_done         (sweep_done[7]),
+    .scan_en                (scan_en),
+    .scan_in                (scan_in[30 +: 4]),
+    .scan_out               (scan_out[30 +: 4])
   );
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  // Checks start once the reset has been held for eight cycles. A start
+  // from arbitrary state can pulse the reset for fewer, and leave the
+  // units that feed the crossbars unreset. Only the assertions read these
+  // registers, so synthesis drops them.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_history <= {reset_history[6:0], request_reset_north};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // The halves take equal inputs in the same cycle, so they must hold the
+  // same queues and give the same grants in every cycle. The slice index is
+  // a payload register without reset, compared only with its valid.
+  always_ff @(posedge core_clk) begin
+    if (!request_reset_north && reset_seen) begin
+      assert (grant_north == grant_south);
+      assert (queue_count_north == queue_count_south);
+      assert (lookup_req_credit == south_lookup_req_credit);
+      assert (bank_req_valid == south_bank_req_valid);
+      assert (bank_req_write == south_bank_req_write);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        assert (!bank_req_valid[bank] || bank_req_slice[bank] == south_bank_req_slice[bank]);
+      end
+      assert (north_table_write_done == table_write_done);
+      assert (lookup_rsp_valid == south_lookup_rsp_valid);
+    end
+  end
 
 endmodule

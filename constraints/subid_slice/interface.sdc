@@ -31,8 +31,8 @@ set edge_inputs [get_ports {
   engine_result_credit cfg_valid cfg_command* cfg_data*
 }]
 set edge_outputs [get_ports {
-  credit_return* lookup_req_valid lookup_req_bank* lookup_req_data*
-  bank_rsp_valid bank_rsp_slice* bank_rsp_data*
+  credit_return* lookup_req_valid_* lookup_req_bank_* lookup_req_data*
+  bank_rsp_valid_* bank_rsp_slice_* bank_rsp_data*
   engine_result_valid engine_result_data* cfg_sweep_done
 }]
 # Each edge input is launched by a register of the top, whose clock-to-output

@@ -26,7 +26,9 @@ module fourstate_slice_tb;
   logic [TAP_W-1:0]           tap_data;
   logic [ENGINES-1:0]         credit_return;
   logic                       lookup_req_valid;
+  logic                       lookup_req_valid_south;
   logic [2:0]                 lookup_req_bank;
+  logic [2:0]                 lookup_req_bank_south;
   logic [LOOKUP_REQ_W-1:0]    lookup_req_data;
   logic                       lookup_req_credit;
   logic                       lookup_rsp_valid;
@@ -36,7 +38,9 @@ module fourstate_slice_tb;
   logic [2:0]                 bank_req_slice;
   logic [LOOKUP_REQ_W-1:0]    bank_req_data;
   logic                       bank_rsp_valid;
+  logic                       bank_rsp_valid_south;
   logic [2:0]                 bank_rsp_slice;
+  logic [2:0]                 bank_rsp_slice_south;
   logic [LOOKUP_RSP_W-1:0]    bank_rsp_data;
   logic                       engine_result_valid;
   logic [ENGINE_RESULT_W-1:0] engine_result_data;
@@ -54,8 +58,10 @@ module fourstate_slice_tb;
     .tap_engine           (tap_engine),
     .tap_data             (tap_data),
     .credit_return        (credit_return),
-    .lookup_req_valid     (lookup_req_valid),
-    .lookup_req_bank      (lookup_req_bank),
+    .lookup_req_valid_north (lookup_req_valid),
+    .lookup_req_valid_south (lookup_req_valid_south),
+    .lookup_req_bank_north  (lookup_req_bank),
+    .lookup_req_bank_south  (lookup_req_bank_south),
     .lookup_req_data      (lookup_req_data),
     .lookup_req_credit    (lookup_req_credit),
     .lookup_rsp_valid     (lookup_rsp_valid),
@@ -64,8 +70,10 @@ module fourstate_slice_tb;
     .bank_req_write       (bank_req_write),
     .bank_req_slice       (bank_req_slice),
     .bank_req_data        (bank_req_data),
-    .bank_rsp_valid       (bank_rsp_valid),
-    .bank_rsp_slice       (bank_rsp_slice),
+    .bank_rsp_valid_north (bank_rsp_valid),
+    .bank_rsp_valid_south (bank_rsp_valid_south),
+    .bank_rsp_slice_north (bank_rsp_slice),
+    .bank_rsp_slice_south (bank_rsp_slice_south),
     .bank_rsp_data        (bank_rsp_data),
     .engine_result_valid  (engine_result_valid),
     .engine_result_data   (engine_result_data),

@@ -119,9 +119,9 @@ module fourstate_top_tb;
         unknown($sformatf("punt_data while valid (%h)", punt_data));
       if ($isunknown(dut.credit_return))
         unknown("slice credit_return");
-      if ($isunknown(dut.lookup_req_valid))
+      if ($isunknown(dut.lookup_req_valid_north) || $isunknown(dut.lookup_req_valid_south))
         unknown("slice lookup_req_valid");
-      if ($isunknown(dut.bank_rsp_valid))
+      if ($isunknown(dut.bank_rsp_valid_north) || $isunknown(dut.bank_rsp_valid_south))
         unknown("slice bank_rsp_valid");
       if ($isunknown(dut.engine_result_valid))
         unknown("slice engine_result_valid");
