@@ -102,6 +102,34 @@ package subid_pkg;
   // table write location: {index[8:0], way[1:0]}
   localparam int LOCATION_W    = 11;
 
+  // Each crossbar stands as two halves of the data bits, one in each band:
+  // the north half takes the low bits and the south half the rest.
+  localparam int REQ_NORTH_W   = 48;
+  localparam int REQ_SOUTH_W   = LOOKUP_REQ_W - REQ_NORTH_W;
+  localparam int RSP_NORTH_W   = 21;
+  localparam int RSP_SOUTH_W   = LOOKUP_RSP_W - RSP_NORTH_W;
+
+  // --------------------------------------------------------------------------
+  // Configuration bus (cfg_valid, cfg_command, cfg_data)
+  // --------------------------------------------------------------------------
+  localparam int CFG_COMMAND_W = 2;
+  localparam int CFG_DATA_W    = 16;
+
+  localparam logic [1:0] C_WRITE_WORD    = 2'd0;
+  localparam logic [1:0] C_BANK_REGISTER = 2'd1;
+
+  // The write word {location, entry} goes in nine beats, lowest first, above
+  // five padding bits that shift out of the banks' write registers.
+  localparam int WRITE_WORD_W  = LOCATION_W + ENTRY_W;
+  localparam int CFG_BEATS     = 9;
+  localparam int CFG_PADDING   = CFG_BEATS * CFG_DATA_W - WRITE_WORD_W;
+
+  // Cycles from a beat at the register file to the write registers of the
+  // farthest row: the register file's stage, one stage a row of slices, and
+  // the slice's input and write registers.
+  localparam int CFG_ROWS      = 4;
+  localparam int CFG_DEPTH     = 1 + CFG_ROWS + 2;
+
   // --------------------------------------------------------------------------
   // Ring flit
   // --------------------------------------------------------------------------
