@@ -84,7 +84,7 @@ inside the slice at its edge.
    ====  ========================================================  =====================
    Edge  Register loaded                                           Place
    ====  ========================================================  =====================
-   0     slice request (next-template decision, key, bank hash,    slice, inner edge
+   0     slice request (next-template decision, key, bank select,  slice, inner edge
          engine merge)
    1     crossbar input queue (transport over the rows)            lanes
    2     crossbar output (arbitration, 8-way select)               lanes
@@ -99,6 +99,15 @@ inside the slice at its edge.
 
 The round trip is therefore 9 cycles without contention, against the limit
 of 10. The tenth cycle is kept in reserve for a stage that fails timing.
+
+The banks of the MAC-plus-VLANs and VLANs-alone keys are hashed from the
+descriptor tap into registers of each engine, and a slot takes them one cycle
+after the descriptor's fields. This stage was added because the hash in the
+capture cycle was the slice's worst setup path at SS in run 12 (-126 ps from
+a tap register to a slot's bank register), since each tap bit fans out over
+the twelve slots of the slice. A slot first needs these banks when its
+access-interface response arrives at edge 8, so the stage adds no cycle to
+the round trip and costs no throughput.
 
 A table write reserves its bank's slot in the request crossbar. In that
 cycle no lookup is granted to the bank, and the write travels on the bank

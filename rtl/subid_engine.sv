@@ -114,10 +114,17 @@ module subid_engine
   // --------------------------------------------------------------------------
   // Banks of the descriptor keys
   // --------------------------------------------------------------------------
+  // The banks are hashed into registers of their own and reach the slot a
+  // cycle after its capture, because each tap bit fans out over the whole
+  // slice and leaves no time for the hash in the same cycle. A slot reads
+  // them only after its access-interface lookup.
   logic [HASH_IN_W-1:0] tap_mac_vlans_input;
   logic [HASH_IN_W-1:0] tap_vlans_input;
   logic [2:0]           tap_mac_vlans_bank;
   logic [2:0]           tap_vlans_bank;
+  logic [2:0]           hashed_mac_vlans_bank;
+  logic [2:0]           hashed_vlans_bank;
+  logic [SLOTS-1:0]     bank_load;
 
   assign tap_mac_vlans_input = {T_MAC_VLANS, mac_vlans_key(tap_port, tap_mac, tap_outer_vlan, tap_inner_vlan)};
   assign tap_vlans_input     = {T_VLANS, vlans_key(tap_port, tap_outer_vlan, tap_inner_vlan)};
@@ -137,6 +144,19 @@ module subid_engine
     .hash_input (tap_vlans_input),
     .hash       (tap_vlans_bank)
   );
+
+  always_ff @(posedge core_clk) begin
+    hashed_mac_vlans_bank <= tap_mac_vlans_bank;
+    hashed_vlans_bank     <= tap_vlans_bank;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      bank_load <= '0;
+    end else begin
+      bank_load <= capture;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Digest
@@ -252,8 +272,9 @@ module subid_engine
       .new_inner_vlan       (tap_inner_vlan),
       .new_mac              (tap_mac),
       .new_option82         (tap_option82),
-      .new_mac_vlans_bank   (tap_mac_vlans_bank),
-      .new_vlans_bank       (tap_vlans_bank),
+      .bank_load            (bank_load[s]),
+      .new_mac_vlans_bank   (hashed_mac_vlans_bank),
+      .new_vlans_bank       (hashed_vlans_bank),
       .digest_load          (digest_load[s]),
       .new_digest           (digest_value),
       .new_digest_bank      (digest_bank),
@@ -520,5 +541,10 @@ module subid_engine
   // next packet. The 9-cycle round trip rules this out.
   free_after_digest : assert property (@(posedge core_clk) disable iff (!rst_n)
                                        reset_seen && result_taken |-> digest_ready[result_slot] | digest_load[result_slot]);
+
+  // A response in the cycle that loads the slot's banks would send its next
+  // lookup to the previous packet's bank. The round trip rules this out.
+  answer_after_banks : assert property (@(posedge core_clk) disable iff (!rst_n)
+                                        reset_seen && response_valid |-> !bank_load[response_slot]);
 
 endmodule

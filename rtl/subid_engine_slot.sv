@@ -13,6 +13,8 @@ module subid_engine_slot (
   input  logic [11:0] new_inner_vlan,
   input  logic [47:0] new_mac,
   input  logic        new_option82,
+
+  input  logic        bank_load,
   input  logic [2:0]  new_mac_vlans_bank,
   input  logic [2:0]  new_vlans_bank,
 
@@ -58,12 +60,27 @@ module subid_engine_slot (
   );
 
   always_ff @(posedge capture_clk) begin
-    tag            <= new_tag;
-    port           <= new_port;
-    outer_vlan     <= new_outer_vlan;
-    inner_vlan     <= new_inner_vlan;
-    mac            <= new_mac;
-    option82       <= new_option82;
+    tag        <= new_tag;
+    port       <= new_port;
+    outer_vlan <= new_outer_vlan;
+    inner_vlan <= new_inner_vlan;
+    mac        <= new_mac;
+    option82   <= new_option82;
+  end
+
+  // --------------------------------------------------------------------------
+  // Banks of the descriptor keys
+  // --------------------------------------------------------------------------
+  logic bank_clk;
+
+  subid_clock_gate u_bank_gate (
+    .clk         (core_clk),
+    .enable      (bank_load),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
     mac_vlans_bank <= new_mac_vlans_bank;
     vlans_bank     <= new_vlans_bank;
   end
