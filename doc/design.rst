@@ -86,13 +86,13 @@ inside the slice at its edge.
    ====  ========================================================  =====================
    0     slice request (next-template decision, key, bank hash,    slice, inner edge
          engine merge)
-   1     crossbar input queue (transport over the rows)            lanes
-   2     crossbar output (arbitration, 8-way select)               lanes
+   1     crossbar input queue (transport over the rows)            bands
+   2     crossbar output (arbitration, 8-way select)               bands
    3     bank input                                                slice, inner edge
    4     SRAM address latch (four way indices)                     SRAM
    5     read data of the addressed SRAM of each way               compare channels
    6     bank response (four compares, way select)                 slice, inner edge
-   7     response crossbar (select by the requesting slice)        lanes
+   7     response crossbar (select by the requesting slice)        bands
    8     slice response                                            slice, inner edge
    9     next request of the same slot                             slice, inner edge
    ====  ========================================================  =====================
@@ -183,23 +183,24 @@ arrival at its registers to the slices' pin arrival plus 225 ps.
 
 The slices stand in two columns of four, as drawn below. The left column is
 placed R0 and the right column MY, so that every slice's inner edge faces the
-central spine. The crossbars stand as four lanes of bits in the north band
-and the three channels, around the spine, and each slice's crossbar pins
-stand on its north and south edges over its inner side.
+central spine. The crossbars stand as two halves of bits, one in each band
+around the spine, and each slice's crossbar pins stand on its north and
+south edges over its inner side.
 
 ::
 
-   north band: desc_* pins, input register, dispatcher
+   north band: desc_* pins, input register, dispatcher, crossbar north half
    +---------+ spine +---------+
    | slice 0 |  12   | slice 1 |   row 1      R0 | MY
    +---------+  um   +---------+   channel 12 um, result merge registers
    | slice 2 |       | slice 3 |   row 2
-   +---------+ xbar  +---------+   centre channel 12 um
+   +---------+       +---------+   centre channel 12 um
    | slice 4 |       | slice 5 |   row 3
    +---------+       +---------+   channel 12 um
    | slice 6 |       | slice 7 |   row 4
    +---------+       +---------+
-   south band: merge, token buckets, punt queue, result_* punt_* pins
+   south band: crossbar south half, merge, token buckets, punt queue,
+               result_* punt_* pins
    west edge: ring_* and scan_* pins, ring node at the south band's west end
 
 The SRAMs of a slice stand in four columns of two on the slice's outer side.
@@ -225,41 +226,60 @@ bands and spine. The descriptor bus is carried on M7 over each column, one
 copy a column, and drops into each slice from the channel above it. The
 result chain of each column also runs on M7 over the slices.
 
-The crossbars are split by bit into four lanes, each a whole switch for a
-quarter of the request data, the response data and the table write bus.
-Lane 0 stands in an 18 um fence along the north band's south edge, and
-lanes 1 to 3 in the channels between rows 1 and 2, 2 and 3, and 3 and 4.
-The arbiters and queue pointers sit in the centre lane (lane 2) and steer
-the others. Each lane's switch crosses the spine with about 310 wires, 8 x 24
-request bits, 8 x 10 response bits and 35 table write bits, against about
-570 horizontal tracks in a 12 um channel. With three lanes in the channels
-alone the crossing took about 410 wires, and the first global route
-overflowed at the spine in every channel (run 12).
+The crossbars stand as two halves, one in each band. Each half is a whole
+request and response switch for its share of the data bits, with its own
+input queues and arbiters. Both halves receive the same request valid bits,
+banks and table-write reservations in the same cycle, so they grant alike,
+and no select has to travel between the bands. The north half carries
+request data bits 0 to 47 and response data bits 0 to 20, the south half
+the rest. Each half stands in a lane of its own along its band's edge next
+to the slice rows, 70 um into each column on both sides of the spine. The
+channels carry no crossbar. Table writes reach the banks over a narrow
+configuration bus (section 3), so the crossbars carry only the write's
+reserved slot.
 
-A slice's crossbar pins of lanes 0 and 1 stand on M5 on its north edge and
-those of lanes 2 and 3 on its south edge, over the inner side between the
-SRAM columns and the spine. Each wire then enters a band or channel at its
-own x and crosses the rows between on M7, and the spine carries none of
-them. A net that reaches a band or channel has a repeater there. A channel
-that a net only crosses gets one only where the wire would otherwise cross
-more than two rows, since each repeater brings two via stacks from M7 into
-the channel. The slice's clock pin stays on its inner edge at mid-height.
+A slice's pins of the north half and its configuration bus stand on M5 on
+its north edge, and those of the south half on its south edge, over the
+inner side between the SRAM columns and the spine. Each wire then enters
+its band at its own x and crosses the rows between on M7. A net that
+reaches a band or channel has a repeater there. A channel that a net only
+crosses gets one only where the wire would otherwise cross more than two
+rows, since each repeater brings two via stacks from M7 into the channel.
+The slice's clock pin stays on its inner edge at mid-height.
 
-Each slice port carries 99 request bits out (valid, bank and 95 data bits),
-100 bank request bits in, 45 bank response bits out and 42 response bits in,
-286 wires, and 140 table write bits in. The wires over the inner side of a
-row-2 slice, the most loaded row, are listed below for one column.
+The horizontal tracks of each strip are counted below at 37 free tracks a
+micron on M2, M4 and M6, after rails, straps and the router's margin. At
+the spine a half's lane is crossed by half of the wires between that half
+and the eight slices, the other column's share. These may take at most 55%
+of the lane's tracks, which sets the lane's height, so that the half's own
+cells keep room for their wiring. The bands grow by one lane each, which
+keeps the die within its outline limit.
 
-.. table:: Wires over the inner side of a row-2 slice, one column
+.. table:: Horizontal demand at the spine, strip by strip
 
-   ============================  ======================================  =====  =============
-   Route                         Bus                                     Wires  Tracks
-   ============================  ======================================  =====  =============
-   M7 over the inner 63 um       crossbar pins of rows 1, 3 and 4        about  about 870
-                                 passing, row 2's lane-1 pins            640
-   M7 over the SRAM side         descriptor copy, result chain           about  about 1,200
-                                                                         700
-   ============================  ======================================  =====  =============
+   ==============  ======  ========================================  =====  ======
+   Strip           Height  Wires across the spine                    Wires  Tracks
+   ==============  ======  ========================================  =====  ======
+   north band      lane    crossbar north half                       ~570   ~1,040
+                   rest    descriptor copies to the west column      ~570   ~1,130
+   channel 1 to 3  12 um   configuration bus, resets, scan, clock    < 60   ~440
+   south band      lane    crossbar south half                       ~570   ~1,040
+                   rest    result merge, registers, buckets          local  ~1,280
+   ==============  ======  ========================================  =====  ======
+
+The vertical demand over the slices' inner sides is listed below for one
+column. On the inner 63 um, M7 holds about 870 free tracks.
+
+.. table:: Wires on M7 over the inner side of each slice row, one column
+
+   =====  ==========================================================  =====
+   Row    Crossbar wires passing                                      Wires
+   =====  ==========================================================  =====
+   1      north half of rows 2, 3 and 4                               ~430
+   2      north half of rows 3 and 4, south half of row 1             ~430
+   3      north half of row 4, south half of rows 1 and 2             ~430
+   4      south half of rows 1, 2 and 3                               ~430
+   =====  ==========================================================  =====
 
 7 Power
 =======

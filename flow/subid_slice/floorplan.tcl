@@ -186,12 +186,12 @@ pdngen
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# The top's crossbars stand as four lanes of bits, in the north band and
-# the three channels. The crossbar ports and the table write bus of lanes 0
-# and 1 stand on the north edge and those of lanes 2 and 3 on the south
-# edge, on M5 over the inner side, so that each wire enters a band or
-# channel at its own x and crosses the rows between on M7. The control pins
-# go with lane 2. The clock stays on the east edge, which faces the spine.
+# The top's crossbars stand as two halves, in the north and the south band.
+# The pins of the north half stand on the north edge and those of the south
+# half on the south edge, on M5 over the inner side, so that each wire
+# enters its band at its own x and crosses the rows between on M7. The
+# configuration bus stands with the north half. The clock stays on the east
+# edge, which faces the spine.
 # Descriptor tap, credits, reset, position and scan stand on the north
 # edge, in bit order and evenly spread over the SRAM columns, so that the
 # top carries the descriptor copy on M7 over the outer part of each slice
@@ -221,7 +221,7 @@ set crossbar_north {}
 set crossbar_south {}
 foreach pair [lsort -integer -index 0 [lmap name $crossbar { list [port_lane $name] $name }]] {
   lassign $pair lane name
-  if {$lane < 2} {
+  if {$lane == 0} {
     lappend crossbar_north $name
   } else {
     lappend crossbar_south $name

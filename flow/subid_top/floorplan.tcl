@@ -121,8 +121,29 @@ set south_area  0.0
 foreach unit {south registers ring chain_0_3 chain_1_3} {
   set south_area [expr {$south_area + [dict get $unit_areas $unit]}]
 }
-set north_band  [expr {max($band_floor, $north_area / 0.5 / $core_width, 2 * $tap_pins / 37.0)}]
-set south_band  [expr {max($band_floor, $south_area / 0.4 / $core_width, 2 * $m4_pitch * [llength $ring] + 2 * $halo)}]
+
+# Each band also carries one crossbar half in a lane of its own along its
+# edge next to the slice rows. At the spine, half of all the wires between
+# a half and the eight slices cross from one column to the other, and they
+# may take at most 55% of the lane's free horizontal tracks, so that the
+# half's own cells find room for their wiring. The lane reaches 70 um into
+# each column, past the inner sides where the slices' crossbar pins stand.
+set half_pins [dict create 0 0 1 0]
+foreach mterm [$slice_master getMTerms] {
+  set name [$mterm getName]
+  if {[regexp {^(lookup_req|lookup_rsp|bank_req|bank_rsp)_} $name]} {
+    set half [port_lane $name]
+    dict incr half_pins $half [llength [$mterm getMPins]]
+  }
+}
+set crossing    [expr {max([dict get $half_pins 0], [dict get $half_pins 1]) * 8 / 2}]
+set lane_height [expr {ceil($crossing / (0.55 * 37.0) / $row_height) * $row_height}]
+set lane_reach  70.0
+puts [format "floorplan: crossbar halves with %d and %d pins a slice, %d wires across the spine, lanes %.2f um" \
+  [dict get $half_pins 0] [dict get $half_pins 1] $crossing $lane_height]
+
+set north_band  [expr {max($band_floor, $north_area / 0.5 / $core_width, 2 * $tap_pins / 37.0) + $lane_height}]
+set south_band  [expr {max($band_floor, $south_area / 0.4 / $core_width, 2 * $m4_pitch * [llength $ring] + 2 * $halo) + $lane_height}]
 
 set row_y [list [expr {ceil(($margin_y + $south_band) / $m4_pitch) * $m4_pitch}]]
 for {set row 1} {$row < 4} {incr row} {
@@ -133,6 +154,7 @@ set core_rows   [expr {int(ceil(([lindex $row_y 0] + $slice_height + $north_band
 set core_height [expr {$core_rows * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
+puts [format "floorplan: die %.2f x %.2f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 
 initialize_floorplan \
   -site      asap7sc7p5t \
@@ -249,42 +271,17 @@ puts "floorplan: [swap_scan_flops $block scan_en] flip-flops swapped to scan"
 # over the whole band. Only the registers of the reset unit are fenced, so
 # that its gates follow the registers that drive them.
 #
-# The request crossbar is one timing loop: a queue head is arbitrated, and
-# the grant pops that queue and decides every other queue's next cycle. Its
-# switch alone, 8 queue heads of 103 bits into 8 bank selects, needs about
-# 800 wires across any cut, more than a 12 um channel or the spine holds.
-# The crossbars are therefore placed as four lanes of bits, each a whole
-# switch for a quarter of the bits, in the three channels and in the north
-# band, around the spine. Three lanes in the channels alone overflowed the
-# channels' horizontal tracks. Arbiters, pointers and the other control
-# stand in the centre lane, and only their selects and pointers run to the
-# other lanes. The lanes follow the bits of the
-# request (95), the response (41 for each slice) and the table write bus
-# (139). Queue entries hold the request bits and then a one-hot bank, and
-# output registers the request bits and then the requesting slice.
-set crossbar_scope {^(u_request_crossbar\.|u_response_crossbar\.|request_reset|response_reset)}
-set lane_count [llength $lane_shares]
-proc crossbar_lane {name} {
-  foreach {pattern width} {{u_entry\.q\[([0-9]+)\]} 95 {u_output\.q\[([0-9]+)\]} 95 {u_cfg\.q\[([0-9]+)\]} 139} {
-    if {[regexp $pattern $name -> bit]} {
-      return [expr {$bit < $width ? [lane_of_bit $bit $width] : "control"}]
-    }
-  }
-  if {[regexp {lookup_rsp_data\[([0-9]+)\]} $name -> index]} {
-    return [lane_of_bit [expr {$index % 41}] 41]
-  }
-  return control
-}
-set lanes [bit_lanes $block $crossbar_scope crossbar_lane]
-dict lappend lanes $centre_lane {*}[dict get $lanes control]
-dict unset lanes control
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-  set area 0.0
-  foreach inst [dict get $lanes $lane] {
-    set twin [scan_twin [$inst getMaster]]
-    set area [expr {$area + ($twin ne "" ? [cell_area $inst $twin] : [cell_area $inst])}]
-  }
-  dict set unit_areas crossbar_$lane $area
+# The crossbars stand as two halves, one in each band, each a whole switch
+# for its share of the data bits with its own queues and arbiters, since a
+# select cannot reach from one band to the other within a cycle. Each half
+# is fenced in a lane along its band's edge next to the slice rows, around
+# the spine. A half's cells are found from its instance names.
+set crossbar_halves [dict create \
+  crossbar_north {{^u_(request|response)_crossbar_north\.} {^(request|response|write)_[a-z_]*north}} \
+  crossbar_south {{^u_(request|response)_crossbar_south\.} {^(request|response|write)_[a-z_]*south}}]
+dict for {half patterns} $crossbar_halves {
+  dict set units $half $patterns
+  dict set unit_areas $half [unit_area $block $patterns]
 }
 
 set stage_density 0.6
@@ -312,7 +309,9 @@ lassign [channel_below 0] y0 y1
 set channel_height [expr {$y1 - $y0}]
 set spine_width    [expr {$spine_x1 - $spine_x0}]
 
-set band_height [expr {$south_y1 - $core_y0}]
+# The south band's units keep its southern part, below the crossbar lane.
+set units_y1    [expr {$south_y1 - $lane_height}]
+set band_height [expr {$units_y1 - $core_y0}]
 set ring_x1     [expr {$core_x0 + [fence_length ring 0.4 $band_height]}]
 set last_x0     [expr {$ring_x1 + [fence_length chain_0_3 $stage_density $band_height]}]
 set last_x1     [expr {$core_x1 - [fence_length chain_1_3 $stage_density $band_height]}]
@@ -320,12 +319,11 @@ set file_half   [expr {ceil([fence_length registers 0.5 $band_height] / 2.0)}]
 set file_x0     [expr {($core_x0 + $core_x1) / 2 - $file_half}]
 set file_x1     [expr {($core_x0 + $core_x1) / 2 + $file_half}]
 set fences [dict create \
-  dispatch  [list [list $core_x0 $north_y0 $core_x1 $core_y1]] \
-  ring      [list [list $core_x0 $core_y0 $ring_x1 $south_y1]] \
-  chain_0_3 [list [list $ring_x1 $core_y0 $last_x0 $south_y1]] \
-  south     [list [list $last_x0 $core_y0 $file_x0 $south_y1] [list $file_x1 $core_y0 $last_x1 $south_y1]] \
-  registers [list [list $file_x0 $core_y0 $file_x1 $south_y1]] \
-  chain_1_3 [list [list $last_x1 $core_y0 $core_x1 $south_y1]]]
+  ring      [list [list $core_x0 $core_y0 $ring_x1 $units_y1]] \
+  chain_0_3 [list [list $ring_x1 $core_y0 $last_x0 $units_y1]] \
+  south     [list [list $last_x0 $core_y0 $file_x0 $units_y1] [list $file_x1 $core_y0 $last_x1 $units_y1]] \
+  registers [list [list $file_x0 $core_y0 $file_x1 $units_y1]] \
+  chain_1_3 [list [list $last_x1 $core_y0 $core_x1 $units_y1]]]
 
 foreach row {0 1 2} {
   lassign [channel_below $row] y0 y1
@@ -333,32 +331,26 @@ foreach row {0 1 2} {
   dict set fences chain_1_$row [list [list [expr {$core_x1 - [fence_length chain_1_$row $stage_density $channel_height]}] $y0 $core_x1 $y1]]
 }
 
-# Every lane takes the width that the centre channel leaves between its
-# chain stages, so that the lanes line up over each other. The lane in the
-# north band stands along its south edge, over the slices' pins, and is
-# 18 um tall, half again a channel; the dispatcher keeps the rest of the band.
-set lane_x0 [lindex [lindex [dict get $fences chain_0_1] 0] 2]
-set lane_x1 [lindex [lindex [dict get $fences chain_1_1] 0] 0]
-set band_lane_y1 [expr {$north_y0 + round(18.0 / $row_height) * $row_height}]
-dict set fences crossbar_0 [list [list $lane_x0 $north_y0 $lane_x1 $band_lane_y1]]
-dict set fences dispatch [list \
-  [list $core_x0 $north_y0 $lane_x0 $core_y1] \
-  [list $lane_x0 $band_lane_y1 $lane_x1 $core_y1] \
-  [list $lane_x1 $north_y0 $core_x1 $core_y1]]
-for {set lane 1} {$lane < $lane_count} {incr lane} {
-  lassign [channel_below [expr {$lane - 1}]] y0 y1
-  dict set fences crossbar_$lane [list [list $lane_x0 $y0 $lane_x1 $y1]]
+# Each crossbar lane spans the spine and the inner sides of both columns,
+# where the slices' crossbar pins stand, and the rest of its strip stays
+# free for repeaters. The dispatcher keeps the north band above its lane.
+set lane_x0 [expr {$spine_x0 - $lane_reach}]
+set lane_x1 [expr {$spine_x1 + $lane_reach}]
+set dispatch_y0 [expr {$north_y0 + $lane_height}]
+dict set fences dispatch       [list [list $core_x0 $dispatch_y0 $core_x1 $core_y1]]
+dict set fences crossbar_north [list [list $lane_x0 $north_y0 $lane_x1 $dispatch_y0]]
+dict set fences crossbar_south [list [list $lane_x0 $units_y1 $lane_x1 $south_y1]]
+foreach half {crossbar_north crossbar_south} {
+  set fill [expr {[dict get $unit_areas $half] / (($lane_x1 - $lane_x0) * $lane_height)}]
+  puts [format "floorplan: %s lane %.1f x %.1f um, %.0f%% filled by its cells" $half [expr {$lane_x1 - $lane_x0}] $lane_height [expr {100 * $fill}]]
+  if {$fill > 0.5} {
+    error "floorplan: $half fills its lane to [format %.0f [expr {100 * $fill}]]%"
+  }
 }
 
 dict for {unit boxes} $fences {
   set group [create_region $block $unit $boxes]
-  if {[string match crossbar_* $unit]} {
-    foreach inst [dict get $lanes [string range $unit 9 end]] {
-      $group addInst $inst
-    }
-  } else {
-    add_units $block $group [dict get $units $unit]
-  }
+  add_units $block $group [dict get $units $unit]
 }
 
 # Slice resets leave the south band through two registers for each slice.
