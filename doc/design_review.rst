@@ -120,6 +120,49 @@ each lane for every slice port.
                    crossbar's one-cycle loop.
    ====  ========  ============================================  ============================================  ============================================
 
+The crossbars were planned again after run 12, as two halves in the bands
+with table writes on a narrow configuration bus (design specification,
+sections 3 and 6), and the changed plan was reviewed in the same way, from
+the requirements and the plan alone. Its findings are listed below. Wire
+counts are for one slice port, with the request data at 95 bits and the
+response data at 41.
+
+.. table:: Review findings on the crossbar halves and the configuration bus
+
+   ====  ========  ============================================  ============================================  ============================================
+   Id    Severity  Failing case                                  Fix or reason for none                        Test or run that covers it
+   ====  ========  ============================================  ============================================  ============================================
+   Q1    high      The north half carries 153 wires a slice,     The lanes are sized from the slice's pins of  Floorplan's lane figures and the global
+                   not 143, so 612 cross the spine in its lane,  each half, and key bits 9 to 0, which are     route after the clock tree, overflow at the
+                   59% of the tracks of a 28 um lane against     zero for every template, are not carried on   spine in each lane.
+                   the 55% that sets its height.                 the request and bank request ports.
+   Q2    medium    A row-4 bank response reaches the north       None in the plan: judged by placed timing;    Placed and routed timing of the top at SS
+                   lane over 560 um of rows and 138 um along     a one-hot destination from the bank is the    on bank responses from rows 1 and 4;
+                   the lane, and with the slice-index decode     fix if it misses.                             ``test=latency``.
+                   and select needs about 599 ps against 593.
+   Q3    medium    The register file drives only the load        A GENERATION write sends the per-bank         A bench run that writes GENERATION during
+                   command, so the reserved codes never occur    command with bank and bit, and the base       lookups and checks that results do not
+                   and no test shows that the base ignores       bank ignores it; the register file keeps the  change; mutants on the command decode.
+                   them.                                         value for read-back.
+   Q4    low       The halves stand about 760 um apart. A core   Each half takes the core reset through        ``test=pulse`` and ``test=reset`` with the
+                   reset that reaches one half a stage earlier   pipelines of equal depth, and the lockstep    lockstep assertion enabled.
+                   empties its queues a cycle early, and the     assertion holds only while both are out of
+                   lockstep assertion fires.                     reset.
+   Q5    low       A table write takes about 16 cycles from      The stream and its counter take the core      A ring reset during a table write's
+                   TABLE_WRITE to its slot. If the stream's      reset alone; the specification says so.       stream, then a lookup of the entry.
+                   counter took the ring reset, a ring reset in
+                   that window would drop a write in flight.
+   Q6    low       The slice's port table still lists            The port tables and the table-write section   Pin-side check of the placed slice; the
+                   cfg_entry and cfg_location and one copy of    give the new ports, the beat order and the    bench on the new ports.
+                   each control port.                            command codes.
+   ====  ========  ============================================  ============================================  ============================================
+
+The areas found sound in this round were the outline (275,874 um2 against
+277,000), the slice's area and pins, M7 over the slices (at most 459 wires
+against about 870 tracks), the channels, the other one-cycle transfers
+(156 to 200 ps to spare by estimate), table-write ordering, the halves'
+lockstep apart from resets, credits, and the ECO budget.
+
 2 State in this revision
 ========================
 
