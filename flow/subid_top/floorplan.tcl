@@ -276,9 +276,11 @@ puts "floorplan: [swap_scan_flops $block scan_en] flip-flops swapped to scan"
 # select cannot reach from one band to the other within a cycle. Each half
 # is fenced in a lane along its band's edge next to the slice rows, around
 # the spine. A half's cells are found from its instance names.
+# The last stage of each half's table-write request, its reset registers,
+# and the configuration stage of the first row stand with it.
 set crossbar_halves [dict create \
-  crossbar_north {{^u_(request|response)_crossbar_north\.} {^(request|response|write)_[a-z_]*north}} \
-  crossbar_south {{^u_(request|response)_crossbar_south\.} {^(request|response|write)_[a-z_]*south}}]
+  crossbar_north {{^u_(request|response)_crossbar_north\.} {^u_write_request_north2\.} {^(request|response)_reset_north} {^u_config_stage_row1\.}} \
+  crossbar_south {{^u_(request|response)_crossbar_south\.} {^u_write_request_south2\.} {^(request|response)_reset_south}}]
 dict for {half patterns} $crossbar_halves {
   dict set units $half $patterns
   dict set unit_areas $half [unit_area $block $patterns]
@@ -330,6 +332,18 @@ foreach row {0 1 2} {
   dict set fences chain_0_$row [list [list $core_x0 $y0 [expr {$core_x0 + [fence_length chain_0_$row $stage_density $channel_height]}] $y1]]
   dict set fences chain_1_$row [list [list [expr {$core_x1 - [fence_length chain_1_$row $stage_density $channel_height]}] $y0 $core_x1 $y1]]
 }
+
+# The configuration stage of rows 2 to 4 stands in the channel above its
+# row at the spine, between the slices' pins of the two columns, and that of
+# the register file with the file.
+foreach row {2 3 4} {
+  dict set units config_$row [list "^u_config_stage_row$row\\."]
+  dict set unit_areas config_$row [unit_area $block [dict get $units config_$row]]
+  lassign [channel_below [expr {$row - 2}]] y0 y1
+  set half [expr {max(10.0, ceil([dict get $unit_areas config_$row] / 0.5 / $channel_height / 2.0))}]
+  dict set fences config_$row [list [list [expr {($spine_x0 + $spine_x1) / 2 - $half}] $y0 [expr {($spine_x0 + $spine_x1) / 2 + $half}] $y1]]
+}
+dict lappend units registers {^u_config_stage_file\.}
 
 # Each crossbar lane spans the spine and the inner sides of both columns,
 # where the slices' crossbar pins stand, and the rest of its strip stays
