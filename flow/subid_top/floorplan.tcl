@@ -286,7 +286,10 @@ dict for {half patterns} $crossbar_halves {
   dict set unit_areas $half [unit_area $block $patterns]
 }
 
-set stage_density 0.6
+# The result chain stages fill their fences to 45%. At 60% the first
+# global route overflowed at the outer ends of the two upper channels, on
+# the stages' own entries, clock gates and launch nets (run 13).
+set stage_density 0.45
 
 set core_x0  $margin_x
 set core_x1  [expr {$margin_x + $core_width}]
