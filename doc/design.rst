@@ -217,17 +217,18 @@ stand on its north and south edges over its inner side.
 
 ::
 
-   north band: desc_* pins, input register, dispatcher
+   north band: desc_* pins, input register, dispatcher, crossbar north half
    +---------+ spine +---------+
    | slice 0 |  12   | slice 1 |   row 1      R0 | MY
    +---------+  um   +---------+   channel 12 um, result merge registers
    | slice 2 |       | slice 3 |   row 2
-   +---------+ xbar  +---------+   centre channel 12 um
+   +---------+       +---------+   centre channel 12 um
    | slice 4 |       | slice 5 |   row 3
    +---------+       +---------+   channel 12 um
    | slice 6 |       | slice 7 |   row 4
    +---------+       +---------+
-   south band: merge, token buckets, punt queue, result_* punt_* pins
+   south band: crossbar south half, merge, token buckets, punt queue,
+               result_* punt_* pins
    west edge: ring_* and scan_* pins, ring node at the south band's west end
 
 The SRAMs of a slice stand in four columns of two on the slice's outer side.
@@ -308,11 +309,54 @@ lookup_req_bank_south (3), bank_rsp_valid_south and bank_rsp_slice_south
 (3). The configuration bus adds 19 wires to every slice from its row's
 stage.
 
-A slice's crossbar pins of the north half stand on M5 on its north edge and
-those of the south half on its south edge, over the inner side between the
-SRAM columns and the spine. Each wire then enters a band at its own x and
-crosses the rows between on M7, and the spine carries none of them. The
-slice's clock pin stays on its inner edge at mid-height.
+Each half stands in a lane of its own along its band's edge next to the
+slice rows, 70 um into each column on both sides of the spine, with the
+last stage of its table write request and its reset registers.
+
+A slice's pins of the north half and its configuration bus stand on M5 on
+its north edge, and those of the south half on its south edge, over the
+inner side between the SRAM columns and the spine. Each wire then enters
+its band at its own x and crosses the rows between on M7. A net that
+reaches a band or channel has a repeater there. A channel that a net only
+crosses gets one only where the wire would otherwise cross more than two
+rows, since each repeater brings two via stacks from M7 into the channel.
+The slice's clock pin stays on its inner edge at mid-height.
+
+The horizontal tracks of each strip are counted below at 37 free tracks a
+micron on M2, M4 and M6, after rails, straps and the router's margin. At
+the spine a half's lane is crossed by half of the wires between that half
+and the eight slices, the other column's share. These may take at most 55%
+of the lane's tracks, which sets the lane's height, so that the half's own
+cells keep room for their wiring. The floorplan counts 152 pins a slice at the north half,
+608 cross the spine, and the lanes are 29.97 um tall. The bands grow by one
+lane each, and the die becomes 328.21 x 843.48 um (276,840 um2), within its
+outline limit of 277,000 um2.
+
+.. table:: Horizontal demand at the spine, strip by strip
+
+   ==============  ======  ========================================  =====  ======
+   Strip           Height  Wires across the spine                    Wires  Tracks
+   ==============  ======  ========================================  =====  ======
+   north band      lane    crossbar north half                       608    1,109
+                   rest    descriptor copies to the west column      ~570   ~1,130
+   channel 1 to 3  12 um   configuration bus, resets, scan, clock    < 60   ~440
+   south band      lane    crossbar south half                       572    1,109
+                   rest    result merge, registers, buckets          local  ~1,280
+   ==============  ======  ========================================  =====  ======
+
+The vertical demand over the slices' inner sides is listed below for one
+column. On the inner 63 um, M7 holds about 870 free tracks.
+
+.. table:: Wires on M7 over the inner side of each slice row, one column
+
+   =====  ==========================================================  =====
+   Row    Crossbar wires passing                                      Wires
+   =====  ==========================================================  =====
+   1      north half of rows 2, 3 and 4                               459
+   2      north half of rows 3 and 4, south half of row 1             448
+   3      north half of row 4, south half of rows 1 and 2             437
+   4      south half of rows 1, 2 and 3                               426
+   =====  ==========================================================  =====
 
 7 Power
 =======
