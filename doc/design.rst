@@ -327,8 +327,9 @@ micron on M2, M4 and M6, after rails, straps and the router's margin. At
 the spine a half's lane is crossed by half of the wires between that half
 and the eight slices, the other column's share. These may take at most 55%
 of the lane's tracks, which sets the lane's height, so that the half's own
-cells keep room for their wiring. The floorplan counts 152 pins a slice at the north half,
-608 cross the spine, and the lanes are 29.97 um tall. The bands grow by one
+cells keep room for their wiring. The floorplan counts 152 pins a slice at
+the north half, so 608 wires cross the spine, and the lanes are 29.97 um
+tall. The bands grow by one
 lane each, and the die becomes 328.21 x 843.48 um (276,840 um2), within its
 outline limit of 277,000 um2.
 
