@@ -177,6 +177,7 @@ the results. A punt record never stalls the result port.
    tag              [15:0]        tag of the descriptor
    port             [21:16]       access port
    reason           [23:22]       1 unknown interface, 2 unknown subscriber, 3 strict
+                                  (ECO revision only)
    outer_vlan       [35:24]       outer VLAN ID
    inner_vlan       [47:36]       inner VLAN ID
    mac              [95:48]       source MAC address
@@ -203,7 +204,8 @@ A table entry is 128 bits wide, as listed below. The compare word is
    key              [123:36]      key, left-aligned and zero-filled
    subscriber       [35:16]       subscriber index; interface index for tag 0
    profile          [15:1]        profile; for tag 0 the template enables
-   spare            [0]           reserved for the generation bit of ECO B, 0
+   spare            [0]           spare, written 0; the generation bit in the ECO
+                                  revision (section 12.2)
    ===============  ============  ================================================
 
 The profile of an access-interface entry (tag 0) is defined below. Bits 14:4
@@ -217,7 +219,8 @@ are reserved and are returned unchanged in the result.
    0       digest          look the digest template up
    1       mac_vlans       look the MAC plus VLANs template up
    2       vlans           look the VLANs alone template up
-   3       strict          reserved for ECO A; it has no effect in the base
+   3       strict          no effect in the base; in the ECO revision a digest
+                           miss punts (section 12.1)
    ======  ==============  ======================================================
 
 6.2 Templates and keys
@@ -314,12 +317,10 @@ bucket.
 6.7 ECO reservations
 --------------------
 
-ECO A will use profile bit 3 (strict) of the access-interface entry. With
-strict set, a digest lookup that misses will end the chain as unknown with
-reason 3. A digest step that is skipped because the option-82 flag is clear
-is not a miss, and the chain goes on to the next template. ECO B will use the
-entry's spare bit as a generation bit that must equal the generation register
-of the bank (section 9). In the base both bits are stored and have no effect.
+Profile bit 3 (strict) of the access-interface entry and bit 0 (spare) of
+every entry are reserved for the ECO revision (section 12). In the base both
+bits are stored and returned, and have no effect on classification, and
+reason 3 is never given.
 
 7 Table access and ordering
 ===========================
@@ -428,7 +429,8 @@ and are cleared by a core reset.
    0x0100 + 2p      BUCKET_RATE[p]   WO      [15:0] rate of port p's bucket; reads 0
    0x0101 + 2p      BUCKET_BURST[p]  WO      [23:0] burst size of port p's bucket; reads 0
    0x0180 + p       BUCKET_LEVEL[p]  RO      [23:0] level of port p's bucket
-   0x0200 + b       GENERATION[b]    RW      reserved for ECO B; reads 0, writes ignored
+   0x0200 + b       GENERATION[b]    RW      reserved; reads 0, writes ignored (ECO revision:
+                                             section 12.2)
    ===============  ===============  ======  ================================================
 
 The bucket rates and burst sizes are write-only, like the table, and
@@ -479,3 +481,109 @@ request register to the next request of the same slot, is 9 cycles without
 contention, and at most 10. Traffic that repeats one key sends three of its
 four lookups to one bank, which serves one lookup a cycle, so such traffic
 runs at about 0.33 descriptors a cycle.
+
+12 ECO revision
+===============
+
+The ECO revision adds strict interfaces (ECO A) and a generation bit in
+every entry (ECO B) to the base design. Sections 1 to 11 describe the base,
+and they hold for the ECO revision except where this section says
+otherwise. The ports are those of the base.
+
+12.1 Strict interfaces (ECO A)
+------------------------------
+
+In the ECO revision, profile bit 3 (strict) of the access-interface entry
+that hit changes step 2 of the chain (section 6.5). When strict is set and
+the digest lookup is taken, a digest miss ends the chain as unknown with
+reason 3 (strict), and steps 3 and 4 are not taken. The result carries
+template 7, subscriber 0 and profile 0, and the packet is punted or dropped
+by its port's token bucket as in section 6.6. A punt record carries reason 3.
+
+A digest step that is skipped, because profile bit 0 or the option-82 flag
+is clear, is not a miss, and the chain goes on to step 3 as in the base.
+The outcomes are listed in the table below.
+
+.. table:: Chain after an access-interface hit in the ECO revision
+
+   ======  ==========  =========  ==================  ================================================
+   Strict  Digest bit  Option 82  Digest lookup       Outcome
+   ======  ==========  =========  ==================  ================================================
+   0       any         any        as the base         as the base
+   1       0           any        none                steps 3 and 4 as the base
+   1       1           0          none (skipped)      steps 3 and 4 as the base
+   1       1           1          hit                 forward with the digest entry, as the base
+   1       1           1          miss                unknown, reason 3
+   ======  ==========  =========  ==================  ================================================
+
+12.2 Generation bit (ECO B)
+---------------------------
+
+Each bank b has a one-bit register GENERATION[b]. In the ECO revision, bit 0
+of an entry is its generation bit, and a way of bank b matches a lookup only
+when its compare word equals ``{1'b1, template, key}`` and its bit 0 equals
+GENERATION[b]. An entry whose bit 0 differs is a miss, on every template,
+the access interface included. The lowest way that matches is returned, and
+the response carries its bit 0 as in the base. Two valid entries with the
+same compare word may stand in one bank when their bit 0 differs. The rule
+of section 6.5 on equal copies applies to entries of one generation.
+
+GENERATION[b] is cleared by a core reset, so software that writes every
+spare bit as 0, as base software does, sees the behaviour of the base.
+
+The register is listed in the table below, which replaces the row of
+section 9 in the ECO revision.
+
+.. table:: Generation register (ECO revision)
+
+   ===============  ===============  ======  ================================================
+   Address          Name             Access  Function
+   ===============  ===============  ======  ================================================
+   0x0200 + b       GENERATION[b]    RW      [0] generation of bank b, 0 after a core reset;
+                                             bits 31:1 read 0
+   ===============  ===============  ======  ================================================
+
+A write stores data bit 0 in the register file, which a read returns, and
+sends the value to bank b over the block's configuration path. The bank
+applies the value in one cycle. The ring response with status ok is sent
+only after the bank has applied it. A write or read while the core is in
+reset or the table is not ready is answered with status error and has no
+effect, as every access (section 8).
+
+Each lookup is compared in exactly one cycle, on all four ways, against one
+value of GENERATION[b]. The bank is in order and has a fixed latency after
+the grant, so for each write of GENERATION[b] there is one cycle G, after
+the node takes the write and before its response leaves, such that every
+lookup granted to bank b before G sees the old value and every lookup
+granted at or after G sees the new value. Seen at the ports, this gives the
+rules below.
+
+* Every lookup in bank b of a descriptor accepted after the write's ok
+  response sees the new value.
+* The lookups of one chain that go to bank b see the old value and then the
+  new one, never the new one and then the old.
+* A descriptor in flight during the write may see either value in each of
+  its lookups, within the order above. A lookup never sees a mix.
+* The other banks are not affected.
+
+12.3 Table swap
+---------------
+
+Software can replace the entries of a bank without a lost or wrong result,
+as follows, where g is the bank's present GENERATION value.
+
+1. Write every entry of the new set with bit 0 equal to not g, into free
+   places of its four. Lookups miss on these entries, because their bit 0
+   differs from GENERATION[b]. An entry that stays unchanged is written
+   again with the new bit as well.
+2. Write GENERATION[b] with not g, and wait for the ok response. Every
+   descriptor accepted after it sees the new set alone, and a descriptor in
+   flight sees the old set or the new one in each lookup.
+3. Write every place of the old set invalid, or reuse it for the next swap.
+   These entries already miss.
+
+During the swap the bank holds both sets, so its free places must hold the
+new set. Access-interface entries stand in every bank and are looked up in
+the engine's own bank, so a swap that changes them flips all eight banks,
+one write each. Between the first flip and the last, a packet may see the
+new set in one bank and the old set in another.
