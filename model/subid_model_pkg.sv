@@ -34,6 +34,10 @@ package subid_model_pkg;
 
   typedef logic [MODEL_MASK_COUNT-1:0][90:0] model_mask_set_t;
 
+  // ECO revision (interface specification, section 12): strict interfaces
+  // and the generation bit. Off models the base.
+  bit model_eco_revision = 0;
+
   typedef struct packed {
     logic        known;
     logic [2:0]  template;
@@ -210,6 +214,7 @@ package subid_model_pkg;
   // broadcast_search_limit common places for an access-interface entry.
   class subid_table_model;
     logic [127:0] words [8][8][256];
+    logic         generation [8];
     logic [35:0]  places [8][2048];
     int           search_limit;
     int           broadcast_search_limit;
@@ -232,6 +237,7 @@ package subid_model_pkg;
 
     function void clear();
       for (int bank = 0; bank < MODEL_BANKS; bank++) begin
+        generation[bank] = 1'b0;
         for (int sram = 0; sram < MODEL_SRAMS; sram++)
           for (int word = 0; word < MODEL_WORDS; word++)
             words[bank][sram][word] = '0;
@@ -261,13 +267,22 @@ package subid_model_pkg;
       end
     endfunction
 
+    // A way of the ECO revision matches only with its bit 0 equal to the
+    // bank's generation.
+    function bit way_matches(input int bank, input logic [127:0] word, input logic [2:0] template,
+                         input logic [87:0] key);
+      if (word[127:36] != {1'b1, template, key})
+        return 0;
+      return !model_eco_revision || word[0] == generation[bank];
+    endfunction
+
     function bit lookup(input int bank, input logic [2:0] template, input logic [87:0] key,
                         output logic [127:0] entry);
       logic [127:0] word;
       entry = '0;
       for (int way = 0; way < MODEL_WAYS; way++) begin
         word = read(bank, place(way, model_index(way, template, key)));
-        if (word[127:36] == {1'b1, template, key}) begin
+        if (way_matches(bank, word, template, key)) begin
           entry = word;
           return 1;
         end
@@ -603,6 +618,12 @@ package subid_model_pkg;
         result.subscriber = entry[35:16];
         result.profile    = entry[15:1];
         result.reason     = MODEL_REASON_NONE;
+        return result;
+      end
+
+      // Strict interface of the ECO revision
+      if (model_eco_revision && template == 1 && enables[3]) begin
+        result.reason = MODEL_REASON_STRICT;
         return result;
       end
     end
