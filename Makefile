@@ -435,3 +435,24 @@ clean:
 	rm -rf $(SLICE) $(TOP)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# ECO revision sources
+# ----------------------------------------------------------------------------
+# The base RTL, testbench and model stay as they are. The ECO revision is a
+# copy in build/eco with the patches of eco/ applied. A hunk that needs fuzz
+# or is rejected stops the target.
+ECO         := $(BUILD)/eco
+ECO_PATCHES := eco/eco_a.patch eco/eco_b.patch eco/tb.patch
+
+.PHONY: eco-sources
+
+eco-sources: $(ECO_PATCHES) FORCE
+	@rm -rf $(ECO)
+	@mkdir -p $(ECO)
+	@cp -r rtl tb model $(ECO)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: $$patch"; \
+	  patch -d $(ECO) -p1 --forward --batch --no-backup-if-mismatch -F 0 < $$patch > $(ECO)/patch.log 2>&1 || \
+	    (cat $(ECO)/patch.log; echo "eco: $$patch does not apply cleanly"; exit 1); \
+	done
