@@ -1,0 +1,133 @@
+# ============================================================================
+# subid_top_eco.toml : sign-off of the ECO revision of the top level
+# ============================================================================
+
+include = ["signoff/subid_top.limits.toml", "signoff/subid_top.sources.toml"]
+# The ECO revision's RTL and testbench are the patched copy that make
+# eco-sources writes. The [frozen] table is left out until the layout ECO
+# script exists, and [files] names the base's layout until then.
+design  = "designs/subid_top_eco.json"
+
+# The slice's abstract and timing views, as its layout writes them
+[vars]
+slice_views = "build/subid_slice"
+
+[files]
+synth = "build/synth/subid_top/synth.v"
+def   = "build/subid_top/final.def"
+gds   = "build/subid_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/subid_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/subid_top/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets in shift and of the scan ports
+# ----------------------------------------------------------------------------
+# Shift keeps the functional budgets. Scan ports keep 30% of the period
+# outside, because the slices' chains also cross the top.
+[[timing.port]]
+name      = ["desc_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.461]
+output_ns = [0.0, 0.461]
+
+[[timing.port]]
+name      = ["result_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name      = ["punt_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+
+[[timing.port]]
+name      = ["ring_in_*", "ring_out_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.213]
+output_ns = [0.0, 0.213]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "subid_slice"
+lef  = "$slice_views/subid_slice.lef"
+gds  = "build/subid_slice/final.gds"
+lib  = { slow = "$slice_views/subid_slice_slow.lib", typical = "$slice_views/subid_slice_typical.lib", fast = "$slice_views/subid_slice_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "each reset pin enters a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request"]
+reason = "handshake request from the ring node into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_file.acknowledge", "u_reg_file.table_ready_out"]
+reason = "handshake acknowledge and table ready from the core domain into the ring node"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.core_reset", "u_reset.ring_reset"]
+reason = "each domain's reset synchronized into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.held_write", "u_ring_node.held_address", "u_ring_node.held_data"]
+reason = "request payload held from the start of a request until its acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_file.response_payload"]
+reason = "response payload held from before the acknowledge until the request falls"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Inputs left unread
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[562]", "desc_data[563]", "desc_data[564]", "desc_data[565]", "desc_data[566]", "desc_data[567]", "desc_data[568]", "desc_data[569]", "desc_data[570]", "desc_data[571]", "desc_data[572]", "desc_data[573]", "desc_data[574]", "desc_data[575]"]
+reason = "the descriptor's 14 reserved bits, which the interface specification marks as ignored"
