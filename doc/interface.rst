@@ -76,45 +76,45 @@ bank_req_write and bank_req_slice come from the north half.
 
 .. table:: Ports of subid_slice
 
-   =====================  ===  =====  ============================================================
-   Port                   Dir  Width  Function
-   =====================  ===  =====  ============================================================
-   core_clk               in   1      core clock
-   rst_n                  in   1      reset, synchronous to core_clk, from the top's registers
-   slice_id               in   3      tied position 0 to 7
-   tap_valid              in   1      descriptor broadcast valid
-   tap_engine             in   5      global engine number, slice_id * E + local engine
-   tap_data               in   562    descriptor bits 561:0
-   credit_return          out  E      one-cycle pulse for each freed slot, by local engine
-   lookup_req_valid_north out  1      lookup request to the north half of the request crossbar
-   lookup_req_valid_south out  1      copy of the request valid for the south half
-   lookup_req_bank_north  out  3      target bank, to the north half
-   lookup_req_bank_south  out  3      copy of the target bank for the south half
-   lookup_req_data        out  95     {id[3:0] = {local engine, slot}, template[2:0], key[87:0]}
-   lookup_req_credit      in   1      one entry of the slice's crossbar queue freed
-   lookup_rsp_valid       in   1      lookup response
-   lookup_rsp_data        in   41     {id[3:0], hit, subscriber[19:0], profile[14:0], spare}
-   bank_req_valid         in   1      lookup or table write for this slice's bank
-   bank_req_write         in   1      with bank_req_valid: commit the bank's write register
-   bank_req_slice         in   3      requesting slice
-   bank_req_data          in   95     as lookup_req_data
-   bank_rsp_valid_north   out  1      bank response, 3 cycles after bank_req is registered
-   bank_rsp_valid_south   out  1      copy of the response valid for the south half
-   bank_rsp_slice_north   out  3      requesting slice, to the north half
-   bank_rsp_slice_south   out  3      copy of the requesting slice for the south half
-   bank_rsp_data          out  41     as lookup_rsp_data, of the lowest matching way
-   engine_result_valid    out  1      a finished packet
-   engine_result_data     out  134    tag, port, VLANs, MAC, known, template, reason,
-                                      subscriber, profile
-   engine_result_credit   in   1      one entry of the result chain's buffer freed
-   cfg_valid              in   1      configuration command valid (section 7.1)
-   cfg_command            in   2      configuration command
-   cfg_data               in   16     configuration data
-   cfg_sweep_done         out  1      low from reset until every SRAM word is zero
-   scan_en                in   1      scan shift enable
-   scan_in                in   4      scan chain inputs
-   scan_out               out  4      scan chain outputs, driven low in the RTL
-   =====================  ===  =====  ============================================================
+   =======================  ===  =====  ============================================================
+   Port                     Dir  Width  Function
+   =======================  ===  =====  ============================================================
+   core_clk                 in   1      core clock
+   rst_n                    in   1      reset, synchronous to core_clk, from the top's registers
+   slice_id                 in   3      tied position 0 to 7
+   tap_valid                in   1      descriptor broadcast valid
+   tap_engine               in   5      global engine number, slice_id * E + local engine
+   tap_data                 in   562    descriptor bits 561:0
+   credit_return            out  E      one-cycle pulse for each freed slot, by local engine
+   lookup_req_valid_north   out  1      lookup request to the north half of the request crossbar
+   lookup_req_valid_south   out  1      copy of the request valid for the south half
+   lookup_req_bank_north    out  3      target bank, to the north half
+   lookup_req_bank_south    out  3      copy of the target bank for the south half
+   lookup_req_data          out  95     {id[3:0] = {local engine, slot}, template[2:0], key[87:0]}
+   lookup_req_credit        in   1      one entry of the slice's crossbar queue freed
+   lookup_rsp_valid         in   1      lookup response
+   lookup_rsp_data          in   41     {id[3:0], hit, subscriber[19:0], profile[14:0], spare}
+   bank_req_valid           in   1      lookup or table write for this slice's bank
+   bank_req_write           in   1      with bank_req_valid: commit the bank's write register
+   bank_req_slice           in   3      requesting slice
+   bank_req_data            in   95     as lookup_req_data
+   bank_rsp_valid_north     out  1      bank response, 3 cycles after bank_req is registered
+   bank_rsp_valid_south     out  1      copy of the response valid for the south half
+   bank_rsp_slice_north     out  3      requesting slice, to the north half
+   bank_rsp_slice_south     out  3      copy of the requesting slice for the south half
+   bank_rsp_data            out  41     as lookup_rsp_data, of the lowest matching way
+   engine_result_valid      out  1      a finished packet
+   engine_result_data       out  134    tag, port, VLANs, MAC, known, template, reason,
+                                        subscriber, profile
+   engine_result_credit     in   1      one entry of the result chain's buffer freed
+   cfg_valid                in   1      configuration command valid (section 7.1)
+   cfg_command              in   2      configuration command
+   cfg_data                 in   16     configuration data
+   cfg_sweep_done           out  1      low from reset until every SRAM word is zero
+   scan_en                  in   1      scan shift enable
+   scan_in                  in   4      scan chain inputs
+   scan_out                 out  4      scan chain outputs, driven low in the RTL
+   =======================  ===  =====  ============================================================
 
 3 Descriptor
 ============
