@@ -454,5 +454,5 @@ eco-sources: $(ECO_PATCHES) FORCE
 	@for patch in $(ECO_PATCHES); do \
 	  echo "eco: $$patch"; \
 	  patch -d $(ECO) -p1 --forward --batch --no-backup-if-mismatch -F 0 < $$patch > $(ECO)/patch.log 2>&1 || \
-	    (cat $(ECO)/patch.log; echo "eco: $$patch does not apply cleanly"; exit 1); \
+	    { cat $(ECO)/patch.log; echo "eco: $$patch does not apply cleanly"; exit 1; }; \
 	done
