@@ -343,4 +343,4 @@ engine, in each compare channel and in the slice.
    ==============  ===================  ======  =======  =====
 
 The 110 cells take 12.3 um2, 0.3% of the slice's cell area. With them the
-slice has 6,048 scan flip-flops in four chains of 1,512 each.
+slice has 6,078 scan flip-flops in four chains of 1,519 or 1,520 each.
