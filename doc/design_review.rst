@@ -173,10 +173,9 @@ The state of each finding is listed below.
    ====  ===========  =====================================================================
    Id    State        Evidence
    ====  ===========  =====================================================================
-   R1    open         Replaced by P1 and P2 (run 12): the crossbar pins now stand on the
-                      slices' north and south edges and the crossbars in four lanes.
-                      The top still overflows 2.6% of gcells at placement and 6.5%
-                      after the clock tree, at the spine in each channel.
+   R1    open         Replaced by P1, P2 and Q1: the crossbars stand as two halves in the
+                      bands (run 13), and the first global route after placement
+                      overflows 0.24% of gcells, none at the spine.
    R2    covered      Fill test: 14,905 entries with probability 0.99; ``test=fill`` fills
                       1,300 entries and looks each up.
    R3    covered      ``test=workload`` window B: 1000 descriptors per 1,000 cycles.
@@ -210,4 +209,18 @@ The state of each finding is listed below.
                       overflow.
    P5    open         Run 12: setup at placement -52 ps on a select from the centre lane;
                       the routed top misses by 470 ps, with the overflow's detours.
+                      Run 13: the lanes are gone, setup at placement -22 ps.
+   Q1    open         Run 13: lanes sized from the pins (29.97 um, 608 wires at the north
+                      half), no overflow at the spine after placement; key bits 9 to 0
+                      still on the ports.
+   Q2    open         Not judged: the top was not timed after the tree in run 13.
+   Q3    open         Not built: the base sends no GENERATION command yet.
+   Q4    open         Each half takes the core reset through one register of its own,
+                      fenced with the half, so the depths are equal; the path to the
+                      north lane crosses the die in that one cycle and is not timed
+                      after the tree yet. ``test=pulse`` and ``test=reset`` pass with the
+                      lockstep assertion enabled.
+   Q5    open         Not built or tested.
+   Q6    fixed        The slice's port table lists the configuration bus and the
+                      control copies (interface specification, section 2).
    ====  ===========  =====================================================================

@@ -1,0 +1,101 @@
+.. ===========================================================================
+.. 13_crossbar_halves.rst : crossbar halves in the bands, configuration bus
+.. ===========================================================================
+
+==============================================================
+Run 13: crossbar halves in the bands and the configuration bus
+==============================================================
+
+1 Run
+=====
+
+Run 12 left the top overflowing after the clock tree by 101,298 tracks
+(6.51% of gcells), at the spine in every channel and in the north band's
+lane. About 1,230 wires crossed the spine, about 310 a lane, against about
+570 horizontal tracks in a 12 um channel. The plan was changed and reviewed
+(design review, findings Q1 to Q6):
+
+* table writes reach the banks over a 19-wire configuration bus with a
+  register stage ahead of each row, and the crossbars carry only the
+  write's reserved slot;
+* each crossbar is split by data bit into a north half in the north band
+  and a south half in the south band, each with its own queues and
+  arbiters, and the channels carry no crossbar;
+* each band grows by a lane sized from the wires that cross the spine in
+  it (design specification, section 6);
+* the slice hashes the banks of the MAC-plus-VLANs and VLANs-alone
+  templates in a register stage after its descriptor tap (section 3).
+
+Both levels were built from the merged sources (commits d1f5e6b, 2433a0b
+and the floorplan branch) with ``make slice-gds slice-views top-place`` and
+``make top-cts``, 4 threads a session. The testbench passed all its runs at
+the top on the merged sources (``signoff run signoff/subid_top.toml --only
+lock,design,bench``: 14 of 14 bench items, 1000 descriptors per 1,000
+cycles in both windows, round trip 9 cycles). The top was not taken to
+detailed routing in this run.
+
+2 Slice
+=======
+
+The slice routed with no violation. Its setup at SS moved from -126 ps to
+-53 ps in the flow's final report. The bank-hash path of run 12 is gone, and
+the worst path now runs from a descriptor tap register to the digest unit
+of an engine, through the tap register's wire across the slice::
+
+   descriptor_data[109]$_DFF_P_/QN   40.8 fF  283.3   183.5   458.3
+   load_slew7462/Y (BUFx2)           24.8 fF  163.2   272.7   731.1
+   _5721_/Y (INVx1)                                    176.2   907.3
+   remote_length_held[1]/D                                     912.9
+   slack (VIOLATED)                                            -53.3
+
+The same tap registers drive the pins over the 320 ps slew limit (worst
+540.6 ps at ``_5754_/A``). Their launch clock also comes 60 ps later than
+the capture clock. Both are open.
+
+.. table:: Slice, flow final report at SS
+
+   ======  =====================================  ========  =========  ======  ======
+   Run     Change                                 WNS ps    TNS ns     Hold    Cells
+   ======  =====================================  ========  =========  ======  ======
+   12      four lanes                             -126      -4.96      met     23,867
+   13      bank hash stage, configuration bus,    -53.3     -3.61      +5.4    24,110
+           control copies
+   ======  =====================================  ========  =========  ======  ======
+
+3 Top placement
+===============
+
+The floorplan counted 152 and 143 slice pins at the north and south half,
+so 608 wires cross the spine in the north lane, and made both lanes 29.97
+um tall. The die grew to 328.21 x 843.48 um (276,840 um2, limit 277,000).
+The halves fill their lanes to 38% and 36%. The first global route after
+placement overflowed 11,086 tracks (0.50%). None of it lay at the spine:
+it lay in the outer halves of the channels between rows 1 and 2 and rows 2
+and 3 (x 20 to 80 um and 240 to 300 um), where the result chain stages
+stand. The nets through the worst gcells were the stages' own entries and
+clock gates, their launch nets, planned repeater stretches and scan nets,
+and the stages filled their fences to 60%. With the stages at 45% the
+overflow fell to 4,501 tracks (0.24%), in the same places.
+
+.. table:: Top, first global route after placement
+
+   ==========================================  ========  =======  ================  ======
+   Layout                                      WNS ps    Hold ps  Overflow          Cells
+   ==========================================  ========  =======  ================  ======
+   run 12, four lanes                          -52.2     -7.5     62,581, 2.57%     61,995
+   run 13, halves in the bands, stages 60%     ..        ..       11,086, 0.50%     ..
+   run 13, halves in the bands, stages 45%     -22.3     -0.3     4,501, 0.24%      63,413
+   ==========================================  ========  =======  ================  ======
+
+Picture: ``pictures/13_top_congestion.png`` (global route after
+placement).
+
+4 What is open
+==============
+
+* The overflow left at placement lies by the result chain stages of the
+  channels between rows 1 and 2 and rows 2 and 3 (M2, M4 and M6). It is above the 0.1% at which the top goes to detailed routing.
+* Findings Q1 (key bits 9 to 0 on the ports), Q3 (the base's GENERATION
+  write over the configuration bus), Q4 (the halves' resets through equal
+  pipelines), Q5 and Q6 are not built.
+* The slice's tap-register paths, above.

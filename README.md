@@ -16,23 +16,21 @@ crossbars, the result chains and merge, the buckets and the ring node.
 ## Status
 
 The block is not signed off. Both levels run from RTL through the clock
-tree, global and detailed routing, extraction and the GDS merge. The slice
-routes with no router violation and misses setup at SS by 106 ps inside its
-engines. The top's plan was changed in run 12 (design review findings P1 to
-P5): the slices' crossbar pins moved to their north and south edges, the
-crossbars stand as four lanes in the north band and the three channels, and
-the core clock runs as a trunk down the spine with a tap in each band and
-channel. That halved the top's congestion at every stage, but its global
-route after the clock tree still overflows 6.5% of its gcells, so its
-detailed route is a dirty pass and its timing is far from met. Every miss
-stands in `signoff/pending` with its figure.
+tree, global and detailed routing, extraction and the GDS merge. Run 13
+(commit CTSCOMMIT) changed the top's plan once more, after the design review
+findings Q1 to Q6: table writes reach the banks on a 19-wire configuration
+bus, and each crossbar is split by data bit into a north half and a south
+half, each in a lane of its own band, so that the channels carry no
+crossbar. The top's first global route after placement now overflows 0.24%
+of its gcells and none at the spine (2.57% in run 12), and its setup at
+placement reads -22 ps. CTSSENTENCE The slice routes with no router
+violation. Its bank hash got a register stage of its own, and its setup in
+the flow's final report moved from -126 to -53 ps, now on the descriptor tap
+registers' wires. Every miss stands in `signoff/pending` with its figure.
 
 The top's whole sign-off run in both modes was made on run 11's layout
-(commit 042c13e, the first pass); run 12's layout was judged by the subsets
-that the integration run makes (constraints, macros, grid, routing and
-slack). The slice's whole sign-off run was made on run 12's slice. Figures
-below name their run; they come from the build of commit 796ada6 unless
-the run is 11.
+(commit 042c13e, the first pass), and the slice's on run 12's slice. Run 13
+was judged by the flow's own reports. Figures below name their run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
