@@ -26,13 +26,12 @@ lane. About 1,230 wires crossed the spine, about 310 a lane, against about
 * the slice hashes the banks of the MAC-plus-VLANs and VLANs-alone
   templates in a register stage after its descriptor tap (section 3).
 
-Both levels were built from the merged sources (commits d1f5e6b, 2433a0b
-and the floorplan branch) with ``make slice-gds slice-views top-place`` and
-``make top-cts``, 4 threads a session. The testbench passed all its runs at
+Both levels were built from commit 23395b0 (the merged sources) with
+``make slice-gds slice-views top-place`` (8.5 minutes) and ``make top-cts``
+(6 minutes), 4 threads a session. The testbench passed all its runs at
 the top on the merged sources (``signoff run signoff/subid_top.toml --only
 lock,design,bench``: 14 of 14 bench items, 1000 descriptors per 1,000
-cycles in both windows, round trip 9 cycles). The top was not taken to
-detailed routing in this run.
+cycles in both windows, round trip 9 cycles).
 
 2 Slice
 =======
@@ -90,12 +89,56 @@ overflow fell to 4,501 tracks (0.24%), in the same places.
 Picture: ``pictures/13_top_congestion.png`` (global route after
 placement).
 
-4 What is open
+4 Top clock tree
+================
+
+The tree stage (``make top-cts``) made no copy of a clock gate, since every
+gate's registers now stand in one fence. Its balancing, however, aims every
+tap at the latest one, and the latest was the tap of the south band's
+gated registers, at 789 ps in the first round against 524 and 533 ps for
+the slices' registers (their pins plus 225 ps). Every other tap, the
+slices' own included, then got a chain of delay buffers, and all came out
+between 807 and 830 ps::
+
+   cts: round 1 tap gated_0 at 789.0 ps, 0 delay buffers, 0 wanted
+   cts: round 1 tap slices_1 at 523.6 ps, 0 delay buffers, 11 wanted
+   cts: round 1 tap 2 at 335.1 ps, 0 delay buffers, 18 wanted
+   cts: tap slices_1 at 829.9 ps with 12 delay buffers
+
+Hold repair then found 6,549 endpoints, inserted 13,284 buffers and ran out
+of room in the rows (RSZ-9913). The worst hold endpoints are scan inputs of
+the south half's queue entries and of a result chain stage (-142 ps). The
+worst setup endpoints are the enables of the north half's queue clock gates
+and of the punt queue's (-203 ps), timed against the gates' early clock.
+The global route at the start of the route stage overflowed 141,863 tracks
+(8.09% of gcells), in the outer halves of all three channels, where the
+result chain stages and the new buffers stand. The route stage was stopped
+there, and the top was not detailed-routed in this run.
+
+.. table:: Top after the clock tree
+
+   ==========  ========  =======  ======  =================  =======
+   Run         WNS ps    Hold ps  Cells   Global route       Latency
+                                          after the tree     ps
+   ==========  ========  =======  ======  =================  =======
+   12          -253      -0.4     68,898  101,298, 6.51%     387-762
+   13          -203      -142     86,556  141,863, 8.09%     510-1,060
+   ==========  ========  =======  ======  =================  =======
+
+The cause to fix next is the tree, not the crossbars: the gated branch of
+the south band must reach its registers no later than the slices' target,
+so that no tap waits for it, and the slices' taps must keep no delay chain.
+Until then hold repair fills the channels.
+
+5 What is open
 ==============
 
 * The overflow left at placement lies by the result chain stages of the
-  channels between rows 1 and 2 and rows 2 and 3 (M2, M4 and M6). It is above the 0.1% at which the top goes to detailed routing.
-* Findings Q1 (key bits 9 to 0 on the ports), Q3 (the base's GENERATION
-  write over the configuration bus), Q4 (the halves' resets through equal
-  pipelines), Q5 and Q6 are not built.
+  channels between rows 1 and 2 and rows 2 and 3 (M2, M4 and M6).
+* Findings Q1 (key bits 9 to 0 still on the ports), Q3 (the base's
+  GENERATION write over the configuration bus) and Q5 are not built, and
+  Q2 and Q4 are not timed.
+* The tree's balancing and the hold repair that fills the channels,
+  section 4; the global route after the tree overflows 8.09% of gcells.
 * The slice's tap-register paths, above.
+* No sign-off subset was run on run 13's layouts.

@@ -18,6 +18,9 @@ hold on extracted wires with the clock tree built (TNS as the sum over
 failing endpoints). Rows of runs 11 and 12 give the slice's sign-off
 figures and the top's own final timing on extracted wires, with the trees
 built, except run 12's placement row, which gives the first global route.
+Run 13's slice row gives the flow's final report, and its top rows the
+first global route after placement and the stage figures after the clock
+tree with the global route at the start of the route stage.
 
 .. table:: Runs
 
@@ -61,6 +64,13 @@ built, except run 12's placement row, which gives the first global route.
    12   top: clock trunk in the spine, taps     detailed     -470          -634.9      -366      101,298       455,139  14,986
         by strip and gates, core chain by       route
         leaf, two router passes
+   13   slice: bank hash stage, configuration   detailed     -53.3         -3.61       +5.4      47            0        4,257
+        bus, control copies of the halves       route
+   13   top: crossbar halves in lanes of the    global       -22.3         -0.04       -0.3      4,501         ..       13,204
+        bands, chain stages at 45%              route
+   13   top clock tree, taps raised to the      clock tree,  -203          -57.5       -142      141,863       ..       17,922
+        latest gated tap                        global
+                                                route
    ===  ======================================  ===========  ============  ==========  ========  ============  =======  ==============
 
 2 Records
@@ -90,3 +100,6 @@ built, except run 12's placement row, which gives the first global route.
 * ``12_pins_lanes_trunk.rst``: the slices' crossbar pins on their north and
   south edges, four crossbar lanes, repeaters every second row and the
   spine clock trunk; the routed top against run 11.
+* ``13_crossbar_halves.rst``: the crossbars as two halves in lanes of the
+  bands and table writes on a configuration bus, judged at placement and
+  after the clock tree; the slice with its bank hash stage.
