@@ -51,6 +51,9 @@ module subid_tb;
   localparam int          VERSION_WINDOW         = 16;
   localparam int          RING_RESET_LATENCY     = 5;
 
+  // 8 slices of 3 engines (the default ENGINES_PER_SLICE), 4 slots each
+  localparam int          SLOT_COUNT             = 96;
+
   localparam int          BUCKET_EMPTY           = 0;
   localparam int          BUCKET_RICH            = 1;
   localparam int          BUCKET_COUNTED         = 2;
@@ -1618,6 +1621,45 @@ module subid_tb;
     end
   endtask
 
+  // Digest hits at full rate with every digest key in one bank, so that
+  // digest lookups queue and a slot reads its digest long after the fold.
+  // Identifier lengths sit at and beside the fold's 8-byte word boundaries.
+  task automatic digest_under_load();
+    int           circuit_lengths [9];
+    int           remote_lengths [6];
+    int           circuit_length;
+    int           remote_length;
+    logic [575:0] descriptor;
+    longint       forwards_before;
+    circuit_lengths = '{1, 7, 8, 9, 16, 17, 24, 31, 32};
+    remote_lengths  = '{0, 1, 8, 15, 16, 24};
+    table_insert_checked(interface_entry(6'd8, 12'h0D8, 20'h000D8, 15'h0001));
+    drain(20000);
+    pool.delete();
+    while (pool.size() < 24) begin
+      circuit_length = circuit_lengths[random_below(9)];
+      remote_length  = remote_lengths[random_below(6)];
+      descriptor     = descriptor_fields(6'd8, random_flags(1), 12'h0D8, 12'(random_word()), random_mac(),
+                                         6'(circuit_length), random_bytes(circuit_length), 6'(remote_length),
+                                         random_bytes(remote_length)[191:0]);
+      if (model_bank(3'd1, model_key(1, descriptor, model_digest(descriptor))) != 3'd3)
+        continue;
+      table_insert_checked(subscriber_entry(1, descriptor, 20'(random_word()), 15'(random_word())));
+      pool.push_back(descriptor);
+    end
+    pool_mutate          = 0;
+    traffic_gap_percent  = 0;
+    result_ready_percent = 100;
+    punt_ready_percent   = 100;
+    forwards_before      = forward_total;
+    traffic_mode         = TRAFFIC_POOL;
+    core_cycles(3000);
+    drain(20000);
+    $display("random: %0d digest hits under load", forward_total - forwards_before);
+    if (forward_total - forwards_before < 1000)
+      fail($sformatf("%0d digest hits in 3000 cycles of traffic on one digest bank", forward_total - forwards_before));
+  endtask
+
   task automatic test_random();
     load_random_table(96);
     for (int port = 0; port < 3; port++)
@@ -1648,6 +1690,7 @@ module subid_tb;
     core_cycles(3000);
     punt_ready_percent   = 100;
     drain(20000);
+    digest_under_load();
   endtask
 
   // ==========================================================================
@@ -2573,8 +2616,52 @@ module subid_tb;
     end
   endtask
 
+  // Each case below runs once in every slot of every engine: the result
+  // port stays closed until every slot holds a packet of the case. A slot
+  // keeps the enables of its access-interface entry for the steps after a
+  // miss, so every case has a miss followed by an entry that the enables
+  // must take or skip.
+  task automatic slot_enables();
+    logic [2:0]   enables [9];
+    bit           option82 [9];
+    logic [3:0]   present [9];
+    logic [575:0] descriptor;
+    logic [5:0]   port;
+    logic [11:0]  outer;
+    int           length;
+    int           held;
+
+    // Enables, option 82, and templates with an entry (bit t for tag t)
+    enables  = '{3'd1, 3'd2, 3'd3, 3'd5, 3'd6, 3'd7, 3'd4, 3'd1, 3'd3};
+    option82 = '{1, 0, 1, 1, 0, 1, 1, 0, 0};
+    present  = '{4'b1100, 4'b1010, 4'b1100, 4'b1100, 4'b1010, 4'b1000, 4'b0110, 4'b0010, 4'b0110};
+
+    for (int k = 0; k < 9; k++) begin
+      port  = 6'(32 + k);
+      outer = 12'h700 + 12'(k);
+      table_insert_checked(interface_entry(port, outer, 20'h00700 + 20'(k), {11'(random_word()), 1'b0, enables[k]}));
+      pool.delete();
+      for (int i = 0; i < 2; i++) begin
+        length     = 1 + random_below(32);
+        descriptor = descriptor_fields(port, random_flags(option82[k]), outer, 12'(random_word()), random_mac(),
+                                       6'(length), random_bytes(length), 6'd3, random_bytes(3)[191:0]);
+        for (int template_tag = 1; template_tag < 4; template_tag++)
+          if (present[k][template_tag])
+            table_insert_checked(subscriber_entry(template_tag, descriptor, 20'(random_word()), 15'(random_word())));
+        pool.push_back(descriptor);
+      end
+      pool_mutate = 0;
+      capacity(TRAFFIC_POOL, held);
+      if (held < SLOT_COUNT)
+        fail($sformatf("enables case %0d: %0d descriptors held with the result port closed, %0d slots", k, held,
+                       SLOT_COUNT));
+    end
+    pool.delete();
+  endtask
+
   task automatic test_table();
     own_bank_interfaces();
+    slot_enables();
     every_sram();
     chain_enables();
     pool_mutate = 0;
