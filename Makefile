@@ -428,6 +428,35 @@ define run_fourstate
 	  [ $$status -eq 0 ] && grep -q "^FOURSTATE PASS" $(FOURSTATE)/$(1).log
 endef
 
+# ----------------------------------------------------------------------------
+# Testbench run outside the landing subset
+# ----------------------------------------------------------------------------
+# fill-bank fills one bank to its share of the usable capacity through the
+# ring and looks every entry up, about 128,000 core cycles, too long for the
+# landing subset. fill-bank-bad changes the expected subscriber index of one
+# entry, and must fail.
+BENCH_OUT := $(BUILD)/bench
+
+.PHONY: fill-bank fill-bank-bad
+
+fill-bank:
+	$(call run_bench,fill_bank,+test=fill_bank)
+
+fill-bank-bad:
+	$(call run_bench,fill_bank_bad,+test=fill_bank +fill_corrupt=1000)
+
+# A run passes only on a clean exit with the testbench's pass line last.
+define run_bench
+	@mkdir -p $(BENCH_OUT)
+	@python3 -c "import json; d = json.load(open('designs/subid_top.json')); \
+	  print('\n'.join(['tb/models/ICGx1_ASAP7_75t_R.sv', 'tb/models/fakeram_256x128.sv'] + d['files'] + d['bench']['files']))" \
+	  > $(BENCH_OUT)/$(1).f
+	@echo "bench: $(1)"
+	@$(call FOURSTATE_RUN,$(BENCH_OUT)/$(1).f,subid_tb) $(2) +period_ns=0.709 > $(BENCH_OUT)/$(1).log 2>&1; \
+	  status=$$?; grep -E "^(fill_bank|FIGURE|run |BENCH)" $(BENCH_OUT)/$(1).log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH_OUT)/$(1).log)" = "BENCH PASS" ]
+endef
+
 ci:
 	bash tests/ci.sh
 

@@ -170,7 +170,7 @@ module subid_tb;
 
     // Loading runs take a faster ring, which still runs asynchronously to
     // the core, because each table write costs six ring accesses.
-    if (test_name == "fill")
+    if (test_name == "fill" || test_name == "fill_bank")
       ring_period_ns = 1.0;
     if (test_name == "random" || test_name == "bucket" || test_name == "table")
       ring_period_ns = 2.0;
@@ -2741,6 +2741,91 @@ module subid_tb;
   endtask
 
   // ==========================================================================
+  // fill_bank: one bank filled to its share of the usable capacity
+  // ==========================================================================
+
+  // The specification's usable capacity is 14,905 of 16,384 entries, so a
+  // bank's share is 1,863 of its 2,048 places. Entries are placed as the
+  // software's cuckoo insertion places them, with lookups of the entries
+  // placed so far running through the moves, and each is then looked up
+  // once more on its own.
+  task automatic test_fill_bank();
+    logic [575:0] descriptor;
+    logic [575:0] placed [$];
+    logic [127:0] entry;
+    logic [87:0]  key;
+    logic [47:0]  mac;
+    int           target;
+    int           corrupt;
+    int           location;
+    int           bank;
+    int           count;
+    bit           inserted;
+    longint       forwards_before;
+    longint       start;
+
+    target  = 1863;
+    corrupt = -1;
+    void'($value$plusargs("fill_bank=%d", target));
+    void'($value$plusargs("fill_corrupt=%d", corrupt));
+    bank = 2;
+    for (int outer = 0; outer < 4; outer++)
+      table_insert_checked(interface_entry(6'd1, 12'h0B0 + 12'(outer), 20'h000B0 + 20'(outer), 15'h0002));
+    pool_in_order = 1;
+    pool_mutate   = 0;
+
+    // Port, MAC and the high outer VLAN bits stay fixed, so that only
+    // ENTRY_DATA0, ENTRY_DATA1 and the location change between most writes.
+    mac   = {22'h15_A5A5, 26'h2C0_FFEE};
+    count = 0;
+    start = core_cycle;
+    while (live.occupied(bank) < target) begin
+      descriptor = descriptor_fields(6'd1, random_flags(random_chance(50)), 12'h0B0 + 12'(random_below(4)),
+                                     12'(random_word()), mac, 6'd0, '0, 6'd0, '0);
+      key = model_key(2, descriptor, 64'd0);
+      if (model_bank(3'd2, key) != 3'(bank) || planner_location(bank, 3'd2, key) >= 0)
+        continue;
+      entry = model_entry(3'd2, key, 20'hC0000 + 20'(count), 15'h1234);
+      table_insert(entry, inserted);
+      if (!inserted) begin
+        fail($sformatf("fill_bank: insertion failed with %0d of 2048 places in use", live.occupied(bank)));
+        break;
+      end
+      pool.push_back(descriptor);
+      placed.push_back(descriptor);
+      count++;
+      if (count == 8) begin
+        traffic_gap_percent = 50;
+        traffic_mode        = TRAFFIC_POOL;
+      end
+    end
+    traffic_mode = TRAFFIC_NONE;
+    drain(20000);
+    $display("fill_bank: bank %0d holds %0d of 2048 places, %0d entries placed (%0d writes, %0d cycles)", bank,
+             live.occupied(bank), count, table_writes, core_cycle - start);
+    $display("FIGURE fill_bank_places %0d", live.occupied(bank));
+
+    // A wrong subscriber index in the expected table, as a bad input
+    if (corrupt >= 0 && corrupt < placed.size()) begin
+      key      = model_key(2, placed[corrupt], 64'd0);
+      location = planner_location(bank, 3'd2, key);
+      entry    = live.read(bank, location);
+      entry[16] = !entry[16];
+      live.write(entry, 3'(bank), 1'b0, 11'(location));
+      $display("fill_bank: expected subscriber of entry %0d changed", corrupt);
+    end
+
+    // Every entry once more, each on its own
+    forwards_before = forward_total;
+    foreach (placed[i])
+      directed.push_back(placed[i]);
+    drain(20000);
+    $display("fill_bank: %0d forwards for %0d entries looked up", forward_total - forwards_before, placed.size());
+    if (forward_total - forwards_before != longint'(placed.size()))
+      fail($sformatf("%0d forwards for %0d entries", forward_total - forwards_before, placed.size()));
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2776,6 +2861,7 @@ module subid_tb;
       "bucket":   watchdog_cycles = 80000;
       "latency":  watchdog_cycles = 40000;
       "fill":     watchdog_cycles = 400000;
+      "fill_bank": watchdog_cycles = 1000000;
       "table":    watchdog_cycles = 200000;
       default:    watchdog_cycles = 1000;
     endcase
@@ -2799,6 +2885,7 @@ module subid_tb;
       "bucket":   test_bucket();
       "latency":  test_latency();
       "fill":     test_fill();
+      "fill_bank": test_fill_bank();
       "table":    test_table();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
