@@ -392,3 +392,69 @@ before the edge counts. On commit 5d16826 none of 24 random starts of the
 pulse run set off an assertion. A fault after the first reset still fires
 them: a spoiled credit bound and a spoiled dispatcher check each failed at
 once in trial runs that were not committed.
+
+9 Testbench runs
+================
+
+9.1 Runs
+--------
+
+The self-checking testbench (``tb/subid_tb.sv``) drives subid_top at its
+ports alone. A scoreboard built on the reference model checks every result,
+punt record, ring answer and register read against the interface
+specification. The runs that the sign-off command makes (its bench, coverage
+and mutants checks) are the plusargs of ``designs/subid_top.json``, and the
+slice is tested where it stands by the same runs. Each run and its core
+cycles are listed below, with its time in the two-state simulator of the
+sign-off command's bench check (seed 1, two runs side by side), before and
+after the tests of run 04's survivors were added.
+
+=========  ==================================================  ==============  ==============
+Run        What it checks                                      Before          After
+=========  ==================================================  ==============  ==============
+workload   throughput, four lookups a chain (window A) and     42,244, 5.3 s   42,244, 5.0 s
+           without option 82 (window B)
+random     mixed hits and misses under back-pressure; digest   35,634, 5.3 s   42,737, 6.1 s
+           hits at full rate with every digest key in one
+           bank and lengths at the fold's word boundaries
+race       table writes racing lookups of the same bucket      23,204, 2.9 s   23,204, 2.9 s
+reset      each reset alone in mid-traffic                     33,043, 5.1 s   33,043, 4.9 s
+pulse      one-cycle core reset, then every slot               24,913, 4.1 s   24,913, 4.1 s
+ring       registers, busy, core resets against accesses       24,250, 3.3 s   24,250, 2.7 s
+bucket     every bucket, empty buckets, punt queue, refill     47,498, 7.7 s   47,498, 6.5 s
+latency    round trip of one more lookup                       17,895, 1.9 s   17,895, 2.7 s
+fill       1,100 entries in one bank, each looked up           89,405, 13.6 s  89,405, 12.3 s
+table      every SRAM, the engine's own bank, the chain's      44,311, 20.0 s  56,105, 19.9 s
+           enables; each enables case in every slot
+=========  ==================================================  ==============  ==============
+
+The times come from the testbench of commit b798844 and of the commit that
+added the tests, on one build of each, and vary by about a second between
+runs on the shared machine. The table run spends most of its time in the
+testbench's search for keys that land in each SRAM. All runs together take
+about 67 s, over the 40 s that the sign-off command advises.
+
+9.2 Bank fill to the usable capacity
+------------------------------------
+
+``make fill-bank`` runs ``test=fill_bank``, which is not among the sign-off
+runs because of its length: 128,096 core cycles, 10 s in the four-state
+simulator and 23 s in the two-state one. It fills bank 2 through the ring
+to 1,863 of its 2,048 places, the bank's share of the usable capacity of
+14,905 entries that the interface specification states. The entries are
+placed by the reference model's cuckoo insertion, as software places them,
+and lookups of the entries placed so far run while it moves entries. Each
+entry is then looked up once more on its own, and every result is checked.
+The run of this commit placed 1,859 MAC plus VLANs entries beside the four
+access-interface entries with 1,986 table writes, and returned 1,859
+forwards for them.
+
+``make fill-bank-bad`` runs the same with ``+fill_corrupt=1000``, which
+changes the subscriber index that the testbench expects for entry 1,000. It
+must fail, and did::
+
+   ERROR: [89765.981 ns, core cycle 126610] result mismatch for tag 0000f62f
+     expected tag f62f action 0 template 2 port 1 subscriber c03e9 profile 1234
+     seen     tag f62f action 0 template 2 port 1 subscriber c03e8 profile 1234
+   fill_bank: 1858 forwards for 1859 entries looked up
+   BENCH FAIL

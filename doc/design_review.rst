@@ -28,9 +28,9 @@ section 2 gives the state of each.
                    tracks, since M7 runs north-south.            requests into one port, so the crossbars are
                                                                  8 by 8 with 289 wires a slice port.
    R2    high      One fixed hash into 4,096 four-way buckets    A bank hash, then an index hash for each way  Reference-model fill test (usable capacity
-                   fills about 80% of 16,384 entries; a          with cuckoo insertion by software. The        figure); bench run ``test=fill``, which
-                   broadcast write at 50% load finds a free way  specification states the usable capacity.     fills part of a bank and looks every entry
-                   in all eight banks 29% of the time.           Interface entries are inserted first.         up.
+                   fills about 80% of 16,384 entries; a          with cuckoo insertion by software. The        figure); bench run ``test=fill_bank``,
+                   broadcast write at 50% load finds a free way  specification states the usable capacity.     which fills a bank to its share of that
+                   in all eight banks 29% of the time.           Interface entries are inserted first.         capacity and looks every entry up.
    R3    medium    Packets without option 82 fold to one         The digest step is taken only with the        Bench run ``test=workload``, window B
                    digest and load one bucket, so one port's     option-82 flag set, and is otherwise skipped  (option-82-free traffic on one port).
                    traffic holds throughput to 800 per 1,000     with no lookup.
@@ -134,8 +134,9 @@ The state of each finding is listed below.
                       slices' north and south edges and the crossbars in four lanes.
                       The top still overflows 2.6% of gcells at placement and 6.5%
                       after the clock tree, at the spine in each channel.
-   R2    covered      Fill test: 14,905 entries with probability 0.99; ``test=fill`` fills
-                      1,300 entries and looks each up.
+   R2    covered      Fill test: 14,905 entries with probability 0.99. ``make fill-bank``
+                      fills one bank to 1,863 of its 2,048 places (its share of that
+                      capacity) and looks each entry up; ``test=fill`` fills 1,100.
    R3    covered      ``test=workload`` window B: 1000 descriptors per 1,000 cycles.
    R4    covered      ``test=ring`` passes.
    R5    covered      ``test=ring`` passes (write of ENTRY_DATA0 cut by core resets).

@@ -44,7 +44,7 @@ the run is 11.
 | lookup round trip without contention | at most 10 cycles | 9 cycles | bench `test=latency` | met |
 | mutants caught | sign-off's bars | both levels pass | 11, 12, CI | met |
 | line and branch coverage | 90% each | top 99.3% / 99.1%, slice 100% / 100% | 08, CI | met |
-| usable table capacity | stated by the model | 14,905 of 16,384 entries, p = 0.99 | `make fill-test` | stated |
+| usable table capacity | stated by the model | 14,905 of 16,384 entries, p = 0.99; one bank filled to 1,863 of 2,048 places and every entry found | `make fill-test`, `make fill-bank` | stated |
 | SLVT share | at most 35% per level | slice 11.8%, top 24.7% routed | 12 | met |
 | slice utilization | 56% | 56.9% placed, 58.3% routed (sized at 56%) | 12 | met |
 | channels and spine | at most 12 um | 11.964 and 11.976 um | 12, `make check` | met |
@@ -142,6 +142,7 @@ installed sign-off command `signoff`, which judges every level
 | `make checks` | the target checks, flat timing and clock arrival across both levels |
 | `make ci` | the checks of every landing (`tests/ci.sh`); the last line gives passed and failed steps |
 | `make fill-test` | the reference model's table fill test |
+| `make fill-bank` | one bank filled through the ring to its share of the usable capacity, every entry looked up (outside the sign-off runs) |
 
 `build/` may be a link to a folder outside the checkout; a stage is redone
 when the content of its inputs changes.
