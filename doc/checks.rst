@@ -432,7 +432,11 @@ The times come from the testbench of commit b798844 and of the commit that
 added the tests, on one build of each, and vary by about a second between
 runs on the shared machine. The table run spends most of its time in the
 testbench's search for keys that land in each SRAM. All runs together take
-about 67 s, over the 40 s that the sign-off command advises.
+about 67 s, over the 40 s that the sign-off command advises. The sign-off
+command's bench check at the top passed on the commit that added the bank
+fill (14 of 14 items) and reported 94 s for its runs, against 76 s in the
+top's last whole sign-off run before the change, on a differently loaded
+machine.
 
 9.2 Bank fill to the usable capacity
 ------------------------------------
