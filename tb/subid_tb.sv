@@ -51,6 +51,9 @@ module subid_tb;
   localparam int          VERSION_WINDOW         = 16;
   localparam int          RING_RESET_LATENCY     = 5;
 
+  // 8 slices of 3 engines (the default ENGINES_PER_SLICE), 4 slots each
+  localparam int          SLOT_COUNT             = 96;
+
   localparam int          BUCKET_EMPTY           = 0;
   localparam int          BUCKET_RICH            = 1;
   localparam int          BUCKET_COUNTED         = 2;
@@ -167,7 +170,7 @@ module subid_tb;
 
     // Loading runs take a faster ring, which still runs asynchronously to
     // the core, because each table write costs six ring accesses.
-    if (test_name == "fill")
+    if (test_name == "fill" || test_name == "fill_bank")
       ring_period_ns = 1.0;
     if (test_name == "random" || test_name == "bucket" || test_name == "table")
       ring_period_ns = 2.0;
@@ -1618,6 +1621,45 @@ module subid_tb;
     end
   endtask
 
+  // Digest hits at full rate with every digest key in one bank, so that
+  // digest lookups queue and a slot reads its digest long after the fold.
+  // Identifier lengths sit at and beside the fold's 8-byte word boundaries.
+  task automatic digest_under_load();
+    int           circuit_lengths [9];
+    int           remote_lengths [6];
+    int           circuit_length;
+    int           remote_length;
+    logic [575:0] descriptor;
+    longint       forwards_before;
+    circuit_lengths = '{1, 7, 8, 9, 16, 17, 24, 31, 32};
+    remote_lengths  = '{0, 1, 8, 15, 16, 24};
+    table_insert_checked(interface_entry(6'd8, 12'h0D8, 20'h000D8, 15'h0001));
+    drain(20000);
+    pool.delete();
+    while (pool.size() < 24) begin
+      circuit_length = circuit_lengths[random_below(9)];
+      remote_length  = remote_lengths[random_below(6)];
+      descriptor     = descriptor_fields(6'd8, random_flags(1), 12'h0D8, 12'(random_word()), random_mac(),
+                                         6'(circuit_length), random_bytes(circuit_length), 6'(remote_length),
+                                         random_bytes(remote_length)[191:0]);
+      if (model_bank(3'd1, model_key(1, descriptor, model_digest(descriptor))) != 3'd3)
+        continue;
+      table_insert_checked(subscriber_entry(1, descriptor, 20'(random_word()), 15'(random_word())));
+      pool.push_back(descriptor);
+    end
+    pool_mutate          = 0;
+    traffic_gap_percent  = 0;
+    result_ready_percent = 100;
+    punt_ready_percent   = 100;
+    forwards_before      = forward_total;
+    traffic_mode         = TRAFFIC_POOL;
+    core_cycles(3000);
+    drain(20000);
+    $display("random: %0d digest hits under load", forward_total - forwards_before);
+    if (forward_total - forwards_before < 1000)
+      fail($sformatf("%0d digest hits in 3000 cycles of traffic on one digest bank", forward_total - forwards_before));
+  endtask
+
   task automatic test_random();
     load_random_table(96);
     for (int port = 0; port < 3; port++)
@@ -1648,6 +1690,7 @@ module subid_tb;
     core_cycles(3000);
     punt_ready_percent   = 100;
     drain(20000);
+    digest_under_load();
   endtask
 
   // ==========================================================================
@@ -2573,8 +2616,52 @@ module subid_tb;
     end
   endtask
 
+  // Each case below runs once in every slot of every engine: the result
+  // port stays closed until every slot holds a packet of the case. A slot
+  // keeps the enables of its access-interface entry for the steps after a
+  // miss, so every case has a miss followed by an entry that the enables
+  // must take or skip.
+  task automatic slot_enables();
+    logic [2:0]   enables [9];
+    bit           option82 [9];
+    logic [3:0]   present [9];
+    logic [575:0] descriptor;
+    logic [5:0]   port;
+    logic [11:0]  outer;
+    int           length;
+    int           held;
+
+    // Enables, option 82, and templates with an entry (bit t for tag t)
+    enables  = '{3'd1, 3'd2, 3'd3, 3'd5, 3'd6, 3'd7, 3'd4, 3'd1, 3'd3};
+    option82 = '{1, 0, 1, 1, 0, 1, 1, 0, 0};
+    present  = '{4'b1100, 4'b1010, 4'b1100, 4'b1100, 4'b1010, 4'b1000, 4'b0110, 4'b0010, 4'b0110};
+
+    for (int k = 0; k < 9; k++) begin
+      port  = 6'(32 + k);
+      outer = 12'h700 + 12'(k);
+      table_insert_checked(interface_entry(port, outer, 20'h00700 + 20'(k), {11'(random_word()), 1'b0, enables[k]}));
+      pool.delete();
+      for (int i = 0; i < 2; i++) begin
+        length     = 1 + random_below(32);
+        descriptor = descriptor_fields(port, random_flags(option82[k]), outer, 12'(random_word()), random_mac(),
+                                       6'(length), random_bytes(length), 6'd3, random_bytes(3)[191:0]);
+        for (int template_tag = 1; template_tag < 4; template_tag++)
+          if (present[k][template_tag])
+            table_insert_checked(subscriber_entry(template_tag, descriptor, 20'(random_word()), 15'(random_word())));
+        pool.push_back(descriptor);
+      end
+      pool_mutate = 0;
+      capacity(TRAFFIC_POOL, held);
+      if (held < SLOT_COUNT)
+        fail($sformatf("enables case %0d: %0d descriptors held with the result port closed, %0d slots", k, held,
+                       SLOT_COUNT));
+    end
+    pool.delete();
+  endtask
+
   task automatic test_table();
     own_bank_interfaces();
+    slot_enables();
     every_sram();
     chain_enables();
     pool_mutate = 0;
@@ -2654,6 +2741,91 @@ module subid_tb;
   endtask
 
   // ==========================================================================
+  // fill_bank: one bank filled to its share of the usable capacity
+  // ==========================================================================
+
+  // The specification's usable capacity is 14,905 of 16,384 entries, so a
+  // bank's share is 1,863 of its 2,048 places. Entries are placed as the
+  // software's cuckoo insertion places them, with lookups of the entries
+  // placed so far running through the moves, and each is then looked up
+  // once more on its own.
+  task automatic test_fill_bank();
+    logic [575:0] descriptor;
+    logic [575:0] placed [$];
+    logic [127:0] entry;
+    logic [87:0]  key;
+    logic [47:0]  mac;
+    int           target;
+    int           corrupt;
+    int           location;
+    int           bank;
+    int           count;
+    bit           inserted;
+    longint       forwards_before;
+    longint       start;
+
+    target  = 1863;
+    corrupt = -1;
+    void'($value$plusargs("fill_bank=%d", target));
+    void'($value$plusargs("fill_corrupt=%d", corrupt));
+    bank = 2;
+    for (int outer = 0; outer < 4; outer++)
+      table_insert_checked(interface_entry(6'd1, 12'h0B0 + 12'(outer), 20'h000B0 + 20'(outer), 15'h0002));
+    pool_in_order = 1;
+    pool_mutate   = 0;
+
+    // Port, MAC and the high outer VLAN bits stay fixed, so that only
+    // ENTRY_DATA0, ENTRY_DATA1 and the location change between most writes.
+    mac   = {22'h15_A5A5, 26'h2C0_FFEE};
+    count = 0;
+    start = core_cycle;
+    while (live.occupied(bank) < target) begin
+      descriptor = descriptor_fields(6'd1, random_flags(random_chance(50)), 12'h0B0 + 12'(random_below(4)),
+                                     12'(random_word()), mac, 6'd0, '0, 6'd0, '0);
+      key = model_key(2, descriptor, 64'd0);
+      if (model_bank(3'd2, key) != 3'(bank) || planner_location(bank, 3'd2, key) >= 0)
+        continue;
+      entry = model_entry(3'd2, key, 20'hC0000 + 20'(count), 15'h1234);
+      table_insert(entry, inserted);
+      if (!inserted) begin
+        fail($sformatf("fill_bank: insertion failed with %0d of 2048 places in use", live.occupied(bank)));
+        break;
+      end
+      pool.push_back(descriptor);
+      placed.push_back(descriptor);
+      count++;
+      if (count == 8) begin
+        traffic_gap_percent = 50;
+        traffic_mode        = TRAFFIC_POOL;
+      end
+    end
+    traffic_mode = TRAFFIC_NONE;
+    drain(20000);
+    $display("fill_bank: bank %0d holds %0d of 2048 places, %0d entries placed (%0d writes, %0d cycles)", bank,
+             live.occupied(bank), count, table_writes, core_cycle - start);
+    $display("FIGURE fill_bank_places %0d", live.occupied(bank));
+
+    // A wrong subscriber index in the expected table, as a bad input
+    if (corrupt >= 0 && corrupt < placed.size()) begin
+      key      = model_key(2, placed[corrupt], 64'd0);
+      location = planner_location(bank, 3'd2, key);
+      entry    = live.read(bank, location);
+      entry[16] = !entry[16];
+      live.write(entry, 3'(bank), 1'b0, 11'(location));
+      $display("fill_bank: expected subscriber of entry %0d changed", corrupt);
+    end
+
+    // Every entry once more, each on its own
+    forwards_before = forward_total;
+    foreach (placed[i])
+      directed.push_back(placed[i]);
+    drain(20000);
+    $display("fill_bank: %0d forwards for %0d entries looked up", forward_total - forwards_before, placed.size());
+    if (forward_total - forwards_before != longint'(placed.size()))
+      fail($sformatf("%0d forwards for %0d entries", forward_total - forwards_before, placed.size()));
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2689,6 +2861,7 @@ module subid_tb;
       "bucket":   watchdog_cycles = 80000;
       "latency":  watchdog_cycles = 40000;
       "fill":     watchdog_cycles = 400000;
+      "fill_bank": watchdog_cycles = 1000000;
       "table":    watchdog_cycles = 200000;
       default:    watchdog_cycles = 1000;
     endcase
@@ -2712,6 +2885,7 @@ module subid_tb;
       "bucket":   test_bucket();
       "latency":  test_latency();
       "fill":     test_fill();
+      "fill_bank": test_fill_bank();
       "table":    test_table();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase

@@ -46,7 +46,7 @@ was judged by the flow's own reports. Figures below name their run.
 | lookup round trip without contention | at most 10 cycles | 9 cycles | bench `test=latency` | met |
 | mutants caught | sign-off's bars | both levels pass | 11, 12, CI | met |
 | line and branch coverage | 90% each | top 99.3% / 99.1%, slice 100% / 100% | 08, CI | met |
-| usable table capacity | stated by the model | 14,905 of 16,384 entries, p = 0.99 | `make fill-test` | stated |
+| usable table capacity | stated by the model | 14,905 of 16,384 entries, p = 0.99; one bank filled to 1,863 of 2,048 places and every entry found | `make fill-test`, `make fill-bank` | stated |
 | SLVT share | at most 35% per level | slice 11.8%, top 24.7% routed | 12 | met |
 | slice utilization | 56% | 56.9% placed, 58.3% routed (sized at 56%) | 12 | met |
 | die area | slice 26,822 um2, top 277,000 um2 | slice 157.68 x 170.10 um (26,821 um2); top 328.21 x 843.48 um (276,840 um2) | 13 | met |
@@ -150,6 +150,7 @@ installed sign-off command `signoff`, which judges every level
 | `make ci` | the checks of every landing (`tests/ci.sh`); the last line gives passed and failed steps |
 | `make fill-test` | the reference model's table fill test |
 | `make eco-sources` | the ECO revision's sources in `build/eco`, the patches of `eco/` applied to copies of the RTL, testbench and model |
+| `make fill-bank` | one bank filled through the ring to its share of the usable capacity, every entry looked up (outside the sign-off runs) |
 
 `build/` may be a link to a folder outside the checkout; a stage is redone
 when the content of its inputs changes.
