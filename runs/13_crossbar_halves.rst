@@ -125,6 +125,23 @@ there, and the top was not detailed-routed in this run.
    13          -203      -142     86,556  141,863, 8.09%     510-1,060
    ==========  ========  =======  ======  =================  =======
 
+A second tree run aimed every tap at the slices' registers instead, with
+no chain on the slices' taps and none on a tap later than them. The taps
+then spread from 520 ps (the slices and the strips' free registers) to
+786 ps (the south band's gated registers), and hold repair found 10,212
+endpoints, inserted 15,493 buffers and left -413 ps (setup -226 ps). That
+was worse, and the change was not kept.
+
+.. table:: Tree balancing, top after the clock tree
+
+   =================================  =======  ==================  ========  =======
+   Balancing                          Taps ps  Hold endpoints,     WNS ps    Hold ps
+                                               buffers
+   =================================  =======  ==================  ========  =======
+   every tap to the latest (kept)     807-830  6,549, 13,284       -203      -142
+   every tap to the slices            520-786  10,212, 15,493      -226      -413
+   =================================  =======  ==================  ========  =======
+
 The cause to fix next is the tree, not the crossbars: the gated branch of
 the south band must reach its registers no later than the slices' target,
 so that no tap waits for it, and the slices' taps must keep no delay chain.
