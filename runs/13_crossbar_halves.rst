@@ -147,7 +147,19 @@ the south band must reach its registers no later than the slices' target,
 so that no tap waits for it, and the slices' taps must keep no delay chain.
 Until then hold repair fills the channels.
 
-5 What is open
+5 Checks on run 13
+=================
+
+On run 13's placed databases, the sign-off command's early runs passed at
+both levels (top: placement, exceptions, constrained and sdc), the
+floorplan and scan check (``make check``) passed, the target checks passed
+on the slice and on the top after the tree but for the routing items (no
+wires yet), and the scan shift ran through all 4 slice chains and all 34
+top chains (top on its placed netlist). The testbench passed 14 of 14 bench
+items at both levels on the merged sources with the new tests (commit
+6624e0c). Mutants, coverage and equivalence were not run on these sources.
+
+6 What is open
 ==============
 
 * The overflow left at placement lies by the result chain stages of the
