@@ -148,7 +148,7 @@ so that no tap waits for it, and the slices' taps must keep no delay chain.
 Until then hold repair fills the channels.
 
 5 Checks on run 13
-=================
+==================
 
 On run 13's placed databases, the sign-off command's early runs passed at
 both levels (top: placement, exceptions, constrained and sdc), the
