@@ -49,7 +49,6 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 5
-puts "route: [adopt_new_cells $block] new cells join their fences"
 detailed_placement
 check_placement
 global_route -end_incremental
