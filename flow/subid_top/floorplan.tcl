@@ -286,10 +286,11 @@ dict for {half patterns} $crossbar_halves {
   dict set unit_areas $half [unit_area $block $patterns]
 }
 
-# The result chain stages fill their fences to 45%. At 60% the first
+# The result chain stages fill their fences to 30%. At 60% and at 45% the
 # global route overflowed at the outer ends of the two upper channels, on
-# the stages' own entries, clock gates and launch nets (run 13).
-set stage_density 0.45
+# the stages' own entries and launch nets, and over the slices' outer edges,
+# where the links between stages cross a row (runs 13 and 14).
+set stage_density 0.30
 
 set core_x0  $margin_x
 set core_x1  [expr {$margin_x + $core_width}]
