@@ -23,5 +23,5 @@ source [file join $constraint_folder crossings.sdc]
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-set scan_budget 213
+set scan_budget 71
 source [file join $constraint_folder scan.sdc]
