@@ -65,7 +65,7 @@ detailed_placement
 set_cts_config \
   -root_buf  BUFx24_ASAP7_75t_L \
   -buf_list  {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set tree_options {-sink_clustering_size 24 -sink_clustering_max_diameter 40 -distance_between_buffers 80 -max_skew 25 -no_timing}
+set tree_options {-sink_clustering_size 24 -sink_clustering_max_diameter 40 -distance_between_buffers 160 -max_skew 25 -no_timing}
 
 set gated_nets {}
 foreach gate [$block getInsts] {
