@@ -71,6 +71,11 @@ tree with the global route at the start of the route stage.
    13   top clock tree, taps raised to the      clock tree,  -203          -57.5       -142      141,863       ..       17,922
         latest gated tap                        global
                                                 route
+   14   top clock tree without fences, gates'   clock tree,  -69.9         -26.2       -2.8      289           ..       13,509
+        trees first, chain stages at 30%        global
+                                                route
+   14   top detailed route, stopped after       detailed     ..            ..          ..        ..            205,457  ..
+        two optimization passes                 route
    ===  ======================================  ===========  ============  ==========  ========  ============  =======  ==============
 
 2 Records
@@ -103,3 +108,7 @@ tree with the global route at the start of the route stage.
 * ``13_crossbar_halves.rst``: the crossbars as two halves in lanes of the
   bands and table writes on a configuration bus, judged at placement and
   after the clock tree; the slice with its bank hash stage.
+* ``14_top_clock_tree.rst``: the top's fences taken off before the clock
+  tree and the gates' trees built first, which clears the global route
+  after the tree; the first detailed route with that tree, stopped at
+  205,457 violations along the spine.
