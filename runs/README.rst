@@ -71,6 +71,10 @@ tree with the global route at the start of the route stage.
    13   top clock tree, taps raised to the      clock tree,  -203          -57.5       -142      141,863       ..       17,922
         latest gated tap                        global
                                                 route
+   14   slice trial: port registers by their    detailed     -113          -10.44      +3.5      1,756         1,977    4,373
+        pins, repeaters every 40 um (not kept)  route
+   14   slice trial: as above, tap registers    detailed     -135          -3.39       +2.7      242           87       4,316
+        left to the placer (not kept)           route
    ===  ======================================  ===========  ============  ==========  ========  ============  =======  ==============
 
 2 Records
@@ -103,3 +107,6 @@ tree with the global route at the start of the route stage.
 * ``13_crossbar_halves.rst``: the crossbars as two halves in lanes of the
   bands and table writes on a configuration bus, judged at placement and
   after the clock tree; the slice with its bank hash stage.
+* ``14_slice_timing.rst``: why the slice's tap registers miss setup and
+  slew, and two placements of its port registers that closed timing after
+  the tree but left the route over M6 crowded; run 13's flow stands.
