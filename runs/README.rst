@@ -20,7 +20,10 @@ figures and the top's own final timing on extracted wires, with the trees
 built, except run 12's placement row, which gives the first global route.
 Run 13's slice row gives the flow's final report, and its top rows the
 first global route after placement and the stage figures after the clock
-tree with the global route at the start of the route stage.
+tree with the global route at the start of the route stage. Run 14's rows
+give the same for the top, and the detailed router's count when its route
+was stopped. Run 15's rows give the slice's flow final report and the first
+global route of each trial.
 
 .. table:: Runs
 
@@ -76,6 +79,10 @@ tree with the global route at the start of the route stage.
                                                 route
    14   top detailed route, stopped after       detailed     ..            ..          ..        ..            205,457  ..
         two optimization passes                 route
+   15   slice trial: port registers by their    detailed     -113          -10.44      +3.5      1,756         1,977    4,373
+        pins, repeaters every 40 um (not kept)  route
+   15   slice trial: as above, tap registers    detailed     -135          -3.39       +2.7      242           87       4,316
+        left to the placer (not kept)           route
    ===  ======================================  ===========  ============  ==========  ========  ============  =======  ==============
 
 2 Records
@@ -112,3 +119,6 @@ tree with the global route at the start of the route stage.
   tree and the gates' trees built first, which clears the global route
   after the tree; the first detailed route with that tree, stopped at
   205,457 violations along the spine.
+* ``15_slice_timing.rst``: why the slice's tap registers miss setup and
+  slew, and two placements of its port registers that closed timing after
+  the tree but left the route over M6 crowded; run 13's flow stands.
