@@ -117,7 +117,8 @@ foreach pin $sram_clocks {
 # Port budgets after the tree
 # ----------------------------------------------------------------------------
 # The SDC is read again so that port delays count from the registers' mean
-# clock arrival.
+# clock arrival, with the wires estimated first so that it counts them.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

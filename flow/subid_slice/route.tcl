@@ -34,6 +34,11 @@ write_congestion $results route {M2 M3 M4 M5 M6}
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
+# The SDC is read again on the routed estimates, so that its port references
+# come from arrivals with the clock wires.
+estimate_parasitics -global_routing
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -few_cells

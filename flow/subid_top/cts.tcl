@@ -186,7 +186,9 @@ puts "cts: core chain of [llength $order] flip-flops stitched again by clock lea
 # Repair after the tree
 # ----------------------------------------------------------------------------
 # Port budgets count from the mean arrival at the registers, which the SDC
-# takes from the built tree once this flag is set.
+# takes from the built tree once this flag is set. The wires are estimated
+# first, so that the arrivals it reads include them.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

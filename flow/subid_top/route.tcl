@@ -44,6 +44,11 @@ if {$share > 0.1} {
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
+# The SDC is read again on the routed estimates, so that its port references
+# come from arrivals with the clock wires.
+estimate_parasitics -global_routing
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
