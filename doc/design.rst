@@ -121,9 +121,10 @@ response crossbar needs no queue.
 The write's data reach the banks ahead of the request, on a configuration
 bus of 19 wires (cfg_valid, a 2-bit command and 16 data bits) that every
 slice receives. Command 0 shifts the 16 data bits into a 139-bit write
-register in every bank. Command 1 is reserved for the per-bank register
-write of ECO B, and commands 2 and 3 are reserved. The base design ignores
-all three. The register file sends the entry and location in 9 beats of
+register in every bank. Command 1 carries a GENERATION write (bank and
+bit), which the register file keeps for read-back and answers once the
+command has passed the bus, and which the base bank ignores. Commands 2 and
+3 are never sent. The register file sends the entry and location in 9 beats of
 command 0, waits 7 cycles, and then raises the crossbar's write request. The
 bank that the request names commits its write register to the SRAM. The bus
 passes one register stage in the south band beside the register file, and

@@ -215,7 +215,11 @@ The state of each finding is listed below.
                       half), no overflow at the spine after placement; key bits 9 to 0
                       still on the ports.
    Q2    open         Not judged: the top was not timed after the tree in run 13.
-   Q3    open         Not built: the base sends no GENERATION command yet.
+   Q3    covered      A GENERATION write sends command 1 with bank and bit, answered
+                      after CFG_DEPTH cycles; the register file keeps the value for
+                      read-back. ``test=generation`` writes every bank in mid-traffic,
+                      reads each value back and sees no result change (0 unknown in
+                      7,074 forwards), and ``test=ring`` checks the register's width.
    Q4    open         Each half takes the core reset through one register of its own,
                       fenced with the half, so the depths are equal; the path to the
                       north lane crosses the die in that one cycle and is not timed

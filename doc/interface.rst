@@ -379,7 +379,6 @@ before the first insertion fails, with a breadth-first search of at most
 The top carries table write data to the slices on a narrow configuration
 bus (cfg_valid, cfg_command and cfg_data), which every slice receives. Each
 command is one cycle with cfg_valid high. The commands are listed below.
-The base design ignores the reserved codes.
 
 .. table:: Configuration commands
 
@@ -388,9 +387,10 @@ The base design ignores the reserved codes.
    =======  ==============  ==========================================================
    0        write word      shift cfg_data into the top of the bank's 139-bit write
                             register, whose 16 lowest bits are dropped
-   1        bank register   reserved for ECO B: cfg_data[2:0] names a bank and
-                            cfg_data[3] is its GENERATION bit; ignored in the base
-   2, 3     (reserved)      ignored
+   1        bank register   sent by a write of GENERATION[b]: cfg_data[2:0] = b and
+                            cfg_data[3] is the written bit; ignored by the base bank
+                            (bank b applies it in the ECO revision, section 12.2)
+   2, 3     (reserved)      never sent, ignored
    =======  ==============  ==========================================================
 
 The write register holds ``{location[10:0], entry[127:0]}``, with the
@@ -401,6 +401,10 @@ bank_req_valid with bank_req_write commits its register to the SRAM. The
 request may reach the slice port one cycle after the last write word
 command at the earliest, and the register must not shift again before the
 cycle in which the request reaches the port.
+
+A bank register command is registered at the slice edge like a write
+word command and leaves the write register unchanged. The bus carries one
+command a cycle, in order, to every slice.
 
 For each write of TABLE_WRITE the register file sends the staged word in 9
 write word commands, lowest 16 bits first, above 5 padding bits of zero:
@@ -475,8 +479,8 @@ and are cleared by a core reset.
    0x0100 + 2p      BUCKET_RATE[p]   WO      [15:0] rate of port p's bucket; reads 0
    0x0101 + 2p      BUCKET_BURST[p]  WO      [23:0] burst size of port p's bucket; reads 0
    0x0180 + p       BUCKET_LEVEL[p]  RO      [23:0] level of port p's bucket
-   0x0200 + b       GENERATION[b]    RW      reserved; reads 0, writes ignored (ECO revision:
-                                             section 12.2)
+   0x0200 + b       GENERATION[b]    RW      [0] generation of bank b, bits 31:1 read 0; no
+                                             effect on classification in the base (section 9.1)
    ===============  ===============  ======  ================================================
 
 The bucket rates and burst sizes are write-only, like the table, and
@@ -486,6 +490,19 @@ software keeps its own copy of them. Reading them back would need a second
 Table-entry SRAM s = 4*h8 + way of the named bank is written at the word.
 With broadcast set, the bank field is ignored and all eight banks are
 written at the same place.
+
+9.1 GENERATION
+--------------
+
+A write of GENERATION[b] stores data bit 0 in the register file, where a
+read of the same address returns it, and sends one bank register command
+(section 7.1) with bank b and the bit to every slice. The write is answered
+with status ok only after the command has left the last stage of the
+configuration bus, CFG_DEPTH (7) cycles after it leaves the register file.
+The banks of the base decode nothing of the command, so the register has no
+effect on classification. The values are cleared by a core reset. A write
+or read while the core is in reset or the table is not ready is answered
+with status error and has no effect (section 8).
 
 10 Resets
 =========
@@ -590,11 +607,13 @@ section 9 in the ECO revision.
    ===============  ===============  ======  ================================================
 
 A write stores data bit 0 in the register file, which a read returns, and
-sends the value to bank b over the block's configuration path. The bank
-applies the value in one cycle. The ring response with status ok is sent
-only after the bank has applied it. A write or read while the core is in
-reset or the table is not ready is answered with status error and has no
-effect, as every access (section 8).
+sends the value to bank b in a bank register command (sections 7.1 and
+9.1). The bank keeps its own copy of the bit, which a core reset clears,
+and loads it in the cycle after the command reaches its slice edge, the
+last stage of the configuration bus. The ring response with status ok is
+sent only after the bank has applied it. A write or read while the core is
+in reset or the table is not ready is answered with status error and has
+no effect, as every access (section 8).
 
 Each lookup is compared in exactly one cycle, on all four ways, against one
 value of GENERATION[b]. The bank is in order and has a fixed latency after

@@ -45,11 +45,15 @@ module subid_reg_file
     RESPOND,
     TABLE_STREAM,
     TABLE_WAIT,
+    BANK_COMMAND,
     ACKNOWLEDGE
   } access_state_t;
 
   // The write request follows the last beat once it has reached every bank.
-  localparam int STREAM_END = CFG_BEATS - 1 + CFG_DEPTH;
+  // A bank register write is answered once its command has passed the last
+  // stage of the bus, so that the bank holds the value before the response.
+  localparam int STREAM_END  = CFG_BEATS - 1 + CFG_DEPTH;
+  localparam int COMMAND_END = CFG_DEPTH - 1;
 
   access_state_t state;
   logic [4:0]    table_step;
@@ -186,6 +190,9 @@ module subid_reg_file
           if (register_write && select == SELECT_TABLE_WRITE) begin
             state      <= TABLE_STREAM;
             table_step <= '0;
+          end else if (register_write && select == SELECT_GENERATION) begin
+            state      <= BANK_COMMAND;
+            table_step <= '0;
           end else begin
             state <= RESPOND;
           end
@@ -196,6 +203,13 @@ module subid_reg_file
           if (table_step == 5'(STREAM_END)) begin
             state             <= TABLE_WAIT;
             table_write_valid <= 1'b1;
+          end
+        end
+
+        BANK_COMMAND: begin
+          table_step <= table_step + 1'b1;
+          if (table_step == 5'(COMMAND_END)) begin
+            state <= RESPOND;
           end
         end
 
@@ -217,7 +231,8 @@ module subid_reg_file
       // A ring reset during an access lets the access finish but withholds
       // the acknowledge, because the ring has forgotten the request and a
       // request seen later is a new one.
-      if ((execute || state == RESPOND || state == TABLE_STREAM || state == TABLE_WAIT) && ring_reset_in_core) begin
+      if ((execute || state == RESPOND || state == TABLE_STREAM || state == TABLE_WAIT || state == BANK_COMMAND)
+          && ring_reset_in_core) begin
         orphan <= 1'b1;
       end
 
@@ -244,6 +259,7 @@ module subid_reg_file
   logic [31:0] result_count;
   logic [31:0] punt_count;
   logic [31:0] drop_count;
+  logic [7:0]  generation;
 
   always_comb begin
     case (access_address[2:0])
@@ -262,6 +278,7 @@ module subid_reg_file
       SELECT_ENTRY_DATA: read_data = entry_data[access_address[1:0]];
       SELECT_LOCATION:   read_data = location_value;
       SELECT_LEVEL:      read_data = {8'd0, bucket_read_level};
+      SELECT_GENERATION: read_data = {31'd0, generation[access_address[2:0]]};
       default:           read_data = 32'd0;
     endcase
   end
@@ -382,24 +399,42 @@ module subid_reg_file
   assign table_write_broadcast = location_broadcast;
 
   // --------------------------------------------------------------------------
-  // Configuration beats
+  // Bank generations
+  // --------------------------------------------------------------------------
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      generation <= '0;
+    end else if (register_write && select == SELECT_GENERATION) begin
+      generation[access_address[2:0]] <= access_data[0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Configuration commands
   // --------------------------------------------------------------------------
   // Every bank loads the staged write word, beat by beat, into its write
-  // register, and the bank that the request names commits it.
+  // register, and the bank that the request names commits it. A GENERATION
+  // write sends one bank register command with the bank and the value.
   logic [CFG_BEATS*CFG_DATA_W-1:0] write_stream;
+  logic                            bank_command;
 
   assign write_stream = {location_h8, location_word, location_way,
                          entry_data[3], entry_data[2], entry_data[1], entry_data[0],
                          CFG_PADDING'(0)};
 
-  assign cfg_valid   = state == TABLE_STREAM && table_step < 5'(CFG_BEATS);
-  assign cfg_command = C_WRITE_WORD;
+  assign bank_command = state == BANK_COMMAND;
+  assign cfg_valid    = (state == TABLE_STREAM && table_step < 5'(CFG_BEATS)) || (bank_command && table_step == '0);
+  assign cfg_command  = bank_command ? C_BANK_REGISTER : C_WRITE_WORD;
 
   always_comb begin
     cfg_data = '0;
-    for (int beat = 0; beat < CFG_BEATS; beat++) begin
-      if (table_step == 5'(beat)) begin
-        cfg_data = write_stream[beat * CFG_DATA_W +: CFG_DATA_W];
+    if (bank_command) begin
+      cfg_data = {12'd0, access_data[0], access_address[2:0]};
+    end else begin
+      for (int beat = 0; beat < CFG_BEATS; beat++) begin
+        if (table_step == 5'(beat)) begin
+          cfg_data = write_stream[beat * CFG_DATA_W +: CFG_DATA_W];
+        end
       end
     end
   end
