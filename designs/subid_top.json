@@ -57,7 +57,8 @@
       "+test=bucket",
       "+test=latency",
       "+test=fill",
-      "+test=table"
+      "+test=table",
+      "+test=generation"
     ]
   },
   "spec": "doc/interface.rst",

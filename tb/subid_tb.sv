@@ -2033,6 +2033,10 @@ module subid_tb;
     end
     for (int bank = 0; bank < 8; bank++) begin
       reg_write(ADDRESS_GENERATION + 16'(bank), 32'hFFFF_FFFF);
+      reg_expect(ADDRESS_GENERATION + 16'(bank), 32'h1);
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      reg_write(ADDRESS_GENERATION + 16'(bank), 32'hFFFF_FFFE);
       reg_expect(ADDRESS_GENERATION + 16'(bank), 32'h0);
     end
 
@@ -2826,6 +2830,70 @@ module subid_tb;
   endtask
 
   // ==========================================================================
+  // generation: GENERATION writes during lookups, no effect in the base
+  // ==========================================================================
+
+  task automatic generation_expect_all(input logic [7:0] values);
+    for (int bank = 0; bank < 8; bank++)
+      reg_expect(ADDRESS_GENERATION + 16'(bank), {31'd0, values[bank]});
+  endtask
+
+  task automatic test_generation();
+    logic [7:0]  values;
+    logic [1:0]  status;
+    logic [31:0] data;
+    int          bank;
+    longint      unknown_before;
+    longint      forward_before;
+
+    load_four_lookup_table(8, 0);
+    four_ports         = 8;
+    check_lookup_count = 1;
+    values             = '0;
+
+    // Random values on random banks in mid-traffic, each read back at once
+    unknown_before = unknown_total;
+    forward_before = forward_total;
+    traffic_mode   = TRAFFIC_FOUR;
+    core_cycles(300);
+    for (int i = 0; i < 32; i++) begin
+      bank         = random_below(8);
+      values[bank] = 1'(random_word());
+      reg_write(ADDRESS_GENERATION + 16'(bank), {31'(random_word()), values[bank]});
+      reg_expect(ADDRESS_GENERATION + 16'(bank), {31'd0, values[bank]});
+      core_cycles(random_below(40));
+    end
+    generation_expect_all(values);
+
+    // Every bank at 1, then at 0, under the same traffic
+    for (int bank = 0; bank < 8; bank++)
+      reg_write(ADDRESS_GENERATION + 16'(bank), 32'h1);
+    generation_expect_all(8'hFF);
+    core_cycles(1000);
+    for (int bank = 0; bank < 8; bank++)
+      reg_write(ADDRESS_GENERATION + 16'(bank), 32'h0);
+    generation_expect_all(8'h00);
+    traffic_mode = TRAFFIC_NONE;
+    drain(20000);
+    $display("generation: %0d forward and %0d unknown during the writes", forward_total - forward_before,
+             unknown_total - unknown_before);
+    if (unknown_total != unknown_before)
+      fail($sformatf("%0d unknown results during GENERATION writes", unknown_total - unknown_before));
+    if (forward_total - forward_before < 2000)
+      fail($sformatf("only %0d results during GENERATION writes", forward_total - forward_before));
+
+    // A core reset clears every value, and a write during the sweep is
+    // refused
+    for (int bank = 0; bank < 8; bank++)
+      reg_write(ADDRESS_GENERATION + 16'(bank), 32'h1);
+    core_reset(30);
+    ring_access(FLIT_WRITE, ADDRESS_GENERATION + 16'd5, 32'h1, ALLOW_ERROR, status, data);
+    ring_access(FLIT_READ, ADDRESS_GENERATION + 16'd5, '0, ALLOW_ERROR, status, data);
+    wait_ring_ready();
+    generation_expect_all(8'h00);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2863,6 +2931,7 @@ module subid_tb;
       "fill":     watchdog_cycles = 400000;
       "fill_bank": watchdog_cycles = 1000000;
       "table":    watchdog_cycles = 200000;
+      "generation": watchdog_cycles = 60000;
       default:    watchdog_cycles = 1000;
     endcase
     $display("run %s: seed %0d, core_clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, core_period_ns,
@@ -2887,6 +2956,7 @@ module subid_tb;
       "fill":     test_fill();
       "fill_bank": test_fill_bank();
       "table":    test_table();
+      "generation": test_generation();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
