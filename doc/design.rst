@@ -275,6 +275,8 @@ the template and the lookup identifier.
 
 Each half is a whole switch for its bits, with its own input queues and its
 own round-robin arbiters, so no control signal passes between the bands.
+Each half takes the core reset through one register of its own, placed with
+the half, so both halves leave reset in the same cycle.
 Each slice drives its request valid and bank twice, from two registers, and
 each bank drives its response valid and slice index twice, one copy for each
 half. Synthesis keeps equal registers apart, so both copies survive at both
@@ -282,7 +284,8 @@ levels. The table write request reaches each half through two register
 stages of its own (u_write_request_north1 and 2, u_write_request_south1 and
 2), so both halves reserve a write's slot in the same cycle. With equal
 inputs in the same cycle the two halves hold the same queues and give the
-same grants, which an assertion in the top checks in every cycle. The slice
+same grants, which an assertion in the top checks in every cycle in which
+both halves are out of reset. The slice
 takes the credit and the response valid from the north half, and the bank
 takes valid, write and slice index from it. The register file takes the
 write's done from the south half, which stands beside it in the south band.

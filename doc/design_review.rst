@@ -220,11 +220,13 @@ The state of each finding is listed below.
                       read-back. ``test=generation`` writes every bank in mid-traffic,
                       reads each value back and sees no result change (0 unknown in
                       7,074 forwards), and ``test=ring`` checks the register's width.
-   Q4    open         Each half takes the core reset through one register of its own,
-                      fenced with the half, so the depths are equal; the path to the
-                      north lane crosses the die in that one cycle and is not timed
-                      after the tree yet. ``test=pulse`` and ``test=reset`` pass with the
-                      lockstep assertion enabled.
+   Q4    open         Already so in the RTL: request_reset_north, request_reset_south,
+                      response_reset_north and response_reset_south are each one
+                      register from the stretched core reset, so both halves leave
+                      reset in the same cycle. The lockstep assertion now holds only
+                      while all four are low. ``test=pulse`` and ``test=reset`` pass
+                      with it. The path to the north lane crosses the die in that one
+                      cycle and is not timed after the tree yet.
    Q5    open         Not built or tested.
    Q6    fixed        The slice's port table lists the configuration bus and the
                       control copies (interface specification, section 2).

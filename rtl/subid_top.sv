@@ -811,19 +811,23 @@ module subid_top #(
   // registers, so synthesis drops them.
   logic [7:0] reset_history = '0;
   logic       reset_seen    = 1'b0;
+  logic       halves_reset;
+
+  assign halves_reset = request_reset_north | request_reset_south | response_reset_north | response_reset_south;
 
   always_ff @(posedge core_clk) begin
-    reset_history <= {reset_history[6:0], request_reset_north};
+    reset_history <= {reset_history[6:0], halves_reset};
     if (&reset_history) begin
       reset_seen <= 1'b1;
     end
   end
 
   // The halves take equal inputs in the same cycle, so they must hold the
-  // same queues and give the same grants in every cycle. The slice index is
-  // a payload register without reset, compared only with its valid.
+  // same queues and give the same grants in every cycle in which both are
+  // out of reset. The slice index is a payload register without reset,
+  // compared only with its valid.
   always_ff @(posedge core_clk) begin
-    if (!request_reset_north && reset_seen) begin
+    if (!halves_reset && reset_seen) begin
       assert (grant_north == grant_south);
       assert (queue_count_north == queue_count_south);
       assert (lookup_req_credit == south_lookup_req_credit);
