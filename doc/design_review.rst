@@ -227,7 +227,10 @@ The state of each finding is listed below.
                       while all four are low. ``test=pulse`` and ``test=reset`` pass
                       with it. The path to the north lane crosses the die in that one
                       cycle and is not timed after the tree yet.
-   Q5    open         Not built or tested.
+   Q5    covered      The stream, its wait counter and the crossbar request take the
+                      core reset alone (interface specification, section 10.2).
+                      ``test=reset`` cuts three table writes by a ring reset in
+                      mid-traffic and finds each entry without a second write.
    Q6    fixed        The slice's port table lists the configuration bus and the
                       control copies (interface specification, section 2).
    ====  ===========  =====================================================================

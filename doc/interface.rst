@@ -533,7 +533,10 @@ ring_rst_n is synchronized into ring_clk. During the ring reset the node
 forwards no flit (ring_out_valid is low). Classification goes on. The core
 side of the handshake is cleared from the ring reset synchronized into
 core_clk. A register access in flight is completed or not, its response is
-lost, and it is never repeated. A table write in flight is completed.
+lost, and it is never repeated. A table write or GENERATION write that the
+core has taken is completed, because its command stream on the
+configuration bus, its wait and its crossbar request take the core reset
+alone.
 
 11 Performance
 ==============

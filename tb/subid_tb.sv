@@ -1858,6 +1858,9 @@ module subid_tb;
     logic [31:0] base;
     logic [127:0] entry;
     logic [575:0] descriptor;
+    logic [2:0]   bank;
+    logic [10:0]  location;
+    longint       latency;
 
     load_reset_table();
     core_cycles(200);
@@ -1929,6 +1932,35 @@ module subid_tb;
     pool.push_back(descriptor);
     forget_lost_serials();
     core_cycles(2000);
+
+    // Ring reset during a table write's stream to the banks, in mid-traffic.
+    // The write must land without being sent again, so its entry is looked
+    // up alone afterwards.
+    for (int round = 0; round < 3; round++) begin
+      descriptor = pool[round];
+      descriptor[53:42] = 12'h7E0 + 12'(round);
+      entry    = subscriber_entry(3, descriptor, 20'h5_5560 + 20'(round), 15'h4321);
+      bank     = model_bank(3'd3, entry[123:36]);
+      location = model_location(round, model_index(round, 3'd3, entry[123:36]));
+      planner.write(entry, bank, 1'b0, location);
+      for (int i = 0; i < 4; i++)
+        reg_write(ADDRESS_ENTRY_DATA + 16'(i), entry[32 * i +: 32]);
+      reg_write(ADDRESS_ENTRY_LOCATION, model_entry_location(bank, 1'b0, location));
+      serial = ring_take_serial();
+      ring_inject(make_flit(FLIT_WRITE, NODE_ID, 2'b00, ADDRESS_TABLE_WRITE, 32'h0, serial));
+      ring_cycles(1);
+      #(ring_period_ns * 0.25 * round);
+      ring_reset(4);
+      ring_flood(ADDRESS_ENTRY_DATA + 16'd2, 32'h00CE_0000 + 32'(round << 8), 1'b0, taken, last_taken, taken_time);
+      staged_known = 0;
+      forget_lost_serials();
+      traffic_mode = TRAFFIC_NONE;
+      drain(20000);
+      send_alone(descriptor, latency);
+      if (last_result[17:16] != MODEL_ACTION_FORWARD || last_result[46:27] != 20'h5_5560 + 20'(round))
+        fail($sformatf("table write cut by a ring reset (round %0d): %s", round, result_text(last_result)));
+      traffic_mode = TRAFFIC_POOL;
+    end
     drain(20000);
   endtask
 
