@@ -260,17 +260,20 @@ north half in the north band (u_request_crossbar_north,
 u_response_crossbar_north) and a south half in the south band
 (u_request_crossbar_south, u_response_crossbar_south). The table write bus
 no longer runs in the crossbars (section 3), and the channels carry no
-crossbar. The data bits of each half are listed below. The north half of the
-request takes the low 48 key bits, and the south half the rest of the key,
-the template and the lookup identifier.
+crossbar. The request carries key bits 87 to 10 alone, since bits 9 to 0
+are zero for every template, and the bank ties them to zero. The data bits
+of each half are listed below. The north half of the request takes key bits
+49 to 10, and the south half the rest of the key, the template and the
+lookup identifier. The split (REQ_NORTH_W, 40 bits) is chosen so that the
+two halves have equal pin counts a slice, within one.
 
 .. table:: Data bits of the crossbar halves
 
    ========  ==================================  ======================================
    Half      Request data bits                   Response data bits
    ========  ==================================  ======================================
-   north     [47:0]: key[47:0]                   [20:0]: subscriber[4:0], profile, spare
-   south     [94:48]: id, template, key[87:48]   [40:21]: id, hit, subscriber[19:5]
+   north     [39:0]: key[49:10]                  [20:0]: subscriber[4:0], profile, spare
+   south     [84:40]: id, template, key[87:50]   [40:21]: id, hit, subscriber[19:5]
    ========  ==================================  ======================================
 
 Each half is a whole switch for its bits, with its own input queues and its
@@ -293,7 +296,7 @@ The south half's own controls serve the assertion alone and are removed by
 synthesis.
 
 The wires of each half at one slice port are listed below. Eight slice
-ports give 1,224 wires at the north half and 1,136 at the south half.
+ports give 1,096 wires at the north half and 1,104 at the south half.
 
 .. table:: Wires of one slice port by half
 
@@ -301,8 +304,8 @@ ports give 1,224 wires at the north half and 1,136 at the south half.
    Half      Request data    Response data   Control      Total
              (out and in)    (out and in)
    ========  ==============  ==============  ===========  ======
-   north     48 + 48         21 + 21         15           153
-   south     47 + 47         20 + 20         8            142
+   north     40 + 40         21 + 21         15           137
+   south     45 + 45         20 + 20         8            138
    ========  ==============  ==============  ===========  ======
 
 The north half's control at a slice port is lookup_req_valid_north,
@@ -331,9 +334,12 @@ micron on M2, M4 and M6, after rails, straps and the router's margin. At
 the spine a half's lane is crossed by half of the wires between that half
 and the eight slices, the other column's share. These may take at most 55%
 of the lane's tracks, which sets the lane's height, so that the half's own
-cells keep room for their wiring. The floorplan counts 152 pins a slice at
-the north half, so 608 wires cross the spine, and the lanes are 29.97 um
-tall. The bands grow by one
+cells keep room for their wiring. In run 13, with the 95-bit request split
+at bit 48, the floorplan counted 152 pins a slice at the north half, so 608
+wires crossed the spine, and the lanes were 29.97 um tall. The figures below
+are from that run. With the 85-bit request split at bit 40 the halves have
+137 and 138 pins a slice, and the lanes follow when the floorplan takes the
+new split. The bands grow by one
 lane each, and the die becomes 328.21 x 843.48 um (276,840 um2), within its
 outline limit of 277,000 um2.
 

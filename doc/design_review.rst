@@ -211,9 +211,12 @@ The state of each finding is listed below.
    P5    open         Run 12: setup at placement -52 ps on a select from the centre lane;
                       the routed top misses by 470 ps, with the overflow's detours.
                       Run 13: the lanes are gone, setup at placement -22 ps.
-   Q1    open         Run 13: lanes sized from the pins (29.97 um, 608 wires at the north
-                      half), no overflow at the spine after placement; key bits 9 to 0
-                      still on the ports.
+   Q1    open         Key bits 9 to 0 are no longer on the request ports (85 bits), an
+                      assertion at the slice's request merge checks they are zero, and
+                      the split moved to bit 40, so a slice has 137 pins at the north
+                      half and 138 at the south half (153 and 142 before). The 11 bench
+                      runs pass at the top. The floorplan's lanes (run 13, 29.97 um)
+                      are not rebuilt from the new split yet.
    Q2    open         Not judged: the top was not timed after the tree in run 13.
    Q3    covered      A GENERATION write sends command 1 with bank and bit, answered
                       after CFG_DEPTH cycles; the register file keeps the value for

@@ -68,7 +68,7 @@ The chains are stitched in the layout.
 Each slice (subid_slice) is a hardened block placed eight times. Its ports
 are listed below; E is ENGINES_PER_SLICE. Every data port is registered
 inside the slice at its edge. The credit ports start with 4 credits after
-rst_n. The request and response data bits [47:0] and [20:0] belong to the
+rst_n. The request and response data bits [39:0] and [20:0] belong to the
 north half of the top's crossbars and the others to the south half. The
 two copies of a control output come from two registers and are equal in
 every cycle. lookup_req_credit, lookup_rsp_valid, bank_req_valid,
@@ -90,14 +90,14 @@ bank_req_write and bank_req_slice come from the north half.
    lookup_req_valid_south   out  1      copy of the request valid for the south half
    lookup_req_bank_north    out  3      target bank, to the north half
    lookup_req_bank_south    out  3      copy of the target bank for the south half
-   lookup_req_data          out  95     {id[3:0] = {local engine, slot}, template[2:0], key[87:0]}
+   lookup_req_data          out  85     {id[3:0] = {local engine, slot}, template[2:0], key[87:10]}
    lookup_req_credit        in   1      one entry of the slice's crossbar queue freed
    lookup_rsp_valid         in   1      lookup response
    lookup_rsp_data          in   41     {id[3:0], hit, subscriber[19:0], profile[14:0], spare}
    bank_req_valid           in   1      lookup or table write for this slice's bank
    bank_req_write           in   1      with bank_req_valid: commit the bank's write register
    bank_req_slice           in   3      requesting slice
-   bank_req_data            in   95     as lookup_req_data
+   bank_req_data            in   85     as lookup_req_data
    bank_rsp_valid_north     out  1      bank response, 3 cycles after bank_req is registered
    bank_rsp_valid_south     out  1      copy of the response valid for the south half
    bank_rsp_slice_north     out  3      requesting slice, to the north half
@@ -115,6 +115,11 @@ bank_req_write and bank_req_slice come from the north half.
    scan_in                  in   4      scan chain inputs
    scan_out                 out  4      scan chain outputs, driven low in the RTL
    =======================  ===  =====  ============================================================
+
+Key bits 9 to 0 are zero for every template (section 6.2), so the request
+ports carry key[87:10] alone. The bank takes the missing bits as zero in its
+hashes and compares, and an assertion at the slice's request merge checks
+that the engines never offer a key with one of them set.
 
 3 Descriptor
 ============

@@ -27,6 +27,7 @@ module subid_bank
 
   localparam int SRAMS    = 2 * WAYS;
   localparam int FIELDS_W = E_KEY;
+  localparam int WORD_W   = HASH_IN_W - KEY_UNSENT_W;
 
   // ==========================================================================
   // Reset sweep
@@ -63,6 +64,7 @@ module subid_bank
   logic                    request_write;
   logic [2:0]              request_slice;
   logic [LOOKUP_REQ_W-1:0] request_data;
+  logic [HASH_IN_W-1:0]    request_word;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -77,6 +79,9 @@ module subid_bank
     request_slice <= bank_req_slice;
     request_data  <= bank_req_data;
   end
+
+  // {template, key} with the unsent key bits tied to zero
+  assign request_word = {request_data[WORD_W-1:0], KEY_UNSENT_W'(0)};
 
   // ==========================================================================
   // Configuration register (slice edge) and table write register
@@ -140,7 +145,7 @@ module subid_bank
       .FIRST_MASK (3 + 9 * way),
       .WIDTH      (9)
     ) u_index_hash (
-      .hash_input (request_data[HASH_IN_W-1:0]),
+      .hash_input (request_word),
       .hash       (way_index[way])
     );
   end
@@ -254,7 +259,7 @@ module subid_bank
   logic                 address_valid;
   logic [2:0]           address_slice;
   logic [3:0]           address_id;
-  logic [HASH_IN_W-1:0] address_word;
+  logic [WORD_W-1:0]    address_word;
   logic [WAYS-1:0]      address_half;
 
   always_ff @(posedge core_clk) begin
@@ -268,7 +273,7 @@ module subid_bank
   always_ff @(posedge core_clk) begin
     address_slice <= request_slice;
     address_id    <= request_data[LOOKUP_REQ_W-1 -: LOOKUP_ID_W];
-    address_word  <= request_data[HASH_IN_W-1:0];
+    address_word  <= request_data[WORD_W-1:0];
     for (int way = 0; way < WAYS; way++) begin
       address_half[way] <= way_index[way][8];
     end
@@ -280,7 +285,7 @@ module subid_bank
   logic                 read_valid;
   logic [2:0]           read_slice;
   logic [3:0]           read_id;
-  logic [HASH_IN_W-1:0] read_word;
+  logic [WORD_W-1:0]    read_word;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -307,7 +312,7 @@ module subid_bank
     .upper_half      (address_half[1:0]),
     .lower_read_data ({sram_read_data[1], sram_read_data[0]}),
     .upper_read_data ({sram_read_data[5], sram_read_data[4]}),
-    .compare_word    ({1'b1, read_word}),
+    .compare_word    ({1'b1, read_word, KEY_UNSENT_W'(0)}),
     .hit             (channel_hit[0]),
     .fields          (channel_fields[0])
   );
@@ -319,7 +324,7 @@ module subid_bank
     .upper_half      (address_half[3:2]),
     .lower_read_data ({sram_read_data[3], sram_read_data[2]}),
     .upper_read_data ({sram_read_data[7], sram_read_data[6]}),
-    .compare_word    ({1'b1, read_word}),
+    .compare_word    ({1'b1, read_word, KEY_UNSENT_W'(0)}),
     .hit             (channel_hit[1]),
     .fields          (channel_fields[1])
   );

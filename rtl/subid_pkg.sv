@@ -95,16 +95,20 @@ package subid_pkg;
   // --------------------------------------------------------------------------
   // Crossbar words
   // --------------------------------------------------------------------------
-  // lookup request: {id[3:0], tag[2:0], key[87:0]}
-  localparam int LOOKUP_REQ_W  = 95;
+  // lookup request: {id[3:0], tag[2:0], key[87:10]}. Key bits 9:0 are zero
+  // for every template (the longest key is 78 bits), so they are not sent,
+  // and the bank puts the zeros back.
+  localparam int KEY_UNSENT_W  = 10;
+  localparam int LOOKUP_REQ_W  = LOOKUP_ID_W + 3 + KEY_W - KEY_UNSENT_W;
   // lookup response: {id[3:0], hit, subscriber[19:0], profile[14:0], spare}
   localparam int LOOKUP_RSP_W  = 41;
   // table write location: {index[8:0], way[1:0]}
   localparam int LOCATION_W    = 11;
 
   // Each crossbar stands as two halves of the data bits, one in each band:
-  // the north half takes the low bits and the south half the rest.
-  localparam int REQ_NORTH_W   = 48;
+  // the north half takes the low bits and the south half the rest. The
+  // request split gives the halves 137 and 138 pins a slice.
+  localparam int REQ_NORTH_W   = 40;
   localparam int REQ_SOUTH_W   = LOOKUP_REQ_W - REQ_NORTH_W;
   localparam int RSP_NORTH_W   = 21;
   localparam int RSP_SOUTH_W   = LOOKUP_RSP_W - RSP_NORTH_W;

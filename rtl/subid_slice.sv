@@ -154,7 +154,7 @@ module subid_slice
                                     2'(engine),
                                     request_slot[engine],
                                     request_template[engine],
-                                    request_key[engine]};
+                                    request_key[engine][KEY_W-1:KEY_UNSENT_W]};
   end
 
   // ==========================================================================
@@ -245,6 +245,11 @@ module subid_slice
     if (&reset_history) begin
       reset_seen <= 1'b1;
     end
+  end
+
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_key_check
+    unsent_key_zero : assert property (@(posedge core_clk) disable iff (!rst_n)
+                                       request_valid[engine] |-> request_key[engine][KEY_UNSENT_W-1:0] == '0);
   end
 
   response_engine : assert property (@(posedge core_clk) disable iff (!rst_n)
