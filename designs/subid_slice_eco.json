@@ -35,7 +35,9 @@
       "build/eco/rtl/subid_event_counter.sv",
       "build/eco/rtl/subid_sync.sv",
       "build/eco/rtl/subid_reg_file.sv",
+      "build/eco/rtl/subid_config_stage.sv",
       "build/eco/rtl/subid_queue.sv",
+      "build/eco/rtl/subid_write_request_stage.sv",
       "build/eco/rtl/subid_request_crossbar.sv",
       "build/eco/rtl/subid_reset.sv",
       "build/eco/rtl/subid_response_crossbar.sv",

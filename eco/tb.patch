@@ -1,7 +1,7 @@
 diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
 --- a/tb/subid_tb.sv
 +++ b/tb/subid_tb.sv
-@@ -221,6 +221,8 @@
+@@ -224,6 +224,8 @@
    logic [7:0]        log_mask [$];
    logic [10:0]       log_location [$];
    logic [7:0][127:0] log_old [$];
@@ -10,7 +10,7 @@ diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
  
    function automatic void table_apply(input logic [7:0] mask, input logic [10:0] location,
                                        input logic [7:0][127:0] words);
-@@ -233,9 +235,28 @@
+@@ -236,9 +238,28 @@
      for (int bank = 0; bank < 8; bank++)
        if (mask[bank])
          live.write(words[bank], 3'(bank), 1'b0, location);
@@ -39,7 +39,7 @@ diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
    function automatic logic [127:0] word_at(input int bank, input logic [10:0] location, input int version);
      logic [127:0] word;
      word = live.read(bank, int'(location));
-@@ -249,11 +270,13 @@
+@@ -252,11 +273,13 @@
                                          input int version, output logic [127:0] entry);
      logic [127:0] word;
      logic [10:0]  location;
@@ -55,7 +55,7 @@ diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
          entry = word;
          return 1;
        end
-@@ -267,6 +290,8 @@
+@@ -270,6 +293,8 @@
      log_mask.delete();
      log_location.delete();
      log_old.delete();
@@ -64,7 +64,7 @@ diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
      table_version   = 0;
      settled_version = 0;
      interface_banks_differ = 0;
-@@ -357,6 +382,10 @@
+@@ -360,6 +385,10 @@
                              found[template_tag][versions[step]][15:1], MODEL_REASON_NONE, result.lookups};
                    break;
                  end
@@ -75,7 +75,7 @@ diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
                  step++;
                end
              end
-@@ -386,6 +415,8 @@
+@@ -389,6 +418,8 @@
    // Launch of a table write, taken from the staged registers
    int          launch_epoch;
    int          launch_index;
@@ -84,7 +84,7 @@ diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
  
    function automatic void table_launch();
      logic [127:0]      entry;
-@@ -402,13 +433,23 @@
+@@ -405,13 +436,23 @@
        interface_banks_differ = 1;
      launch_epoch = table_epoch;
      launch_index = table_version;
@@ -109,7 +109,7 @@ diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
        table_apply(log_mask[launch_index], log_location[launch_index], log_old[launch_index]);
      settled_version = table_version;
    endfunction
-@@ -446,6 +487,7 @@
+@@ -449,6 +490,7 @@
    longint       unknown_total      = 0;
    longint       punt_total         = 0;
    longint       drop_total         = 0;
@@ -117,7 +117,7 @@ diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
  
    function automatic string result_text(input logic [79:0] word);
      return $sformatf("tag %h action %0d template %0d port %0d subscriber %h profile %h reason %0d reserved %h",
-@@ -578,6 +620,8 @@
+@@ -581,6 +623,8 @@
      end
      if (matched)
        lookup_histogram[chosen.lookups]++;
@@ -126,7 +126,7 @@ diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
      if (check_lookup_count && tag_lookups.exists(tag)) begin
        if (!matched || !chosen.known || int'(chosen.lookups) != tag_lookups[tag])
          fail($sformatf("tag %h: expected a hit after %0d lookups", tag, tag_lookups[tag]));
-@@ -945,6 +989,8 @@
+@@ -948,6 +992,8 @@
      ring_request_time[serial]  = $realtime;
      if (flit[1:0] == FLIT_WRITE && flit[25:10] == ADDRESS_TABLE_WRITE)
        table_launch();
@@ -135,7 +135,7 @@ diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
    endfunction
  
    // Effect of an answered request on the shadows
-@@ -958,7 +1004,7 @@
+@@ -961,7 +1007,7 @@
      data    = request[57:26];
      if (request[1:0] != FLIT_WRITE)
        return;
@@ -144,24 +144,17 @@ diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
        table_launch_answered(status);
        return;
      end
-@@ -1990,6 +2036,10 @@
-     end
-     for (int bank = 0; bank < 8; bank++) begin
-       reg_write(ADDRESS_GENERATION + 16'(bank), 32'hFFFF_FFFF);
-+      reg_expect(ADDRESS_GENERATION + 16'(bank), 32'h1);
-+    end
-+    for (int bank = 0; bank < 8; bank++) begin
-+      reg_write(ADDRESS_GENERATION + 16'(bank), 32'hFFFF_FFFE);
-       reg_expect(ADDRESS_GENERATION + 16'(bank), 32'h0);
-     end
- 
-@@ -2654,10 +2704,316 @@
+@@ -2862,67 +2908,308 @@
    endtask
  
    // ==========================================================================
+-  // generation: GENERATION writes during lookups, no effect in the base
 +  // strict: strict interfaces with and without option 82 (ECO revision)
-+  // ==========================================================================
-+
+   // ==========================================================================
+ 
+-  task automatic generation_expect_all(input logic [7:0] values);
+-    for (int bank = 0; bank < 8; bank++)
+-      reg_expect(ADDRESS_GENERATION + 16'(bank), {31'd0, values[bank]});
 +  // One descriptor alone, its outcome checked beside the model
 +  task automatic expect_outcome(input string name, input logic [575:0] descriptor, input logic [1:0] action,
 +                                input logic [2:0] template_tag, input logic [1:0] reason,
@@ -288,8 +281,8 @@ diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
 +      fail($sformatf("testbench found no free place for entry %h", entry));
 +    else
 +      table_put(entry, bank, broadcast, 11'(location));
-+  endtask
-+
+   endtask
+ 
 +  // Interface entry in both generations
 +  task automatic interface_both(input logic [5:0] port, input logic [11:0] outer, input logic [14:0] profile);
 +    logic [127:0] entry;
@@ -304,7 +297,13 @@ diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
 +    return model_bank(entry[126:124], entry[123:36]);
 +  endfunction
 +
-+  task automatic test_generation();
+   task automatic test_generation();
+-    logic [7:0]  values;
+-    logic [1:0]  status;
+-    logic [31:0] data;
+-    int          bank;
+-    longint      unknown_before;
+-    longint      forward_before;
 +    logic [575:0] first [4];
 +    logic [575:0] second [4];
 +    logic [575:0] descriptor;
@@ -319,7 +318,11 @@ diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
 +    logic [1:0]   status;
 +    logic [31:0]  data;
 +    longint       chains_before [4];
-+
+ 
+-    load_four_lookup_table(8, 0);
+-    four_ports         = 8;
+-    check_lookup_count = 1;
+-    values             = '0;
 +    // Port 5 has its interface in generation 0 alone, port 6 in generation
 +    // 1 alone. Ports 1 to 3 enable one template each, with identity first[t]
 +    // in generation 0 and second[t] in generation 1.
@@ -365,7 +368,11 @@ diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
 +                       value ? MODEL_REASON_NONE : MODEL_REASON_SUBSCRIBER, value ? 20'hB0000 + 20'(template_tag) : 20'h0);
 +      end
 +    end
-+
+ 
+-    // Random values on random banks in mid-traffic, each read back at once
+-    unknown_before = unknown_total;
+-    forward_before = forward_total;
+-    traffic_mode   = TRAFFIC_FOUR;
 +    // Writes in mid-traffic on one bank. Port 7's MAC plus VLANs entries
 +    // stand in generation 1 and its VLANs entries in generation 0, all in
 +    // the hot bank, so a chain that saw the new value and then the old one
@@ -392,14 +399,37 @@ diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
 +      chains_before[t] = lookup_histogram[t];
 +    pool_mutate  = 0;
 +    traffic_mode = TRAFFIC_POOL;
-+    core_cycles(300);
+     core_cycles(300);
+-    for (int i = 0; i < 32; i++) begin
+-      bank         = random_below(8);
+-      values[bank] = 1'(random_word());
+-      reg_write(ADDRESS_GENERATION + 16'(bank), {31'(random_word()), values[bank]});
+-      reg_expect(ADDRESS_GENERATION + 16'(bank), {31'd0, values[bank]});
+-      core_cycles(random_below(40));
 +    for (int i = 0; i < 24; i++) begin
 +      generation_write(int'(hot_bank), 1'(i % 2));
 +      if (i % 8 == 5)
-+        generation_write(int'(hot_bank + 3'd1), 1'(i % 2));
++        generation_write(int'(3'(hot_bank + 3'd1)), 1'(i % 2));
 +      core_cycles(random_below(60));
-+    end
-+    drain(20000);
+     end
+-    generation_expect_all(values);
+-
+-    // Every bank at 1, then at 0, under the same traffic
+-    for (int bank = 0; bank < 8; bank++)
+-      reg_write(ADDRESS_GENERATION + 16'(bank), 32'h1);
+-    generation_expect_all(8'hFF);
+-    core_cycles(1000);
+-    for (int bank = 0; bank < 8; bank++)
+-      reg_write(ADDRESS_GENERATION + 16'(bank), 32'h0);
+-    generation_expect_all(8'h00);
+-    traffic_mode = TRAFFIC_NONE;
+     drain(20000);
+-    $display("generation: %0d forward and %0d unknown during the writes", forward_total - forward_before,
+-             unknown_total - unknown_before);
+-    if (unknown_total != unknown_before)
+-      fail($sformatf("%0d unknown results during GENERATION writes", unknown_total - unknown_before));
+-    if (forward_total - forward_before < 2000)
+-      fail($sformatf("only %0d results during GENERATION writes", forward_total - forward_before));
 +    $display("generation: %0d two-lookup and %0d three-lookup chains during the writes",
 +             lookup_histogram[2] - chains_before[2], lookup_histogram[3] - chains_before[3]);
 +    if (lookup_histogram[2] - chains_before[2] < 100 || lookup_histogram[3] - chains_before[3] < 100)
@@ -453,18 +483,25 @@ diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
 +    foreach (added[i])
 +      expect_outcome($sformatf("after the swap, added identity %0d", i), added[i], MODEL_ACTION_FORWARD, 3'd3,
 +                     MODEL_REASON_NONE, 20'hF0100 + 20'(i));
-+
+ 
+-    // A core reset clears every value, and a write during the sweep is
+-    // refused
+-    for (int bank = 0; bank < 8; bank++)
+-      reg_write(ADDRESS_GENERATION + 16'(bank), 32'h1);
 +    // A core reset clears every bank's value, and a write during the sweep
 +    // is refused
-+    core_reset(30);
+     core_reset(30);
+-    ring_access(FLIT_WRITE, ADDRESS_GENERATION + 16'd5, 32'h1, ALLOW_ERROR, status, data);
+-    ring_access(FLIT_READ, ADDRESS_GENERATION + 16'd5, '0, ALLOW_ERROR, status, data);
 +    ring_access(FLIT_WRITE, ADDRESS_GENERATION + 16'd2, 32'h1, ALLOW_ERROR, status, data);
-+    wait_ring_ready();
+     wait_ring_ready();
+-    generation_expect_all(8'h00);
 +    for (int bank = 0; bank < 8; bank++)
 +      reg_expect(ADDRESS_GENERATION + 16'(bank), 32'h0);
-+  endtask
-+
-+  // ==========================================================================
-   // Run
+   endtask
+ 
+   // ==========================================================================
+@@ -2930,6 +3217,7 @@
    // ==========================================================================
  
    initial begin
@@ -472,21 +509,21 @@ diff -ruN a/tb/subid_tb.sv b/tb/subid_tb.sv
      planner = new;
      live    = new;
      shadows_clear();
-@@ -2690,6 +3046,8 @@
-       "latency":  watchdog_cycles = 40000;
+@@ -2963,7 +3251,8 @@
        "fill":     watchdog_cycles = 400000;
+       "fill_bank": watchdog_cycles = 1000000;
        "table":    watchdog_cycles = 200000;
+-      "generation": watchdog_cycles = 60000;
 +      "strict":   watchdog_cycles = 60000;
 +      "generation": watchdog_cycles = 120000;
        default:    watchdog_cycles = 1000;
      endcase
      $display("run %s: seed %0d, core_clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, core_period_ns,
-@@ -2713,6 +3071,8 @@
-       "latency":  test_latency();
+@@ -2988,6 +3277,7 @@
        "fill":     test_fill();
+       "fill_bank": test_fill_bank();
        "table":    test_table();
 +      "strict":   test_strict();
-+      "generation": test_generation();
+       "generation": test_generation();
        default:    fail($sformatf("unknown test %s", test_name));
      endcase
- 
