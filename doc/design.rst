@@ -121,9 +121,10 @@ response crossbar needs no queue.
 The write's data reach the banks ahead of the request, on a configuration
 bus of 19 wires (cfg_valid, a 2-bit command and 16 data bits) that every
 slice receives. Command 0 shifts the 16 data bits into a 139-bit write
-register in every bank. Command 1 is reserved for the per-bank register
-write of ECO B, and commands 2 and 3 are reserved. The base design ignores
-all three. The register file sends the entry and location in 9 beats of
+register in every bank. Command 1 carries a GENERATION write (bank and
+bit), which the register file keeps for read-back and answers once the
+command has passed the bus, and which the base bank ignores. Commands 2 and
+3 are never sent. The register file sends the entry and location in 9 beats of
 command 0, waits 7 cycles, and then raises the crossbar's write request. The
 bank that the request names commits its write register to the SRAM. The bus
 passes one register stage in the south band beside the register file, and
@@ -259,21 +260,26 @@ north half in the north band (u_request_crossbar_north,
 u_response_crossbar_north) and a south half in the south band
 (u_request_crossbar_south, u_response_crossbar_south). The table write bus
 no longer runs in the crossbars (section 3), and the channels carry no
-crossbar. The data bits of each half are listed below. The north half of the
-request takes the low 48 key bits, and the south half the rest of the key,
-the template and the lookup identifier.
+crossbar. The request carries key bits 87 to 10 alone, since bits 9 to 0
+are zero for every template, and the bank ties them to zero. The data bits
+of each half are listed below. The north half of the request takes key bits
+49 to 10, and the south half the rest of the key, the template and the
+lookup identifier. The split (REQ_NORTH_W, 40 bits) is chosen so that the
+two halves have equal pin counts a slice, within one.
 
 .. table:: Data bits of the crossbar halves
 
    ========  ==================================  ======================================
    Half      Request data bits                   Response data bits
    ========  ==================================  ======================================
-   north     [47:0]: key[47:0]                   [20:0]: subscriber[4:0], profile, spare
-   south     [94:48]: id, template, key[87:48]   [40:21]: id, hit, subscriber[19:5]
+   north     [39:0]: key[49:10]                  [20:0]: subscriber[4:0], profile, spare
+   south     [84:40]: id, template, key[87:50]   [40:21]: id, hit, subscriber[19:5]
    ========  ==================================  ======================================
 
 Each half is a whole switch for its bits, with its own input queues and its
 own round-robin arbiters, so no control signal passes between the bands.
+Each half takes the core reset through one register of its own, placed with
+the half, so both halves leave reset in the same cycle.
 Each slice drives its request valid and bank twice, from two registers, and
 each bank drives its response valid and slice index twice, one copy for each
 half. Synthesis keeps equal registers apart, so both copies survive at both
@@ -281,7 +287,8 @@ levels. The table write request reaches each half through two register
 stages of its own (u_write_request_north1 and 2, u_write_request_south1 and
 2), so both halves reserve a write's slot in the same cycle. With equal
 inputs in the same cycle the two halves hold the same queues and give the
-same grants, which an assertion in the top checks in every cycle. The slice
+same grants, which an assertion in the top checks in every cycle in which
+both halves are out of reset. The slice
 takes the credit and the response valid from the north half, and the bank
 takes valid, write and slice index from it. The register file takes the
 write's done from the south half, which stands beside it in the south band.
@@ -289,7 +296,7 @@ The south half's own controls serve the assertion alone and are removed by
 synthesis.
 
 The wires of each half at one slice port are listed below. Eight slice
-ports give 1,224 wires at the north half and 1,136 at the south half.
+ports give 1,096 wires at the north half and 1,104 at the south half.
 
 .. table:: Wires of one slice port by half
 
@@ -297,8 +304,8 @@ ports give 1,224 wires at the north half and 1,136 at the south half.
    Half      Request data    Response data   Control      Total
              (out and in)    (out and in)
    ========  ==============  ==============  ===========  ======
-   north     48 + 48         21 + 21         15           153
-   south     47 + 47         20 + 20         8            142
+   north     40 + 40         21 + 21         15           137
+   south     45 + 45         20 + 20         8            138
    ========  ==============  ==============  ===========  ======
 
 The north half's control at a slice port is lookup_req_valid_north,
@@ -327,9 +334,12 @@ micron on M2, M4 and M6, after rails, straps and the router's margin. At
 the spine a half's lane is crossed by half of the wires between that half
 and the eight slices, the other column's share. These may take at most 55%
 of the lane's tracks, which sets the lane's height, so that the half's own
-cells keep room for their wiring. The floorplan counts 152 pins a slice at
-the north half, so 608 wires cross the spine, and the lanes are 29.97 um
-tall. The bands grow by one
+cells keep room for their wiring. In run 13, with the 95-bit request split
+at bit 48, the floorplan counted 152 pins a slice at the north half, so 608
+wires crossed the spine, and the lanes were 29.97 um tall. The figures below
+are from that run. With the 85-bit request split at bit 40 the halves have
+137 and 138 pins a slice, and the lanes follow when the floorplan takes the
+new split. The bands grow by one
 lane each, and the die becomes 328.21 x 843.48 um (276,840 um2), within its
 outline limit of 277,000 um2.
 

@@ -211,17 +211,29 @@ The state of each finding is listed below.
    P5    open         Run 12: setup at placement -52 ps on a select from the centre lane;
                       the routed top misses by 470 ps, with the overflow's detours.
                       Run 13: the lanes are gone, setup at placement -22 ps.
-   Q1    open         Run 13: lanes sized from the pins (29.97 um, 608 wires at the north
-                      half), no overflow at the spine after placement; key bits 9 to 0
-                      still on the ports.
+   Q1    open         Key bits 9 to 0 are no longer on the request ports (85 bits), an
+                      assertion at the slice's request merge checks they are zero, and
+                      the split moved to bit 40, so a slice has 137 pins at the north
+                      half and 138 at the south half (153 and 142 before). The 11 bench
+                      runs pass at the top. The floorplan's lanes (run 13, 29.97 um)
+                      are not rebuilt from the new split yet.
    Q2    open         Not judged: the top was not timed after the tree in run 13.
-   Q3    open         Not built: the base sends no GENERATION command yet.
-   Q4    open         Each half takes the core reset through one register of its own,
-                      fenced with the half, so the depths are equal; the path to the
-                      north lane crosses the die in that one cycle and is not timed
-                      after the tree yet. ``test=pulse`` and ``test=reset`` pass with the
-                      lockstep assertion enabled.
-   Q5    open         Not built or tested.
+   Q3    covered      A GENERATION write sends command 1 with bank and bit, answered
+                      after CFG_DEPTH cycles; the register file keeps the value for
+                      read-back. ``test=generation`` writes every bank in mid-traffic,
+                      reads each value back and sees no result change (0 unknown in
+                      7,074 forwards), and ``test=ring`` checks the register's width.
+   Q4    open         Already so in the RTL: request_reset_north, request_reset_south,
+                      response_reset_north and response_reset_south are each one
+                      register from the stretched core reset, so both halves leave
+                      reset in the same cycle. The lockstep assertion now holds only
+                      while all four are low. ``test=pulse`` and ``test=reset`` pass
+                      with it. The path to the north lane crosses the die in that one
+                      cycle and is not timed after the tree yet.
+   Q5    covered      The stream, its wait counter and the crossbar request take the
+                      core reset alone (interface specification, section 10.2).
+                      ``test=reset`` cuts three table writes by a ring reset in
+                      mid-traffic and finds each entry without a second write.
    Q6    fixed        The slice's port table lists the configuration bus and the
                       control copies (interface specification, section 2).
    ====  ===========  =====================================================================

@@ -68,7 +68,7 @@ The chains are stitched in the layout.
 Each slice (subid_slice) is a hardened block placed eight times. Its ports
 are listed below; E is ENGINES_PER_SLICE. Every data port is registered
 inside the slice at its edge. The credit ports start with 4 credits after
-rst_n. The request and response data bits [47:0] and [20:0] belong to the
+rst_n. The request and response data bits [39:0] and [20:0] belong to the
 north half of the top's crossbars and the others to the south half. The
 two copies of a control output come from two registers and are equal in
 every cycle. lookup_req_credit, lookup_rsp_valid, bank_req_valid,
@@ -90,14 +90,14 @@ bank_req_write and bank_req_slice come from the north half.
    lookup_req_valid_south   out  1      copy of the request valid for the south half
    lookup_req_bank_north    out  3      target bank, to the north half
    lookup_req_bank_south    out  3      copy of the target bank for the south half
-   lookup_req_data          out  95     {id[3:0] = {local engine, slot}, template[2:0], key[87:0]}
+   lookup_req_data          out  85     {id[3:0] = {local engine, slot}, template[2:0], key[87:10]}
    lookup_req_credit        in   1      one entry of the slice's crossbar queue freed
    lookup_rsp_valid         in   1      lookup response
    lookup_rsp_data          in   41     {id[3:0], hit, subscriber[19:0], profile[14:0], spare}
    bank_req_valid           in   1      lookup or table write for this slice's bank
    bank_req_write           in   1      with bank_req_valid: commit the bank's write register
    bank_req_slice           in   3      requesting slice
-   bank_req_data            in   95     as lookup_req_data
+   bank_req_data            in   85     as lookup_req_data
    bank_rsp_valid_north     out  1      bank response, 3 cycles after bank_req is registered
    bank_rsp_valid_south     out  1      copy of the response valid for the south half
    bank_rsp_slice_north     out  3      requesting slice, to the north half
@@ -115,6 +115,11 @@ bank_req_write and bank_req_slice come from the north half.
    scan_in                  in   4      scan chain inputs
    scan_out                 out  4      scan chain outputs, driven low in the RTL
    =======================  ===  =====  ============================================================
+
+Key bits 9 to 0 are zero for every template (section 6.2), so the request
+ports carry key[87:10] alone. The bank takes the missing bits as zero in its
+hashes and compares, and an assertion at the slice's request merge checks
+that the engines never offer a key with one of them set.
 
 3 Descriptor
 ============
@@ -379,7 +384,6 @@ before the first insertion fails, with a breadth-first search of at most
 The top carries table write data to the slices on a narrow configuration
 bus (cfg_valid, cfg_command and cfg_data), which every slice receives. Each
 command is one cycle with cfg_valid high. The commands are listed below.
-The base design ignores the reserved codes.
 
 .. table:: Configuration commands
 
@@ -388,9 +392,10 @@ The base design ignores the reserved codes.
    =======  ==============  ==========================================================
    0        write word      shift cfg_data into the top of the bank's 139-bit write
                             register, whose 16 lowest bits are dropped
-   1        bank register   reserved for ECO B: cfg_data[2:0] names a bank and
-                            cfg_data[3] is its GENERATION bit; ignored in the base
-   2, 3     (reserved)      ignored
+   1        bank register   sent by a write of GENERATION[b]: cfg_data[2:0] = b and
+                            cfg_data[3] is the written bit; ignored by the base bank
+                            (bank b applies it in the ECO revision, section 12.2)
+   2, 3     (reserved)      never sent, ignored
    =======  ==============  ==========================================================
 
 The write register holds ``{location[10:0], entry[127:0]}``, with the
@@ -401,6 +406,10 @@ bank_req_valid with bank_req_write commits its register to the SRAM. The
 request may reach the slice port one cycle after the last write word
 command at the earliest, and the register must not shift again before the
 cycle in which the request reaches the port.
+
+A bank register command is registered at the slice edge like a write
+word command and leaves the write register unchanged. The bus carries one
+command a cycle, in order, to every slice.
 
 For each write of TABLE_WRITE the register file sends the staged word in 9
 write word commands, lowest 16 bits first, above 5 padding bits of zero:
@@ -475,8 +484,8 @@ and are cleared by a core reset.
    0x0100 + 2p      BUCKET_RATE[p]   WO      [15:0] rate of port p's bucket; reads 0
    0x0101 + 2p      BUCKET_BURST[p]  WO      [23:0] burst size of port p's bucket; reads 0
    0x0180 + p       BUCKET_LEVEL[p]  RO      [23:0] level of port p's bucket
-   0x0200 + b       GENERATION[b]    RW      reserved; reads 0, writes ignored (ECO revision:
-                                             section 12.2)
+   0x0200 + b       GENERATION[b]    RW      [0] generation of bank b, bits 31:1 read 0; no
+                                             effect on classification in the base (section 9.1)
    ===============  ===============  ======  ================================================
 
 The bucket rates and burst sizes are write-only, like the table, and
@@ -486,6 +495,19 @@ software keeps its own copy of them. Reading them back would need a second
 Table-entry SRAM s = 4*h8 + way of the named bank is written at the word.
 With broadcast set, the bank field is ignored and all eight banks are
 written at the same place.
+
+9.1 GENERATION
+--------------
+
+A write of GENERATION[b] stores data bit 0 in the register file, where a
+read of the same address returns it, and sends one bank register command
+(section 7.1) with bank b and the bit to every slice. The write is answered
+with status ok only after the command has left the last stage of the
+configuration bus, CFG_DEPTH (7) cycles after it leaves the register file.
+The banks of the base decode nothing of the command, so the register has no
+effect on classification. The values are cleared by a core reset. A write
+or read while the core is in reset or the table is not ready is answered
+with status error and has no effect (section 8).
 
 10 Resets
 =========
@@ -516,7 +538,10 @@ ring_rst_n is synchronized into ring_clk. During the ring reset the node
 forwards no flit (ring_out_valid is low). Classification goes on. The core
 side of the handshake is cleared from the ring reset synchronized into
 core_clk. A register access in flight is completed or not, its response is
-lost, and it is never repeated. A table write in flight is completed.
+lost, and it is never repeated. A table write or GENERATION write that the
+core has taken is completed, because its command stream on the
+configuration bus, its wait and its crossbar request take the core reset
+alone.
 
 11 Performance
 ==============
@@ -590,11 +615,13 @@ section 9 in the ECO revision.
    ===============  ===============  ======  ================================================
 
 A write stores data bit 0 in the register file, which a read returns, and
-sends the value to bank b over the block's configuration path. The bank
-applies the value in one cycle. The ring response with status ok is sent
-only after the bank has applied it. A write or read while the core is in
-reset or the table is not ready is answered with status error and has no
-effect, as every access (section 8).
+sends the value to bank b in a bank register command (sections 7.1 and
+9.1). The bank keeps its own copy of the bit, which a core reset clears,
+and loads it in the cycle after the command reaches its slice edge, the
+last stage of the configuration bus. The ring response with status ok is
+sent only after the bank has applied it. A write or read while the core is
+in reset or the table is not ready is answered with status error and has
+no effect, as every access (section 8).
 
 Each lookup is compared in exactly one cycle, on all four ways, against one
 value of GENERATION[b]. The bank is in order and has a fixed latency after

@@ -1858,6 +1858,9 @@ module subid_tb;
     logic [31:0] base;
     logic [127:0] entry;
     logic [575:0] descriptor;
+    logic [2:0]   bank;
+    logic [10:0]  location;
+    longint       latency;
 
     load_reset_table();
     core_cycles(200);
@@ -1929,6 +1932,35 @@ module subid_tb;
     pool.push_back(descriptor);
     forget_lost_serials();
     core_cycles(2000);
+
+    // Ring reset during a table write's stream to the banks, in mid-traffic.
+    // The write must land without being sent again, so its entry is looked
+    // up alone afterwards.
+    for (int round = 0; round < 3; round++) begin
+      descriptor = pool[round];
+      descriptor[53:42] = 12'h7E0 + 12'(round);
+      entry    = subscriber_entry(3, descriptor, 20'h5_5560 + 20'(round), 15'h4321);
+      bank     = model_bank(3'd3, entry[123:36]);
+      location = model_location(round, model_index(round, 3'd3, entry[123:36]));
+      planner.write(entry, bank, 1'b0, location);
+      for (int i = 0; i < 4; i++)
+        reg_write(ADDRESS_ENTRY_DATA + 16'(i), entry[32 * i +: 32]);
+      reg_write(ADDRESS_ENTRY_LOCATION, model_entry_location(bank, 1'b0, location));
+      serial = ring_take_serial();
+      ring_inject(make_flit(FLIT_WRITE, NODE_ID, 2'b00, ADDRESS_TABLE_WRITE, 32'h0, serial));
+      ring_cycles(1);
+      #(ring_period_ns * 0.25 * round);
+      ring_reset(4);
+      ring_flood(ADDRESS_ENTRY_DATA + 16'd2, 32'h00CE_0000 + 32'(round << 8), 1'b0, taken, last_taken, taken_time);
+      staged_known = 0;
+      forget_lost_serials();
+      traffic_mode = TRAFFIC_NONE;
+      drain(20000);
+      send_alone(descriptor, latency);
+      if (last_result[17:16] != MODEL_ACTION_FORWARD || last_result[46:27] != 20'h5_5560 + 20'(round))
+        fail($sformatf("table write cut by a ring reset (round %0d): %s", round, result_text(last_result)));
+      traffic_mode = TRAFFIC_POOL;
+    end
     drain(20000);
   endtask
 
@@ -2033,6 +2065,10 @@ module subid_tb;
     end
     for (int bank = 0; bank < 8; bank++) begin
       reg_write(ADDRESS_GENERATION + 16'(bank), 32'hFFFF_FFFF);
+      reg_expect(ADDRESS_GENERATION + 16'(bank), 32'h1);
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      reg_write(ADDRESS_GENERATION + 16'(bank), 32'hFFFF_FFFE);
       reg_expect(ADDRESS_GENERATION + 16'(bank), 32'h0);
     end
 
@@ -2826,6 +2862,70 @@ module subid_tb;
   endtask
 
   // ==========================================================================
+  // generation: GENERATION writes during lookups, no effect in the base
+  // ==========================================================================
+
+  task automatic generation_expect_all(input logic [7:0] values);
+    for (int bank = 0; bank < 8; bank++)
+      reg_expect(ADDRESS_GENERATION + 16'(bank), {31'd0, values[bank]});
+  endtask
+
+  task automatic test_generation();
+    logic [7:0]  values;
+    logic [1:0]  status;
+    logic [31:0] data;
+    int          bank;
+    longint      unknown_before;
+    longint      forward_before;
+
+    load_four_lookup_table(8, 0);
+    four_ports         = 8;
+    check_lookup_count = 1;
+    values             = '0;
+
+    // Random values on random banks in mid-traffic, each read back at once
+    unknown_before = unknown_total;
+    forward_before = forward_total;
+    traffic_mode   = TRAFFIC_FOUR;
+    core_cycles(300);
+    for (int i = 0; i < 32; i++) begin
+      bank         = random_below(8);
+      values[bank] = 1'(random_word());
+      reg_write(ADDRESS_GENERATION + 16'(bank), {31'(random_word()), values[bank]});
+      reg_expect(ADDRESS_GENERATION + 16'(bank), {31'd0, values[bank]});
+      core_cycles(random_below(40));
+    end
+    generation_expect_all(values);
+
+    // Every bank at 1, then at 0, under the same traffic
+    for (int bank = 0; bank < 8; bank++)
+      reg_write(ADDRESS_GENERATION + 16'(bank), 32'h1);
+    generation_expect_all(8'hFF);
+    core_cycles(1000);
+    for (int bank = 0; bank < 8; bank++)
+      reg_write(ADDRESS_GENERATION + 16'(bank), 32'h0);
+    generation_expect_all(8'h00);
+    traffic_mode = TRAFFIC_NONE;
+    drain(20000);
+    $display("generation: %0d forward and %0d unknown during the writes", forward_total - forward_before,
+             unknown_total - unknown_before);
+    if (unknown_total != unknown_before)
+      fail($sformatf("%0d unknown results during GENERATION writes", unknown_total - unknown_before));
+    if (forward_total - forward_before < 2000)
+      fail($sformatf("only %0d results during GENERATION writes", forward_total - forward_before));
+
+    // A core reset clears every value, and a write during the sweep is
+    // refused
+    for (int bank = 0; bank < 8; bank++)
+      reg_write(ADDRESS_GENERATION + 16'(bank), 32'h1);
+    core_reset(30);
+    ring_access(FLIT_WRITE, ADDRESS_GENERATION + 16'd5, 32'h1, ALLOW_ERROR, status, data);
+    ring_access(FLIT_READ, ADDRESS_GENERATION + 16'd5, '0, ALLOW_ERROR, status, data);
+    wait_ring_ready();
+    generation_expect_all(8'h00);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2863,6 +2963,7 @@ module subid_tb;
       "fill":     watchdog_cycles = 400000;
       "fill_bank": watchdog_cycles = 1000000;
       "table":    watchdog_cycles = 200000;
+      "generation": watchdog_cycles = 60000;
       default:    watchdog_cycles = 1000;
     endcase
     $display("run %s: seed %0d, core_clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, core_period_ns,
@@ -2887,6 +2988,7 @@ module subid_tb;
       "fill":     test_fill();
       "fill_bank": test_fill_bank();
       "table":    test_table();
+      "generation": test_generation();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
