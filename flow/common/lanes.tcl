@@ -3,10 +3,10 @@
 # ============================================================================
 
 # The top's crossbars stand as two halves, the north one in the north band
-# and the south one in the south band. Request data bits below 48 and
+# and the south one in the south band. Request data bits below 40 and
 # response data bits below 21 belong to the north half, the rest to the
 # south half. Control copies name their half in their index, 0 for north.
-set request_split  48
+set request_split  40
 set response_split 21
 
 proc port_lane {name} {
