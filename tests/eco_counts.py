@@ -62,23 +62,27 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slice-base", required=True)
     parser.add_argument("--slice-eco", required=True)
-    parser.add_argument("--top-base", required=True)
-    parser.add_argument("--top-eco", required=True)
+    # A level that the ECO leaves as it is, as the top is while ECO B stays
+    # inside the bank, is given neither DEF and adds nothing.
+    parser.add_argument("--top-base", default="")
+    parser.add_argument("--top-eco", default="")
     parser.add_argument("--most-added", type=int, default=150)
     parser.add_argument("--most-moved-percent", type=float, default=1.0)
     arguments = parser.parse_args()
 
+    if bool(arguments.top_base) != bool(arguments.top_eco):
+        print("FAIL read: give both top DEFs or neither")
+        return 1
     try:
-        slice_base = read_components(arguments.slice_base)
-        slice_eco = read_components(arguments.slice_eco)
-        top_base = read_components(arguments.top_base)
-        top_eco = read_components(arguments.top_eco)
+        levels = [("subid_slice", read_components(arguments.slice_base), read_components(arguments.slice_eco))]
+        if arguments.top_base:
+            levels.append(("subid_top", read_components(arguments.top_base), read_components(arguments.top_eco)))
     except (OSError, ValueError) as error:
         print(f"FAIL read: {error}")
         return 1
 
-    counts = {}
-    for level, base, eco in (("subid_slice", slice_base, slice_eco), ("subid_top", top_base, top_eco)):
+    counts = {"subid_top": (0, [], [], [], [])}
+    for level, base, eco in levels:
         cells, added, removed, moved, resized = compare(base, eco)
         counts[level] = (cells, added, removed, moved, resized)
         print(f"{level:12s} base cells {cells:7d}  added {len(added):4d}  removed {len(removed):4d}  "
