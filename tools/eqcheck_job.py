@@ -66,8 +66,8 @@ def copy_library(source, folder):
     return name
 
 
-def design_description(level):
-    with open(os.path.join(ROOT, "designs", f"{level}.json")) as handle:
+def design_description(level, path):
+    with open(os.path.join(ROOT, path or os.path.join("designs", f"{level}.json"))) as handle:
         return json.load(handle)
 
 
@@ -167,6 +167,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stages", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--design", default="", help="design description, designs/LEVEL.json by default")
+    parser.add_argument("--golden-netlist", default="",
+                        help="a netlist proven equal to the RTL, compared in place of the RTL's reference")
     parser.add_argument("--block-lib", default="")
     parser.add_argument("--scan-chains", action="store_true")
     parser.add_argument("--threads", type=int, default=4)
@@ -181,7 +184,7 @@ def main():
     os.makedirs(os.path.join(inputs, "lib"))
     log = open(os.path.join(work, "prepare.log"), "w")
 
-    design = design_description(arguments.level)
+    design = design_description(arguments.level, arguments.design)
     clocks = [clock["port"] for clock in design["clocks"]]
     sources = cell_libraries(arguments.block_lib)
     libraries = [copy_library(source, os.path.join(inputs, "lib")) for source in sources]
@@ -193,6 +196,12 @@ def main():
 
     write_reference(arguments.level, design, [os.path.join(inputs, "lib", name) for name in libraries],
                     inputs, arguments.scan_chains, arguments.threads, log)
+    # The reference's boxes are kept, and the netlist takes the reference's
+    # place, with the same scan outputs left out.
+    if arguments.golden_netlist:
+        if not os.path.isfile(arguments.golden_netlist):
+            stop(f"no golden netlist {arguments.golden_netlist}")
+        copy_netlist(arguments.golden_netlist, os.path.join(inputs, "reference.v"), arguments.scan_chains)
     write_job(os.path.join(work, "job.yaml"), arguments.level, libraries, clocks, arguments.scan_chains,
               arguments.threads, arguments.wall)
     log.close()

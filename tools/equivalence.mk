@@ -58,3 +58,32 @@ equivalence-bad: $(SLICE_LAYOUT_NETLIST)
 	@python3 tests/cases/swap_gate_inputs.py $< $(EQUIVALENCE)/bad/swapped.v
 	@$(EQCHECK) --level subid_slice --netlist $(EQUIVALENCE)/bad/swapped.v --stages $(SYNTHDIR)/subid_slice/stages \
 	  --out $(EQUIVALENCE)/bad/subid_slice --scan-chains
+
+# ----------------------------------------------------------------------------
+# ECO revision of the slice
+# ----------------------------------------------------------------------------
+# The ECO RTL's own synthesis is proven equal to the patched RTL, and the
+# ECO layout's netlist equal to that synthesis. The layout's gates come from
+# the base's synthesis, whose hints do not fit the patched RTL, and the
+# direct proof had no answer after 444 s.
+.PHONY: equivalence-eco equivalence-eco-bad
+
+equivalence-eco: $(EQUIVALENCE)/subid_slice_eco/synth.pass $(EQUIVALENCE)/subid_slice_eco/layout.pass
+	@cat $^
+
+ECO_EQCHECK := $(EQCHECK) --level subid_slice --design designs/subid_slice_eco.json --stages $(SYNTHDIR)/subid_slice_eco/stages
+
+$(EQUIVALENCE)/subid_slice_eco/synth.pass: $(SLICE_ECO_NETLIST) $(EQCHECK_INPUTS) designs/subid_slice_eco.json
+	@echo "equivalence: subid_slice_eco synth"
+	@$(ECO_EQCHECK) --netlist $< --out $(EQUIVALENCE)/subid_slice_eco/synth
+	@cp $(EQUIVALENCE)/subid_slice_eco/synth/result $@
+
+$(EQUIVALENCE)/subid_slice_eco/layout.pass: $(SLICE_ECO)/final.v $(EQUIVALENCE)/subid_slice_eco/synth.pass
+	@echo "equivalence: subid_slice_eco layout"
+	@$(ECO_EQCHECK) --netlist $< --golden-netlist $(SLICE_ECO_NETLIST) --out $(EQUIVALENCE)/subid_slice_eco/layout --scan-chains
+	@cp $(EQUIVALENCE)/subid_slice_eco/layout/result $@
+
+# The ECO layout against the base's synthesis must end in "not equivalent"
+# (exit 1), so this target fails.
+equivalence-eco-bad: $(SLICE_ECO)/final.v
+	@$(ECO_EQCHECK) --netlist $< --golden-netlist $(SLICE_NETLIST) --out $(EQUIVALENCE)/subid_slice_eco/bad --scan-chains

@@ -1,7 +1,8 @@
 # ============================================================================
 # synth.tcl : gatesyn synthesis of one level at the slow corner
 # ============================================================================
-# gatesyn tools/synth.tcl LEVEL [BLOCK_LIB], from the project's root
+# gatesyn tools/synth.tcl LEVEL [BLOCK_LIB], from the project's root. LEVEL
+# names designs/LEVEL.json, whose top may differ (an ECO revision).
 
 set level     [lindex $argv 0]
 set block_lib [lindex $argv 1]
@@ -44,14 +45,15 @@ set handle [open designs/$level.json]
 set design [read $handle]
 close $handle
 regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> listed
+regexp {"top"\s*:\s*"([^"]+)"} $design -> top
 set files [lmap {quoted name} [regexp -all -inline {"([^"]+)"} $listed] { set name }]
 
 # The top takes each slice as a black box, timed by the slice's view once the
 # slice layout has written it.
-if {$level eq "subid_top"} {
-  read_rtl -top $level -blackbox subid_slice $files
+if {$top eq "subid_top"} {
+  read_rtl -top $top -blackbox subid_slice $files
 } else {
-  read_rtl -top $level $files
+  read_rtl -top $top $files
 }
 
 # ----------------------------------------------------------------------------
@@ -73,7 +75,7 @@ set_design_rules -rebuild parities
 # across them, and the netlist is written flat.
 set_keep_hierarchy -all -across
 
-read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
+read_sdc -read_dir /opt/signoff constraints/$top/func.sdc
 
 # Port budgets count from the registers' mean clock arrival, so the depth of
 # the clock tree is not charged to the paths at the ports.
