@@ -4,17 +4,19 @@
 
 include tools/flow.mk
 
-BUILD    ?= build
-PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-PYTHON   ?= $(or $(PYTHON_EXE),python3)
-SYNTHDIR := $(BUILD)/synth
-SLICE    := $(BUILD)/subid_slice
-TOP      := $(BUILD)/subid_top
+BUILD     ?= build
+PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
+PYTHON    ?= $(or $(PYTHON_EXE),python3)
+SYNTHDIR  := $(BUILD)/synth
+SLICE     := $(BUILD)/subid_slice
+TOP       := $(BUILD)/subid_top
+SLICE_ECO := $(BUILD)/subid_slice_eco
 
-SLICE_NETLIST ?= $(SYNTHDIR)/subid_slice/synth.v
-TOP_NETLIST   ?= $(SYNTHDIR)/subid_top/synth.v
-SLICE_SDC     := constraints/subid_slice/func.sdc
-TOP_SDC       := constraints/subid_top/func.sdc
+SLICE_NETLIST     ?= $(SYNTHDIR)/subid_slice/synth.v
+TOP_NETLIST       ?= $(SYNTHDIR)/subid_top/synth.v
+SLICE_ECO_NETLIST := $(SYNTHDIR)/subid_slice_eco/synth.v
+SLICE_SDC         := constraints/subid_slice/func.sdc
+TOP_SDC           := constraints/subid_top/func.sdc
 
 CORNERS     := slow fast typical
 SLICE_VIEWS := $(SLICE)/subid_slice.lef $(foreach corner,$(CORNERS),$(SLICE)/subid_slice_$(corner).lib)
@@ -485,3 +487,63 @@ eco-sources: $(ECO_PATCHES) FORCE
 	  patch -d $(ECO) -p1 --forward --batch --no-backup-if-mismatch -F 0 < $$patch > $(ECO)/patch.log 2>&1 || \
 	    { cat $(ECO)/patch.log; echo "eco: $$patch does not apply cleanly"; exit 1; }; \
 	done
+
+# ----------------------------------------------------------------------------
+# ECO revision of the slice
+# ----------------------------------------------------------------------------
+# The ECO script edits a copy of the base's routed database, and the base's
+# final, GDS and view steps then run on it in build/subid_slice_eco. The ECO
+# RTL is synthesized with the base's script only to prove the result equal
+# to it. ECO_LAYOUT_PATCHES names the RTL patches that the layout carries:
+# ECO B's bank-only patch joins the list, and its gates the script, once it
+# applies to the base.
+ECO_LAYOUT_PATCHES ?= eco/eco_a.patch
+
+.PHONY: slice-eco slice-eco-synth slice-eco-gds
+
+slice-eco:       $(SLICE_ECO)/final.odb
+slice-eco-synth: $(SLICE_ECO_NETLIST)
+slice-eco-gds:   $(SLICE_ECO)/final.gds
+
+$(SYNTHDIR)/subid_slice_eco/synth.key: $(ECO_LAYOUT_PATCHES) FORCE
+	@$(MAKE) --no-print-directory eco-sources ECO_PATCHES="$(ECO_LAYOUT_PATCHES)"
+	$(call write_key,tools/synth.tcl designs/subid_slice_eco.json $(wildcard $(ECO)/rtl/*.sv) $(wildcard constraints/subid_slice/*.sdc))
+
+$(SLICE_ECO_NETLIST): $(SYNTHDIR)/subid_slice_eco/synth.key
+	@echo "synthesis: subid_slice_eco"
+	@$(SYNTH) subid_slice_eco > $(SYNTHDIR)/subid_slice_eco/synth.log 2>&1 || \
+	  (tail -n 30 $(SYNTHDIR)/subid_slice_eco/synth.log; exit 1)
+
+$(SLICE_ECO)/%: export FLOW_RESULTS := $(SLICE_ECO)
+$(SLICE_ECO)/%: export FLOW_BASE    := $(SLICE)
+$(SLICE_ECO)/%: export FLOW_SDC     := $(SLICE_SDC)
+
+# The chains are the base's, since new flip-flops are spares that already
+# stand in them.
+$(SLICE_ECO)/eco.key: $(SLICE)/final.odb FORCE
+	$(call write_key,$(SLICE)/final.odb $(ECO_LAYOUT_PATCHES) $(SLICE_FLOW) flow/subid_slice/eco.tcl)
+
+define run_eco_layout
+	@echo "layout: subid_slice_eco $(1)"
+	@$(LAYOUT) -log $(SLICE_ECO)/$(1).log flow/subid_slice/$(1).tcl > /dev/null 2>&1 || \
+	  (tail -n 30 $(SLICE_ECO)/$(1).log; exit 1)
+endef
+
+$(SLICE_ECO)/route.odb: $(SLICE_ECO)/eco.key
+	@cp $(SLICE)/chains.txt $(SLICE_ECO)/chains.txt
+	$(call run_eco_layout,eco)
+
+$(SLICE_ECO)/final.odb: $(SLICE_ECO)/route.odb flow/subid_slice/final.tcl
+	$(call run_eco_layout,final)
+
+$(SLICE_ECO)/final.def $(SLICE_ECO)/final.v $(SLICE_ECO)/final.sdc $(foreach corner,$(CORNERS),$(SLICE_ECO)/final_$(corner).spef): $(SLICE_ECO)/final.odb ;
+
+$(SLICE_ECO)/final.gds: $(SLICE_ECO)/final.def flow/common/gds.py
+	@echo "gds: subid_slice_eco"
+	@$(PYTHON) flow/common/gds.py \
+	  --def $(SLICE_ECO)/final.def \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(PLATFORM)/lef/fakeram_256x128.lef \
+	  --gds $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  --allow-empty fakeram_256x128 \
+	  --out $@ > $(SLICE_ECO)/gds.log 2>&1 || (tail -n 20 $(SLICE_ECO)/gds.log; exit 1)

@@ -1,0 +1,292 @@
+# ============================================================================
+# eco.tcl : functional ECO of the routed slice
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(FLOW_BASE)/final.odb
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+# Register instances keep their RTL names with a suffix of synthesis
+# ($_DFF_P_ and the like), and names carry the netlist's escapes, so the
+# index is keyed on the plain name before the suffix.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential]} {
+    set plain [string map {\\ ""} [$inst getName]]
+    dict set registers [lindex [split $plain \$] 0] $inst
+  }
+}
+
+proc register {name} {
+  if {![dict exists $::registers $name]} {
+    error "eco: no register $name"
+  }
+  return [dict get $::registers $name]
+}
+
+proc output_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "eco: [$inst getName]/$pin drives no net"
+  }
+  return $net
+}
+
+# The flip-flops have QN alone. Synthesis reads some registers from QN and
+# others through an inverter on QN, whose output is the register's value.
+proc register_inverted {name} {
+  return [output_net [register $name] QN]
+}
+
+proc value_nets {name} {
+  set nets {}
+  foreach iterm [[register_inverted $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+      lappend nets [output_net $inst Y]
+    }
+  }
+  return $nets
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+# Every net whose pins change loses its wires before the incremental route.
+set touched [dict create]
+set added   {}
+
+proc touch {net} {
+  dict set ::touched [$net getName] $net
+}
+
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    touch [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+# A combinational spare of the group is taken while one is left, and a new
+# cell of the same master otherwise, placed at the given instance for the
+# legalizer to move to the nearest free site. A spare leaves its tie cell
+# and tie net in place, so the base placement stays as it is.
+set spares_next [dict create]
+set taken {}
+
+proc gate {group kind master name beside} {
+  set index [expr {[dict exists $::spares_next $group,$kind] ? [dict get $::spares_next $group,$kind] : 0}]
+  set inst [$::block findInst spare_${group}_$kind$index]
+  if {$inst ne "NULL"} {
+    dict set ::spares_next $group,$kind [expr {$index + 1}]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        touch [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+    lappend ::taken [$inst getName]
+  } else {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    lassign [$beside getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend ::added $inst
+  }
+  connect $inst Y [odb::dbNet_create $::block $name]
+  return $inst
+}
+
+proc gate_output {inst} {
+  return [[$inst findITerm Y] getNet]
+}
+
+# The register's value, from its inverter, or from a new one where
+# synthesis reads it from QN alone
+proc register_value {group name label} {
+  set nets [value_nets $name]
+  if {[llength $nets]} {
+    return [lindex $nets 0]
+  }
+  set inverter [gate $group inv INVx1_ASAP7_75t_R $label [register $name]]
+  connect $inverter A [register_inverted $name]
+  return [gate_output $inverter]
+}
+
+# The loads of a register move to the output of a new gate, those of its
+# value to the gate's output and those of QN to an inverter of it. The gate
+# that feeds the register's own D pin keeps the old value, and so do the
+# scan inputs on QN.
+proc move_loads {group name label go} {
+  set register [register $name]
+  set hold [[[$register findITerm D] getNet] getFirstOutput]
+  if {$hold eq "NULL"} {
+    error "eco: register $name has no driven D"
+  }
+  set hold [$hold getInst]
+
+  set value_loads {}
+  foreach net [value_nets $name] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $hold} {
+        lappend value_loads $iterm
+      }
+    }
+  }
+  set inverted_loads {}
+  foreach iterm [[register_inverted $name] getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || $inst eq $hold || [string match INV* [$master getName]]} {
+      continue
+    }
+    if {[$master isSequential] && [[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    lappend inverted_loads $iterm
+  }
+  if {[llength $value_loads] + [llength $inverted_loads] == 0} {
+    error "eco: register $name has no load to move"
+  }
+
+  foreach iterm $value_loads {
+    connect [$iterm getInst] [[$iterm getMTerm] getName] [gate_output $go]
+  }
+  if {[llength $inverted_loads]} {
+    set inverse [gate $group inv INVx1_ASAP7_75t_R ${label}_inverse $go]
+    connect $inverse A [gate_output $go]
+    foreach iterm $inverted_loads {
+      connect [$iterm getInst] [[$iterm getMTerm] getName] [gate_output $inverse]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Start of the incremental route
+# ----------------------------------------------------------------------------
+# The global router follows every edit from here on. Fill comes out so that
+# new cells find free sites.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+remove_fillers
+
+# ----------------------------------------------------------------------------
+# ECO A: strict interfaces
+# ----------------------------------------------------------------------------
+# For each slot, stop = strict & (step == digest). The stop masks the two
+# fallback enables where the miss decision reads them, and raises bit 0 of
+# the reason where the result reads it, so that an unknown subscriber at a
+# strict stop leaves with the strict reason.
+set engines [lsort -unique [lmap name [dict keys $registers] {
+  expr {[regexp {^g_engine\[([0-9]+)\]\.u_engine\.slot_step\[} $name -> engine] ? $engine : [continue]}
+}]]
+if {[llength $engines] == 0} {
+  error "eco: no engine found"
+}
+
+foreach engine $engines {
+  set group  engine$engine
+  set prefix "g_engine\[$engine\].u_engine"
+  for {set slot 0} {[dict exists $registers "$prefix.slot_step\[$slot\]\[0\]"]} {incr slot} {
+    set slot_prefix "$prefix.g_slot\[$slot\].u_slot"
+    set label       eco_a_engine${engine}_slot$slot
+    set strict      [register $slot_prefix.strict]
+
+    set stop [gate $group and3 AND3x1_ASAP7_75t_R ${label}_stop $strict]
+    connect $stop A [register_value $group $slot_prefix.strict ${label}_strict]
+    connect $stop B [register_value $group "$prefix.slot_step\[$slot\]\[0\]" ${label}_step]
+    connect $stop C [register_inverted "$prefix.slot_step\[$slot\]\[1\]"]
+
+    foreach enable {mac_vlans_enable vlans_enable} {
+      set name $slot_prefix.$enable
+      set go [gate $group nor NOR2x1_ASAP7_75t_R ${label}_${enable}_go [register $name]]
+      move_loads $group $name ${label}_${enable}_go $go
+      connect $go A [register_inverted $name]
+      connect $go B [gate_output $stop]
+    }
+
+    set name   "$prefix.slot_reason\[$slot\]\[0\]"
+    set value  [register_value $group $name ${label}_reason_value]
+    set reason [gate $group ao AO22x1_ASAP7_75t_R ${label}_reason [register $name]]
+    move_loads $group $name ${label}_reason $reason
+    connect $reason A1 [register_value $group "$prefix.slot_reason\[$slot\]\[1\]" ${label}_reason1]
+    connect $reason A2 [gate_output $stop]
+    connect $reason B1 $value
+    connect $reason B2 $value
+  }
+}
+
+# ----------------------------------------------------------------------------
+# ECO B: generation bit
+# ----------------------------------------------------------------------------
+# The bank's generation register and each way's extra match term join here
+# once the bank-only patch of ECO B is part of the revision.
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Every cell of the base is locked around the legalizer, so only the new
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Only the touched nets lose their wires. The global route keeps every
+# other net's guides and routes these again.
+set unrouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+global_route -end_incremental
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer    M6 \
+  -output_drc           $results/eco.drc.rpt \
+  -verbose              1
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+filler_placement {
+  FILLER_ASAP7_75t_R   FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL  FILLERxp5_ASAP7_75t_SL
+}
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+set handle [open $results/eco.figures w]
+puts $handle "spares_taken   [llength $taken]"
+puts $handle "cells_added    [llength $added]"
+puts $handle "nets_touched   [dict size $touched]"
+puts $handle "nets_rerouted  $unrouted"
+close $handle
+puts "eco: [llength $taken] spares taken, [llength $added] cells added, [dict size $touched] nets touched"
+save_stage $results route
