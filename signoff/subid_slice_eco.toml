@@ -4,14 +4,27 @@
 
 include = "signoff/subid_slice.limits.toml"
 # The ECO revision's RTL and testbench are the patched copy that make
-# eco-sources writes. The [frozen] table is left out until the layout ECO
-# script exists, and [files] names the base's layout until then.
+# eco-sources writes, and its layout is the ECO script's edit of the base's
+# routed slice (make slice-eco slice-eco-gds). files.synth is the ECO RTL's
+# own synthesis, to which the ECO layout is proven equal.
 design  = "designs/subid_slice_eco.json"
 
 [files]
-synth = "build/synth/subid_slice/synth.v"
-def   = "build/subid_slice/final.def"
-gds   = "build/subid_slice/final.gds"
+synth = "build/synth/subid_slice_eco/synth.v"
+def   = "build/subid_slice_eco/final.def"
+gds   = "build/subid_slice_eco/final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen against the base
+# ----------------------------------------------------------------------------
+# The netlist and logic change by design, and only the ECO's own cells and
+# the spares that it takes may differ in placement. Fill is taken out for
+# the new cells and placed again, so fill cells are not held.
+[frozen]
+start  = "build/subid_slice/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco_*", "FILLER*"]
+reason = "eco_* are the ECO's new cells, placed on free sites with every base cell locked; fill is removed before they are placed and put back after routing"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -101,7 +101,7 @@ proc gate {group kind master name beside} {
     $inst setPlacementStatus PLACED
     lappend ::added $inst
   }
-  connect $inst Y [odb::dbNet_create $::block $name]
+  connect $inst Y [odb::dbNet_create $::block ${name}_output]
   return $inst
 }
 
