@@ -74,18 +74,33 @@ proc connect {inst pin net} {
   touch $net
 }
 
-# A combinational spare of the group is taken while one is left, and a new
-# cell of the same master otherwise, placed at the given instance for the
-# legalizer to move to the nearest free site. A spare leaves its tie cell
-# and tie net in place, so the base placement stays as it is.
-set spares_next [dict create]
+# A combinational spare of the group is taken where one is left within
+# spare_reach of the given instance, and a new cell of the same master
+# otherwise, placed at that instance for the legalizer to move to the
+# nearest free site. The reach keeps x1 gates off long wires: spares across
+# the engine put 17 to 23 fF on each gate of the strict stop and cost
+# 600 ps of setup. A spare leaves its tie cell and tie net in place, so the
+# base placement stays as it is.
+set spare_reach [expr {12 * [$block getDbUnitsPerMicron]}]
 set taken {}
 
+proc near_spare {group kind beside} {
+  lassign [$beside getLocation] x y
+  for {set index 0} {[set spare [$::block findInst spare_${group}_$kind$index]] ne "NULL"} {incr index} {
+    if {[lsearch -exact $::taken [$spare getName]] >= 0} {
+      continue
+    }
+    lassign [$spare getLocation] spare_x spare_y
+    if {abs($spare_x - $x) + abs($spare_y - $y) <= $::spare_reach} {
+      return $spare
+    }
+  }
+  return "NULL"
+}
+
 proc gate {group kind master name beside} {
-  set index [expr {[dict exists $::spares_next $group,$kind] ? [dict get $::spares_next $group,$kind] : 0}]
-  set inst [$::block findInst spare_${group}_$kind$index]
+  set inst [near_spare $group $kind $beside]
   if {$inst ne "NULL"} {
-    dict set ::spares_next $group,$kind [expr {$index + 1}]
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
