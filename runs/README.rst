@@ -71,6 +71,8 @@ tree with the global route at the start of the route stage.
    13   top clock tree, taps raised to the      clock tree,  -203          -57.5       -142      141,863       ..       17,922
         latest gated tap                        global
                                                 route
+   15   slice ECO A on run 13's routed          detailed     -84.0         -7.41       +5.4      ..            0        4,263
+        slice: 73 new cells, base locked        route
    ===  ======================================  ===========  ============  ==========  ========  ============  =======  ==============
 
 2 Records
@@ -103,3 +105,5 @@ tree with the global route at the start of the route stage.
 * ``13_crossbar_halves.rst``: the crossbars as two halves in lanes of the
   bands and table writes on a configuration bus, judged at placement and
   after the clock tree; the slice with its bank hash stage.
+* ``15_eco_layout.rst``: the layout ECO of the slice for ECO A, its
+  proof through the ECO synthesis, counts and sign-off figures.
