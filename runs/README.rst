@@ -83,6 +83,8 @@ global route of each trial.
         pins, repeaters every 40 um (not kept)  route
    15   slice trial: as above, tap registers    detailed     -135          -3.39       +2.7      242           87       4,316
         left to the placer (not kept)           route
+   16   slice ECO A on run 13's routed          detailed     -84.0         -7.41       +5.4      ..            0        4,263
+        slice: 73 new cells, base locked        route
    ===  ======================================  ===========  ============  ==========  ========  ============  =======  ==============
 
 2 Records
@@ -122,3 +124,5 @@ global route of each trial.
 * ``15_slice_timing.rst``: why the slice's tap registers miss setup and
   slew, and two placements of its port registers that closed timing after
   the tree but left the route over M6 crowded; run 13's flow stands.
+* ``16_eco_layout.rst``: the layout ECO of the slice for ECO A, its
+  proof through the ECO synthesis, counts and sign-off figures.
