@@ -27,19 +27,17 @@ global_route \
 write_congestion $results route {M2 M3 M4 M5 M6 M7}
 
 # Detailed routing of a die that still overflows ends with violations by
-# the hundred thousand, and its later passes only trade one for another. Such
-# a die is routed with two passes, for a database to measure and to hand
-# over as it stands; up to a tenth of a percent of the gcells over gets the
-# router's full schedule.
+# the hundred thousand, and its later passes only trade one for another. The
+# top without overflow did the same along the spine (run 14: 163,872
+# violations after the first optimization pass, 1,775,242 after the second),
+# so every top route stops after two passes, for a database to measure and
+# to hand over as it stands, until the spine's demand is cut.
 set handle [open $results/route.congestion]
 regexp {all\s+overflow\s+(\d+) tracks\s+gcells over\s+([0-9.]+)%} [read $handle] -> overflow share
 close $handle
 save_stage $results route_global
-set route_passes {}
-if {$share > 0.1} {
-  puts "route: $overflow tracks over in $share% of the gcells; detailed routing with two passes"
-  set route_passes {-droute_end_iter 2}
-}
+puts "route: $overflow tracks over in $share% of the gcells; detailed routing with two passes"
+set route_passes {-droute_end_iter 2}
 
 # ----------------------------------------------------------------------------
 # Repair on global routes
