@@ -30,14 +30,15 @@ write_congestion $results route {M2 M3 M4 M5 M6 M7}
 # the hundred thousand, and its later passes only trade one for another. The
 # top without overflow did the same along the spine (run 14: 163,872
 # violations after the first optimization pass, 1,775,242 after the second),
-# so every top route stops after two passes, for a database to measure and
-# to hand over as it stands, until the spine's demand is cut.
+# so every top route stops after the first optimization pass, which left the
+# fewest, for a database to measure and to hand over as it stands, until the
+# spine's demand is cut.
 set handle [open $results/route.congestion]
 regexp {all\s+overflow\s+(\d+) tracks\s+gcells over\s+([0-9.]+)%} [read $handle] -> overflow share
 close $handle
 save_stage $results route_global
-puts "route: $overflow tracks over in $share% of the gcells; detailed routing with two passes"
-set route_passes {-droute_end_iter 2}
+puts "route: $overflow tracks over in $share% of the gcells; detailed routing up to the first optimization pass"
+set route_passes {-droute_end_iter 1}
 
 # ----------------------------------------------------------------------------
 # Repair on global routes
