@@ -16,103 +16,108 @@ crossbars, the result chains and merge, the buckets and the ring node.
 ## Status
 
 The block is not signed off. Both levels run from RTL through the clock
-tree, global and detailed routing, extraction and the GDS merge. Run 13
-(commit 23395b0) changed the top's plan once more, after the design review
-findings Q1 to Q6: table writes reach the banks on a 19-wire configuration
-bus, and each crossbar is split by data bit into a north half and a south
-half, each in a lane of its own band, so that the channels carry no
-crossbar. The top's first global route after placement now overflows 0.24%
-of its gcells and none at the spine (2.57% in run 12), and its setup at
-placement reads -22 ps. The clock tree is now the top's barrier: its
-balancing raised every tap, the slices' too, to the latest gated tap (about
-820 ps), hold repair then added 13,284 buffers into the channels, and the
-global route after the tree overflows 8.1% of gcells, so run 13's top was
-not detailed-routed. The slice routes with no router
-violation. Its bank hash got a register stage of its own, and its setup in
-the flow's final report moved from -126 to -53 ps, now on the descriptor tap
-registers' wires. Every miss stands in `signoff/pending` with its figure.
+tree, global and detailed routing, extraction and the GDS merge, and the
+figures below come from the build of commit 656c760 unless a row names
+another run.
 
-The top's whole sign-off run in both modes was made on run 11's layout
-(commit 042c13e, the first pass), and the slice's on run 12's slice. Run 13
-was judged by the flow's own reports. Figures below name their run.
+Run 14 found why the top's clock tree filled the channels: the units'
+exclusive fences kept every tree buffer out, so leaves stood up to 60 um
+from their registers. The tree stage now takes the fences off and builds
+the clock gates' trees before the root's. Hold repair after the tree fell
+from 13,284 to about 4,400 buffers, the top's registers arrive within 35 ps
+of each other (650 to 685 ps at SS), and the global route after the tree
+overflows 0.03% of gcells, none at the spine (8.1% in run 13). The
+detailed route does not converge yet: it leaves about 167,000 violations,
+half of them within 10 um of the spine on M7, M6 and V6, on the crossbar
+nets' repeaters where the spine meets the channels (runs/14). Until that
+demand is cut, the top's route stops after its first optimization pass,
+and every top figure after routing is that of a dirty route.
+
+The design review findings Q1, Q3, Q4 and Q5 are built: key bits 9 to 0
+left the request ports (556 wires cross the spine in a lane, 608 before),
+a GENERATION write is stored for read-back and sent to the banks as
+configuration command 1, and the table-write stream takes the core reset
+alone. ECO B is therefore a change of the slice's bank alone. The layout
+ECO stage for ECO A (`make slice-eco`, runs/16) adds 73 cells and moves
+none, routes clean and is proven equal to the patched RTL on run 13's
+slice. The slice routes with no router violation and misses setup by
+50 ps in the flow's final report, on its descriptor tap registers' wires
+(runs/15 records two placements that did not help). Every miss stands in
+`signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| core clock at SS, routed, 5% OCV, 21 ps | 709 ps | slice -53 ps in the flow's final report (run 13), -106 ps at sign-off (run 12); top -22 ps at placement and -203 ps after the tree (run 13), -470 ps routed (run 12) | 12, 13 | open |
-| hold at FF, routed | 0 ps | slice met; top -142 ps after the tree (run 13), -366 ps routed (run 12) | 12, 13 | slice met, top open |
-| ring clock | 4 ns | met at placement (ideal clocks) | 03 | not judged routed |
+| core clock at SS, routed, 5% OCV, 21 ps | 709 ps | slice -50 ps in the flow's final report; top -87 ps after the tree, -205 ps on core_clk and -400 ps on the reset input's max-delay path on the dirty route | 656c760 | open |
+| hold at FF, routed | 0 ps | slice +9 ps; top +3 ps on the dirty route | 656c760 | slice met, top open |
+| ring clock | 4 ns | met on the dirty route | 656c760 | not judged by sign-off |
 | descriptor, result, punt, ring port budgets | 461, 320, 285, 2,000 ps | in the SDC; `signoff --early` passes | CI | constrained |
 | throughput, four lookups a chain | 1000 per 1,000 cycles | 1000 (window A), 1000 without option 82 (window B) | bench `test=workload` | met |
 | lookup round trip without contention | at most 10 cycles | 9 cycles | bench `test=latency` | met |
-| mutants caught | sign-off's bars | both levels pass | 11, 12, CI | met |
-| line and branch coverage | 90% each | top 99.3% / 99.1%, slice 100% / 100% | 08, CI | met |
+| mutants caught | sign-off's bars | both levels pass (run 12 sources) | 11, 12 | not rerun on the Q1 to Q5 sources |
+| line and branch coverage | 90% each | top 99.3% / 99.1%, slice 100% / 100% (run 08 sources) | 08 | not rerun on the Q1 to Q5 sources |
 | usable table capacity | stated by the model | 14,905 of 16,384 entries, p = 0.99; one bank filled to 1,863 of 2,048 places and every entry found | `make fill-test`, `make fill-bank` | stated |
-| SLVT share | at most 35% per level | slice 11.8%, top 24.7% routed | 12 | met |
-| slice utilization | 56% | 56.9% placed, 58.3% routed (sized at 56%) | 12 | met |
-| die area | slice 26,822 um2, top 277,000 um2 | slice 157.68 x 170.10 um (26,821 um2); top 328.21 x 843.48 um (276,840 um2) | 13 | met |
+| SLVT share | at most 35% per level | slice 11.1%, top 16.8% | 656c760 | met |
+| die area | slice 26,822 um2, top 277,000 um2 | slice 157.25 x 170.10 um (26,748 um2); top 327.35 x 838.62 um (274,520 um2) | 656c760 | met |
 | channels and spine | at most 12 um | 11.964 and 11.976 um | 12, `make check` | met |
-| routing congestion | no overflow | slice 0 router violations; top 0.24% of gcells over after placement, none at the spine (2.57% in run 12), 8.1% after the tree (6.5% in run 12) | 12, 13 | slice met, top open |
-| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 | 12 | slice met |
-| static IR drop | 1.5% per level, 2.5 mW per SRAM | slice passes; the top's check stops on the sign-off extraction of the dirty top (feed points now where the chip's M8 straps cross its M7 straps) | 11, 12 | slice met, top open |
-| DRC and LVS | no class beyond a stock block's | slice passes both; top fails both (dirty route) | 11, 12 | slice met, top open |
-| equivalence to the RTL | proven | slice synthesized and routed, top synthesized: equivalent (run 12); the slice with the bank hash stage alone, before the crossbar change: equivalent; routed top: no answer (run 12, gate copies of the tree stage) | `make equivalence` | top open |
-| scan shift | every chain | 4 slice chains, 34 top chains pass on the routed netlists | `make scan-shift` | met |
+| routing congestion | no overflow | slice 0 router violations; top 0.00% of gcells over after placement, 0.03% after the tree, none at the spine; top detailed route 166,895 violations | 656c760 | slice met, top open |
+| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 | 656c760 | slice met |
+| static IR drop | 1.5% per level, 2.5 mW per SRAM | slice passes (run 12); top not judged on a clean route | 12 | slice met, top open |
+| DRC and LVS | no class beyond a stock block's | slice passes both (run 12); top not judged on a clean route | 12 | slice met, top open |
+| equivalence to the RTL | proven | slice and top synthesized, slice routed: equivalent (run 12 sources); ECO A layout equal to the patched RTL (runs/16); routed top: no answer (run 12) | `make equivalence` | top open |
+| scan shift | every chain | 4 slice chains, 34 top chains pass (run 13 netlists) | `make scan-shift` | met on run 13 |
 | control outputs after reset, four states | never unknown | none unknown at either level | `make fourstate` | met |
-| cells, slice / top | plan 38,000 / 35,000 | 24,110 routed slice (run 13); top 86,556 after the tree (run 13) | 13 | slice below plan with ENGINES_PER_SLICE = 3 |
+| cells, slice / top | plan 38,000 / 35,000 | 23,855 routed slice; top 69,116 after the tree, 80,422 on the dirty route | 656c760 | slice below plan with ENGINES_PER_SLICE = 3 |
+| ECO budget | 150 cells added, 1% moved | ECO A: 73 added, 0 moved (run 13's slice); ECO B not laid out | 16 | open |
 
 Closed: the specification and review tables, the reference model and fill
-test, the RTL at full size with three engines a slice, the testbench and its
-mutant and coverage bars at both levels, constraints for both modes,
-synthesis, floorplan, scan, placement, clock tree, routing, extraction, GDS
-and hand-off views of the slice, the spare cells for the ECOs, equivalence
-of every netlist but the routed top's to the RTL, the scan shift and
-four-state reset simulations, the top's IR feed points, the crossing clock
-bound of the clock-arrival check (709 ps of unshared clock delay, checks
-document section 3), and the integration run, whose checks of each level
-now run beside the other level's flow. The layout scripts keep to OpenROAD's
-commands, with the router's own per-net layer command behind a hook in
-`tools/`.
+test, the RTL at full size with three engines a slice, the review findings
+Q1 and Q3 to Q6, the testbench and its mutant and coverage bars at both
+levels (on earlier sources), constraints for both modes, synthesis,
+floorplan, scan, placement, the clock trees of both levels, routing,
+extraction, GDS and hand-off views of the slice, the spare cells, the ECO
+revision's specification, model switch, patches and bench runs, the
+layout ECO stage for ECO A, equivalence of every netlist but the routed
+top's to the RTL, the scan shift and four-state reset simulations, the
+top's IR feed points, the crossing clock bound of the clock-arrival check
+(709 ps of unshared clock delay, checks document section 3), and the
+integration run, whose checks of each level run beside the other level's
+flow. The layout scripts keep to OpenROAD's commands, with the router's
+own per-net layer command behind a hook in `tools/`.
 
 Open, each with its figure in `signoff/pending`:
 
-* the top's clock tree and hold repair (run 13): every tap is raised to the
-  latest gated tap, 13,284 hold buffers fill the channels, and the global
-  route after the tree overflows 8.1% of gcells;
-* review findings Q1 (key bits 9 to 0 on the ports), Q3 (the base's
-  GENERATION write over the configuration bus), Q5 (a ring reset during a
-  table write's stream) and the timing of Q2 and Q4 (design review);
-* the top's timing and hold, and every sign-off check that reads the top's
-  extraction (a `tool:` row from run 11's dirty route, to be tried again on
-  a clean one);
-* the slice's setup (-53 ps in run 13's flow report) and slew on the
-  descriptor tap registers' wires;
-* the routed top's proof of equivalence (no answer on run 12; run 13's tree
-  makes no clock-gate copies, which was its cause, but it was not proved);
-* flat timing and clock arrival across both levels (run 12), and the top's
-  LVS, DRC, power and IR checks, which ran on run 11's layout alone;
-* the ECOs: the specification (interface specification, section 12), the
-  model's switch, the patches in `eco/`, the ECO revision's bench runs
-  `strict` and `generation` and its sign-off configurations are in place;
-  the ECO B patch does not apply to the base with the configuration bus
-  (`make eco-sources` fails on it), the ECO revision was not judged by the
-  sign-off command, and the layout ECO script and its counts
-  (`tests/eco_counts.py`) wait for the closed databases;
-* `make signoff` in one call from a clean checkout.
+* the top's detailed route (runs/14), and with it every top check that
+  reads the routed top: timing on extracted wires, IR, power, DRC, LVS,
+  the routed top's equivalence and flat timing across both levels;
+* setup of the top's descriptor inputs after the tree and of the request
+  paths to the lower slices on routed wires, and the slices' registers
+  standing about 60 ps ahead of the top's;
+* the slice's setup (-50 ps) on the descriptor tap registers' wires;
+* finding Q2 (bank responses from rows 1 and 4) is not timed on a clean
+  route;
+* the ECOs: ECO B in the layout ECO stage, both ECOs on the final base,
+  their sign-off runs, the ECO revision's mutants and coverage, the
+  hand-off views of both revisions and the integration notes;
+* mutants and coverage on the current sources;
+* `make signoff` in one call from a clean checkout, and release 1.0.
 
-The integration run takes both levels through detailed routing, about two
-hours on 15 cores in its last measured landing.
+The integration run (`make ci`) took 83 minutes at its last landing (stop
+11); the top's route now stops after its first optimization pass, which
+shortens it.
 
 ## RTL freeze
 
-The RTL freeze of commit 5d16826 was lifted for the top's replan: run 13
-changes the crossbars, the table-write path and the slice's bank hash. The
-base RTL freezes again with the last change that closure needs; findings
-Q1, Q3 and Q5 are still to come. The outlines are listed below, from run 13.
+The RTL freeze of commit 5d16826 was lifted for the top's replan. Runs 13
+and 14 changed the crossbars, the table-write path, the slice's bank hash
+and, with findings Q1, Q3 and Q5, the request ports and the GENERATION
+register. The base RTL freezes again with the last change that closure
+needs, and the ECOs are then laid out on it. The outlines are listed below,
+from the build of commit 656c760.
 
 | Level | Cells | Cell area (um2) | Macro area (um2) | Die (um) |
 |---|---|---|---|---|
-| subid_slice | 24,110 routed | 4,257 routed | 11,236 (8 SRAMs) | 157.68 x 170.10 |
-| subid_top | 63,413 placed, 86,556 after the tree | 13,204 placed | 214,571 (8 slices) | 328.21 x 843.48 |
+| subid_slice | 23,855 routed | 4,230 routed | 11,236 (8 SRAMs) | 157.25 x 170.10 |
+| subid_top | 61,916 placed, 69,116 after the tree | 12,372 placed, 13,834 after the tree | 214,571 (8 slices) | 327.35 x 838.62 |
 
 ## Documents
 
