@@ -115,7 +115,40 @@ and at the channel mouths. The vertical demand along the spine on M7 is
 therefore within about a tenth of its tracks, although the global route
 with the usual 10% margin shows no overflow there.
 
-6 What is open
+6 Rebuild on the Q1 to Q5 sources
+=================================
+
+Both levels were built again from commit 656c760, with key bits 9 to 0 off
+the request ports, the request split at bit 40, the SDC read again after
+the wires are estimated, and the top's route stopped after its first
+optimization pass (``make top-cts`` 15 minutes from synthesis, ``make
+top-gds pictures`` 9 minutes, 8 and 6 threads). The floorplan counted 136
+and 139 pins a slice at the two halves, 556 wires across the spine, and
+made the lanes 27.54 um tall, so the die is 327.35 x 838.62 um.
+
+.. table:: Top on the Q1 to Q5 sources
+
+   ===============================  ========  =========  =======  ======  ==================
+   Stage                            WNS ps    TNS ns     Hold ps  Cells   Global route or
+                                                                          router violations
+   ===============================  ========  =========  =======  ======  ==================
+   placement                        +3.9      0.0        -0.4     61,916  27 tracks, 0.00%
+   clock tree                       -87.1     -39.9      -18.1    69,116  ..
+   route, global route              ..        ..         ..       ..      257 tracks, 0.03%
+   route, detailed                  -469      -256.0     -0.5     80,422  166,895
+   final, extracted                 -400      -139.2     +3.1     80,422  ..
+   ===============================  ========  =========  =======  ======  ==================
+
+Repair at the global route added 5,880 hold buffers. The router's initial
+route left 1,363,940 violations and its first optimization pass 166,895.
+The worst extracted paths are a detour of the reset input to its
+synchronizer (-400 ps against its 709 ps bound) and bank requests from the
+north half to slices 4 to 7 (-205 ps), whose repeater stretches drive
+wires of about 120 fF with up to 980 ps of slew. After the tree the top's
+registers arrive between 650 and 685 ps at SS and the slices' registers
+(pins plus 235 ps) between 601 and 613 ps.
+
+7 What is open
 ==============
 
 * Detailed routing of the top: the M7 demand along the spine and at the
@@ -124,4 +157,5 @@ with the usual 10% margin shows no overflow there.
 * Setup at the descriptor inputs after the tree (-70 ps) and on the
   request paths to the lower slices at the global route (-526 ps).
 * The slices' registers stand about 45 ps ahead of the top's.
-* No sign-off subset was run on the run 14 databases.
+* The sign-off timing subset on the dirty route is recorded in the
+  pending rows of the top.

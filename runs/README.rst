@@ -79,6 +79,9 @@ global route of each trial.
                                                 route
    14   top detailed route, stopped after       detailed     ..            ..          ..        ..            205,457  ..
         two optimization passes                 route
+   14   top on the Q1 to Q5 sources, route      detailed     -400          -139.2      +3.1      257           166,895  14,708
+        stopped after the first pass            route,
+                                                extracted
    15   slice trial: port registers by their    detailed     -113          -10.44      +3.5      1,756         1,977    4,373
         pins, repeaters every 40 um (not kept)  route
    15   slice trial: as above, tap registers    detailed     -135          -3.39       +2.7      242           87       4,316
