@@ -276,6 +276,7 @@ subid_top      placed (scan stitched)  equivalent  23 s       1.41 GB
 
 The routed netlists have not been proven yet, since no level was routed at
 that commit.
+
 7 Scan shift
 ============
 
@@ -336,7 +337,7 @@ chain not in the netlist   ``tests/cases/scan_chains_missing.txt``,     FAIL cha
 The netlists carry no delays, so the test checks the connection, enables and
 clocking of the chains, and not their timing, which the shift mode of the
 sign-off command covers. Capture is not simulated.
-=======
+
 8 Four-state simulation after reset
 ===================================
 
