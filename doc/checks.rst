@@ -171,6 +171,17 @@ In the four-state simulator, run ``test=latency`` on that copy failed the
 assertion first at 430,563 ps, then the credit bound of slice 3's request
 merge, and ended with BENCH FAIL on its watchdog.
 
+The failure at 430,563 ps was not caused by the fault. The clean RTL fails
+the same assertion at the same time in the four-state simulator, on its
+compare of the granted slice (section 8.4), so that run did not show the
+assertion seeing the fault. The copy was made again from commit d5a4164,
+with slice 3's request valid held low at the south half's input. Run
+``test=latency`` in the four-state simulator now fails the assertion's
+compares of grants, queue counts, credits and bank request valids first at
+1,759,229 ps, then the credit bound of slice 3's request merge, and ends with
+BENCH FAIL. In the two-state simulator, where the clean RTL passes the same
+run, the copy stops on the grant compare at 1,759 ns.
+
 5 Figures on the placed and routed databases
 ============================================
 
@@ -450,6 +461,23 @@ latency      BENCH PASS   17,895, 240
 table        BENCH PASS   44,195, 4,301
 fill         BENCH PASS   89,189, 44,381
 ===========  ===========  =========================================
+
+The four-state runs no longer pass on commit d5a4164. Runs
+``test=generation``, ``test=latency`` and ``test=reset`` and
+``make fill-bank`` still print BENCH PASS, but the simulator exits with 1,
+because the top's lockstep assertion fails at ``rtl/subid_top.sv`` line 837:
+35 times in ``test=latency`` (first at 430,563 ps), 96 times in
+``test=generation``, 48 in ``test=reset`` and 40 in the bank fill. That line
+compares the two halves' granted slice whenever a bank request is valid. A
+table write's reserved cycle sets the request valid without loading the
+slice register, a payload register without reset, so until the first lookup
+to that bank both halves hold an unknown slice, and a compare of two unknown
+values fails in four states. The two-state simulator of the sign-off
+command starts every register at zero, which hides it. The compare must be
+limited to lookups (valid and not write), a change to the RTL that has not
+been made. The fault dates from the split of the crossbars into halves
+(commit 4142451), on which ``test=latency`` fails the same way at the same
+time.
 
 8.5 Assertions from an arbitrary start
 --------------------------------------
