@@ -182,6 +182,50 @@ compares of grants, queue counts, credits and bank request valids first at
 BENCH FAIL. In the two-state simulator, where the clean RTL passes the same
 run, the copy stops on the grant compare at 1,759 ns.
 
+The checks that the testbench and the RTL gained for design review findings
+Q1, Q3 and Q5 were each seen to fail once on a copy of the RTL of commit
+d5a4164, spoiled as the table below says and kept outside the repository.
+Each copy was run in the two-state simulator of the sign-off command's bench
+check, with seed 1, and in the four-state simulator. On the clean RTL of the
+same commit the runs ``test=generation``, ``test=reset`` and
+``test=latency`` end with BENCH PASS in the two-state simulator, with no
+assertion fired. The four-state runs of the clean RTL fail on the lockstep
+assertion of section 8.4 alone, so for that simulator the table gives each
+copy's own failing lines.
+
+.. table:: Bench checks on spoiled copies of the RTL
+
+   ========  ==============================  ================  ==============================================
+   Finding   Spoiled copy                    Run               Result on the copy
+   ========  ==============================  ================  ==============================================
+   Q3        a read of GENERATION[b]         ``generation``    FAIL at core cycle 9,675, register 0207 reads
+             returns 0                                         00000000, expected 00000001 (both
+                                                               simulators); 26 such reads and BENCH FAIL in
+                                                               four states
+   Q5        the register file's access      ``reset``         FAIL table write cut by a ring reset (round
+             sequence, table stream and                        0), at core cycle 34,812 in two states and
+             its counter also reset by the                     34,862 in four; in four states rounds 1 and 2
+             ring reset                                        fail as well, then BENCH FAIL
+   Q1        the engine sets key bit 9 of    ``latency``       FAIL unsent_key_zero of slice 0, engine 0, at
+             every lookup request                              1,415 ns (both simulators); in four states
+                                                               it fires 600 times, while every result is
+                                                               still right, since the bank ties the bit
+   ========  ==============================  ================  ==============================================
+
+Two further copies did not fail, and in the base design they cannot. A copy whose register file sends no bank register command for a
+GENERATION write, and a copy whose bank shifts every command, the bank
+register command included, into its table-write word, both pass
+``test=generation`` in the four-state simulator with the same 7,074
+forwards and no unknown result as the clean RTL. The base bank ignores the
+command, and a table write's nine beats shift 144 bits into the 139-bit
+write word, so a stray shift is overwritten before the write commits. Neither
+fault is seen at the ports of the base. The ECO revision's
+``test=generation``, whose banks compare the generation bit, does see the
+first. On the patched copy of that commit with the command left out, it
+fails at core cycle 5,918 on a result mismatch (reason 2 seen, 1 expected)
+in both simulators, and ends with BENCH FAIL in four states. The same run
+passes on the ECO revision's clean copy (section 9.3).
+
 5 Figures on the placed and routed databases
 ============================================
 
