@@ -609,3 +609,33 @@ must fail, and did::
      seen     tag f62f action 0 template 2 port 1 subscriber c03e8 profile 1234
    fill_bank: 1858 forwards for 1859 entries looked up
    BENCH FAIL
+
+9.3 ECO revision
+----------------
+
+The ECO revision's testbench runs are those of the base with ``test=strict``
+added, on the patched copies that ``make eco-sources`` writes. On commit
+d5a4164 all three patches applied without fuzz, and the slice's ECO
+configuration was judged with
+``signoff run signoff/subid_slice_eco.toml --only lock,design,bench``, with
+three cores. Its results are listed below.
+
+================================  ==============================================
+Item                              Result
+================================  ==============================================
+verdict                           SIGNOFF PARTIAL (only the checks named)
+design                            PASS, 14 of 14 items, 14 s
+bench                             PASS, 15 of 15 items (12 runs), 588 s
+bench runs alone                  109 s in all, over the advised 40 s
+throughput, windows A and B       1000 and 1000 descriptors per 1,000 cycles
+lookup round trip                 9 cycles
+entries of ``test=fill``          1,100
+whole run                         9 min 50 s
+================================  ==============================================
+
+Most of the bench check's time is the build, of which the conversion of the
+RTL and testbench took 200 s. Run ``test=strict`` saw 681 strict misses in
+its mixed traffic and run ``test=generation`` 989 two-lookup and 784
+three-lookup chains during its writes, and both ended with BENCH PASS. The
+top's ECO configuration was not run on this commit, and the slice's run
+judged its design and bench alone.
