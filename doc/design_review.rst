@@ -221,19 +221,28 @@ The state of each finding is listed below.
    Q3    covered      A GENERATION write sends command 1 with bank and bit, answered
                       after CFG_DEPTH cycles; the register file keeps the value for
                       read-back. ``test=generation`` writes every bank in mid-traffic,
-                      reads each value back and sees no result change (0 unknown in
-                      7,074 forwards), and ``test=ring`` checks the register's width.
+                      reads each value back and sees no result change (7,074 forwards
+                      and no unknown result in its two-state run on commit d5a4164),
+                      and ``test=ring`` checks the register's width. The run fails on
+                      a copy whose read-back is 0. A copy that sends no command passes,
+                      because the base shows it at no port, and the ECO revision's run
+                      fails on it (checks document, section 4).
    Q4    open         Already so in the RTL: request_reset_north, request_reset_south,
                       response_reset_north and response_reset_south are each one
                       register from the stretched core reset, so both halves leave
                       reset in the same cycle. The lockstep assertion now holds only
                       while all four are low. ``test=pulse`` and ``test=reset`` pass
-                      with it. The path to the north lane crosses the die in that one
-                      cycle and is not timed after the tree yet.
+                      with it in the two-state simulator. In four states its compare
+                      of the granted slice fails on the clean RTL after table writes
+                      (checks document, section 8.4). The path to the north lane
+                      crosses the die in that one cycle and is not timed after the
+                      tree yet.
    Q5    covered      The stream, its wait counter and the crossbar request take the
                       core reset alone (interface specification, section 10.2).
                       ``test=reset`` cuts three table writes by a ring reset in
-                      mid-traffic and finds each entry without a second write.
+                      mid-traffic and finds each entry without a second write. It
+                      fails on a copy whose stream takes the ring reset (checks
+                      document, section 4).
    Q6    fixed        The slice's port table lists the configuration bus and the
                       control copies (interface specification, section 2).
    ====  ===========  =====================================================================
