@@ -215,18 +215,20 @@ The state of each finding is listed below.
                       assertion at the slice's request merge checks they are zero, and
                       the split moved to bit 40, so a slice has 137 pins at the north
                       half and 138 at the south half (153 and 142 before). The 11 bench
-                      runs pass at the top. The floorplan's lanes (run 13, 29.97 um)
-                      are not rebuilt from the new split yet.
+                      runs pass at the top, and the assertion fires on a copy whose
+                      engine sets key bit 9 (checks document, section 4). The
+                      floorplan's lanes (run 13, 29.97 um) are not rebuilt from the
+                      new split yet.
    Q2    open         Not judged: the top was not timed after the tree in run 13.
    Q3    covered      A GENERATION write sends command 1 with bank and bit, answered
                       after CFG_DEPTH cycles; the register file keeps the value for
                       read-back. ``test=generation`` writes every bank in mid-traffic,
                       reads each value back and sees no result change (7,074 forwards
-                      and no unknown result in its two-state run on commit d5a4164),
-                      and ``test=ring`` checks the register's width. The run fails on
-                      a copy whose read-back is 0. A copy that sends no command passes,
-                      because the base shows it at no port, and the ECO revision's run
-                      fails on it (checks document, section 4).
+                      and no unknown result in its two-state run with seed 1 on commit
+                      d5a4164), and ``test=ring`` checks the register's width. The run
+                      fails on a copy whose read-back is 0. A copy that sends no
+                      command passes, because the base shows it at no port, and the
+                      ECO revision's run fails on it (checks document, section 4).
    Q4    open         Already so in the RTL: request_reset_north, request_reset_south,
                       response_reset_north and response_reset_south are each one
                       register from the stretched core reset, so both halves leave
