@@ -171,6 +171,61 @@ In the four-state simulator, run ``test=latency`` on that copy failed the
 assertion first at 430,563 ps, then the credit bound of slice 3's request
 merge, and ended with BENCH FAIL on its watchdog.
 
+The failure at 430,563 ps was not caused by the fault. The clean RTL fails
+the same assertion at the same time in the four-state simulator, on its
+compare of the granted slice (section 8.4), so that run did not show the
+assertion seeing the fault. The copy was made again from commit d5a4164,
+with slice 3's request valid held low at the south half's input. Run
+``test=latency`` in the four-state simulator now fails the assertion's
+compares of grants, queue counts, credits and bank request valids first at
+1,759,229 ps, then the credit bound of slice 3's request merge, and ends with
+BENCH FAIL. In the two-state simulator, where the clean RTL passes the same
+run, the copy stops on the grant compare at 1,759 ns.
+
+The checks that the testbench and the RTL gained for design review findings
+Q1, Q3 and Q5 were each seen to fail once on a copy of the RTL of commit
+d5a4164, spoiled as the table below says and kept outside the repository.
+Each copy was run in the two-state simulator of the sign-off command's bench
+check, with seed 1, and in the four-state simulator. On the clean RTL of the
+same commit the runs ``test=generation``, ``test=reset`` and
+``test=latency`` end with BENCH PASS in the two-state simulator, with no
+assertion fired. The four-state runs of the clean RTL fail on the lockstep
+assertion of section 8.4 alone, so for that simulator the table gives each
+copy's own failing lines.
+
+.. table:: Bench checks on spoiled copies of the RTL
+
+   ========  ==============================  ================  ==============================================
+   Finding   Spoiled copy                    Run               Result on the copy
+   ========  ==============================  ================  ==============================================
+   Q3        a read of GENERATION[b]         ``generation``    FAIL at core cycle 9,675, register 0207 reads
+             returns 0                                         00000000, expected 00000001 (both
+                                                               simulators); 26 such reads and BENCH FAIL in
+                                                               four states
+   Q5        the register file's access      ``reset``         FAIL table write cut by a ring reset (round
+             sequence, table stream and                        0), at core cycle 34,812 in two states and
+             its counter also reset by the                     34,862 in four; in four states rounds 1 and 2
+             ring reset                                        fail as well, then BENCH FAIL
+   Q1        the engine sets key bit 9 of    ``latency``       FAIL unsent_key_zero of slice 0, engine 0, at
+             every lookup request                              1,415 ns (both simulators); in four states
+                                                               it fires 600 times, while every result is
+                                                               still right, since the bank ties the bit
+   ========  ==============================  ================  ==============================================
+
+Two further copies did not fail, and in the base design they cannot. A copy whose register file sends no bank register command for a
+GENERATION write, and a copy whose bank shifts every command, the bank
+register command included, into its table-write word, both pass
+``test=generation`` in the four-state simulator with the same 7,074
+forwards and no unknown result as the clean RTL. The base bank ignores the
+command, and a table write's nine beats shift 144 bits into the 139-bit
+write word, so a stray shift is overwritten before the write commits. Neither
+fault is seen at the ports of the base. The ECO revision's
+``test=generation``, whose banks compare the generation bit, does see the
+first. On the patched copy of that commit with the command left out, it
+fails at core cycle 5,918 on a result mismatch (reason 2 seen, 1 expected)
+in both simulators, and ends with BENCH FAIL in four states. The same run
+passes on the ECO revision's clean copy (section 9.3).
+
 5 Figures on the placed and routed databases
 ============================================
 
@@ -276,6 +331,7 @@ subid_top      placed (scan stitched)  equivalent  23 s       1.41 GB
 
 The routed netlists have not been proven yet, since no level was routed at
 that commit.
+
 7 Scan shift
 ============
 
@@ -336,7 +392,7 @@ chain not in the netlist   ``tests/cases/scan_chains_missing.txt``,     FAIL cha
 The netlists carry no delays, so the test checks the connection, enables and
 clocking of the chains, and not their timing, which the shift mode of the
 sign-off command covers. Capture is not simulated.
-=======
+
 8 Four-state simulation after reset
 ===================================
 
@@ -450,6 +506,23 @@ table        BENCH PASS   44,195, 4,301
 fill         BENCH PASS   89,189, 44,381
 ===========  ===========  =========================================
 
+The four-state runs no longer pass on commit d5a4164. Runs
+``test=generation``, ``test=latency`` and ``test=reset`` and
+``make fill-bank`` still print BENCH PASS, but the simulator exits with 1,
+because the top's lockstep assertion fails at ``rtl/subid_top.sv`` line 837:
+35 times in ``test=latency`` (first at 430,563 ps), 96 times in
+``test=generation``, 48 in ``test=reset`` and 40 in the bank fill. That line
+compares the two halves' granted slice whenever a bank request is valid. A
+table write's reserved cycle sets the request valid without loading the
+slice register, a payload register without reset, so until the first lookup
+to that bank both halves hold an unknown slice, and a compare of two unknown
+values fails in four states. The two-state simulator of the sign-off
+command starts every register at zero, which hides it. The compare must be
+limited to lookups (valid and not write), a change to the RTL that has not
+been made. The fault dates from the split of the crossbars into halves
+(commit 4142451), on which ``test=latency`` fails the same way at the same
+time.
+
 8.5 Assertions from an arbitrary start
 --------------------------------------
 
@@ -536,3 +609,33 @@ must fail, and did::
      seen     tag f62f action 0 template 2 port 1 subscriber c03e8 profile 1234
    fill_bank: 1858 forwards for 1859 entries looked up
    BENCH FAIL
+
+9.3 ECO revision
+----------------
+
+The ECO revision's testbench runs are those of the base with ``test=strict``
+added, on the patched copies that ``make eco-sources`` writes. On commit
+d5a4164 all three patches applied without fuzz, and the slice's ECO
+configuration was judged with
+``signoff run signoff/subid_slice_eco.toml --only lock,design,bench``, with
+three cores. Its results are listed below.
+
+================================  ==============================================
+Item                              Result
+================================  ==============================================
+verdict                           SIGNOFF PARTIAL (only the checks named)
+design                            PASS, 14 of 14 items, 14 s
+bench                             PASS, 15 of 15 items (12 runs), 588 s
+bench runs alone                  109 s in all, over the advised 40 s
+throughput, windows A and B       1000 and 1000 descriptors per 1,000 cycles
+lookup round trip                 9 cycles
+entries of ``test=fill``          1,100
+whole run                         9 min 50 s
+================================  ==============================================
+
+Most of the bench check's time is the build, of which the conversion of the
+RTL and testbench took 200 s. Run ``test=strict`` saw 681 strict misses in
+its mixed traffic and run ``test=generation`` 989 two-lookup and 784
+three-lookup chains during its writes, and both ended with BENCH PASS. The
+top's ECO configuration was not run on this commit, and the slice's run
+judged its design and bench alone.
