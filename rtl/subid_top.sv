@@ -825,7 +825,8 @@ module subid_top #(
   // The halves take equal inputs in the same cycle, so they must hold the
   // same queues and give the same grants in every cycle in which both are
   // out of reset. The slice index is a payload register without reset,
-  // compared only with its valid.
+  // compared only on a granted lookup: a table write's slot leaves it
+  // unloaded.
   always_ff @(posedge core_clk) begin
     if (!halves_reset && reset_seen) begin
       assert (grant_north == grant_south);
@@ -834,7 +835,7 @@ module subid_top #(
       assert (bank_req_valid == south_bank_req_valid);
       assert (bank_req_write == south_bank_req_write);
       for (int bank = 0; bank < BANKS; bank++) begin
-        assert (!bank_req_valid[bank] || bank_req_slice[bank] == south_bank_req_slice[bank]);
+        assert (!bank_req_valid[bank] || bank_req_write[bank] || bank_req_slice[bank] == south_bank_req_slice[bank]);
       end
       assert (north_table_write_done == table_write_done);
       assert (lookup_rsp_valid == south_lookup_rsp_valid);
