@@ -148,6 +148,10 @@ wires of about 120 fF with up to 980 ps of slew. After the tree the top's
 registers arrive between 650 and 685 ps at SS and the slices' registers
 (pins plus 235 ps) between 601 and 613 ps.
 
+Pictures: ``pictures/14_top_congestion_route.png`` (global route of the
+route stage) and ``pictures/14_top_final.png`` (the stopped route, with M7
+over almost every slice).
+
 7 What is open
 ==============
 
