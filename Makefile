@@ -494,10 +494,8 @@ eco-sources: $(ECO_PATCHES) FORCE
 # The ECO script edits a copy of the base's routed database, and the base's
 # final, GDS and view steps then run on it in build/subid_slice_eco. The ECO
 # RTL is synthesized with the base's script only to prove the result equal
-# to it. ECO_LAYOUT_PATCHES names the RTL patches that the layout carries:
-# ECO B's bank-only patch joins the list, and its gates the script, once it
-# applies to the base.
-ECO_LAYOUT_PATCHES ?= eco/eco_a.patch
+# to it. ECO_LAYOUT_PATCHES names the RTL patches that the layout carries.
+ECO_LAYOUT_PATCHES ?= eco/eco_a.patch eco/eco_b.patch
 
 .PHONY: slice-eco slice-eco-synth slice-eco-gds
 

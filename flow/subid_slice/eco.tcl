@@ -242,8 +242,114 @@ foreach engine $engines {
 # ----------------------------------------------------------------------------
 # ECO B: generation bit
 # ----------------------------------------------------------------------------
-# The bank's generation register and each way's extra match term join here
-# once the bank-only patch of ECO B is part of the revision.
+# The generation register is the compare channels' spare flip-flop nearest
+# the bank's configuration register, which is already a clock leaf and on a
+# scan chain. It loads cfg_data[3] on a bank register command whose
+# cfg_data[2:0] equals the slice's position, and core reset clears it.
+set command_data [register "u_bank.config_data\[3\]"]
+lassign [$command_data getLocation] x y
+set generation "NULL"
+set nearest    0
+foreach name [lsort [dict keys $registers spare_channel*_flop*]] {
+  set spare [dict get $registers $name]
+  lassign [$spare getLocation] spare_x spare_y
+  set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+  if {$generation eq "NULL" || $distance < $nearest} {
+    set generation $spare
+    set nearest    $distance
+  }
+}
+if {$generation eq "NULL"} {
+  error "eco: no spare flip-flop in a compare channel"
+}
+lappend taken [$generation getName]
+set generation_inverted [output_net $generation QN]
+
+# The x1 flip-flop drove 28 fF of wire to both channels and missed setup by
+# 240 ps, so an x6 inverter at its side drives the register's value to
+# every load.
+set generation_value [gate bank inv INVx6_ASAP7_75t_R eco_b_generation_value $generation]
+connect $generation_value A $generation_inverted
+
+# Reset is taken behind the port's buffers, where it still has the port's
+# polarity. The repair tree after them mixes inverters.
+set reset [[$block findBTerm rst_n] getNet]
+while {true} {
+  set loads [lmap iterm [$reset getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    break
+  }
+  set reset [output_net [[lindex $loads 0] getInst] Y]
+}
+
+# Bank register command for this position
+set label eco_b_generation
+set same {}
+foreach bit {0 1 2} {
+  set name "u_bank.config_data\[$bit\]"
+  set same_bit [gate bank xnor XNOR2x1_ASAP7_75t_R ${label}_position$bit [register $name]]
+  connect $same_bit A [register_inverted $name]
+  connect $same_bit B [register_inverted "position\[$bit\]"]
+  lappend same [gate_output $same_bit]
+}
+set addressed [gate bank and3 AND3x1_ASAP7_75t_R ${label}_addressed $command_data]
+foreach pin {A B C} net $same {
+  connect $addressed $pin $net
+}
+set load [gate bank and4 AND4x1_ASAP7_75t_R ${label}_load $command_data]
+connect $load A [gate_output $addressed]
+connect $load B [register_value bank u_bank.config_valid ${label}_valid]
+connect $load C [register_value bank "u_bank.config_command\[0\]" ${label}_command0]
+connect $load D [register_inverted "u_bank.config_command\[1\]"]
+set keep [gate bank inv INVx1_ASAP7_75t_R ${label}_keep $command_data]
+connect $keep A [gate_output $load]
+
+# The select stands by the configuration register with the rest of the
+# load logic, and one x4 gate drives the wire to the flip-flop: x1 gates
+# there drove 22 fF each and missed setup by 114 ps.
+set select [gate bank ao AO22x1_ASAP7_75t_R ${label}_select $command_data]
+connect $select A1 [gate_output $load]
+connect $select A2 [register_value bank "u_bank.config_data\[3\]" ${label}_data3]
+connect $select B1 [gate_output $keep]
+connect $select B2 [gate_output $generation_value]
+set next [gate bank and2 AND2x4_ASAP7_75t_R ${label}_next $command_data]
+connect $next A [gate_output $select]
+connect $next B $reset
+connect $generation D [gate_output $next]
+
+# Each way's match also needs entry bit 0 equal to the generation. The
+# compare word holds a constant 1 against the entry's valid bit (127), so
+# the loads of the valid register move to valid & (spare == generation),
+# which changes the match alone.
+set entry_width 128
+set channels [lsort -unique [lmap name [dict keys $registers] {
+  expr {[regexp {^u_bank\.u_channel([0-9]+)\.entry\[} $name -> channel] ? $channel : [continue]}
+}]]
+if {[llength $channels] == 0} {
+  error "eco: no compare channel found"
+}
+
+foreach channel $channels {
+  set group  channel$channel
+  set prefix u_bank.u_channel$channel
+  for {set way 0} {[dict exists $registers "$prefix.entry\[[expr {$way * $entry_width}]\]"]} {incr way} {
+    set label eco_b_channel${channel}_way$way
+    set spare "$prefix.entry\[[expr {$way * $entry_width}]\]"
+    set valid "$prefix.entry\[[expr {($way + 1) * $entry_width - 1}]\]"
+
+    # The spare and valid bits stand up to 80 um apart along the SRAM pins.
+    # The gates stand by the valid bit, on the late path, and the spare bit's
+    # QN, which is early, takes the long wire.
+    set differs [gate $group xnor XNOR2x1_ASAP7_75t_R ${label}_differs [register $valid]]
+    connect $differs A [register_inverted $spare]
+    connect $differs B [gate_output $generation_value]
+
+    set go [gate $group nor NOR2x1_ASAP7_75t_R ${label}_valid [register $valid]]
+    move_loads $group $valid ${label}_valid $go
+    connect $go A [register_inverted $valid]
+    connect $go B [gate_output $differs]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Placement
