@@ -136,10 +136,34 @@ proc register_value {group name label} {
   return [gate_output $inverter]
 }
 
+# A scan input, or a buffer that feeds scan inputs alone, such as the hold
+# buffers on a chain
+proc scan_input {iterm} {
+  set inst   [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential]} {
+    return [expr {[[$iterm getMTerm] getName] eq "SI"}]
+  }
+  if {![string match BUF* [$master getName]]} {
+    return 0
+  }
+  set loads 0
+  foreach load [[output_net $inst Y] getITerms] {
+    if {[$load isInputSignal]} {
+      if {![scan_input $load]} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
 # The loads of a register move to the output of a new gate, those of its
 # value to the gate's output and those of QN to an inverter of it. The gate
 # that feeds the register's own D pin keeps the old value, and so do the
-# scan inputs on QN.
+# scan inputs. Moving the hold buffers between a register and the next scan
+# input put the new gates on three of the four chains.
 proc move_loads {group name label go} {
   set register [register $name]
   set hold [[[$register findITerm D] getNet] getFirstOutput]
@@ -151,7 +175,7 @@ proc move_loads {group name label go} {
   set value_loads {}
   foreach net [value_nets $name] {
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] ne $hold} {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $hold && ![scan_input $iterm]} {
         lappend value_loads $iterm
       }
     }
@@ -160,10 +184,7 @@ proc move_loads {group name label go} {
   foreach iterm [[register_inverted $name] getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {![$iterm isInputSignal] || $inst eq $hold || [string match INV* [$master getName]]} {
-      continue
-    }
-    if {[$master isSequential] && [[$iterm getMTerm] getName] eq "SI"} {
+    if {![$iterm isInputSignal] || $inst eq $hold || [string match INV* [$master getName]] || [scan_input $iterm]} {
       continue
     }
     lappend inverted_loads $iterm
