@@ -338,6 +338,15 @@ $(SCAN)/subid_slice/result: $(call scan_netlist,subid_slice) $(SLICE)/chains.txt
 $(SCAN)/subid_top/result: $(call scan_netlist,subid_top) $(call scan_netlist,subid_slice) $(TOP)/chains.txt FORCE
 	$(call run_scan_shift,subid_top,$(call scan_netlist,subid_top) $(call scan_netlist,subid_slice),$(TOP)/chains.txt,$(@D))
 
+# The ECO revision's slice keeps the base's chains, with the generation
+# register on one of them as a spare flip-flop.
+.PHONY: scan-shift-eco
+
+scan-shift-eco: $(SCAN)/subid_slice_eco/result
+
+$(SCAN)/subid_slice_eco/result: $(SLICE_ECO)/final.v $(SLICE_ECO)/chains.txt FORCE
+	$(call run_scan_shift,subid_slice,$(SLICE_ECO)/final.v,$(SLICE_ECO)/chains.txt,$(@D))
+
 # A copy of the slice's netlist with one chain broken must fail.
 scan-shift-bad: $(call scan_netlist,subid_slice) $(SLICE)/chains.txt
 	@mkdir -p $(SCAN)/bad
