@@ -125,7 +125,7 @@ def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
-def write_job(path, level, libraries, clocks, scan_chains, threads, wall):
+def write_job(path, level, libraries, clocks, scan_chains, threads, wall, reset, reset_cycles):
     lines = [
         "input_paths:",
         "  - ['in/reference.v', 'in/reference.v.boxes']",
@@ -154,6 +154,11 @@ def write_job(path, level, libraries, clocks, scan_chains, threads, wall):
     # scan outputs, which the RTL ties low, are compared on neither side.
     if scan_chains:
         lines.append("constants: {scan_en: 0}")
+    # Both sides start from the named reset, held for the given ticks.
+    if reset:
+        name, value = reset.split("=")
+        lines.append(f"reset: {{{name}: {value}}}")
+        lines.append(f"reset_cycles: {reset_cycles}")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -172,6 +177,8 @@ def main():
                         help="a netlist proven equal to the RTL, compared in place of the RTL's reference")
     parser.add_argument("--block-lib", default="")
     parser.add_argument("--scan-chains", action="store_true")
+    parser.add_argument("--reset", default="", help="a reset as NAME=VALUE, from which both sides start")
+    parser.add_argument("--reset-cycles", type=int, default=2)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600)
     arguments = parser.parse_args()
@@ -203,7 +210,7 @@ def main():
             stop(f"no golden netlist {arguments.golden_netlist}")
         copy_netlist(arguments.golden_netlist, os.path.join(inputs, "reference.v"), arguments.scan_chains)
     write_job(os.path.join(work, "job.yaml"), arguments.level, libraries, clocks, arguments.scan_chains,
-              arguments.threads, arguments.wall)
+              arguments.threads, arguments.wall, arguments.reset, arguments.reset_cycles)
     log.close()
 
     start = time.monotonic()
@@ -221,6 +228,8 @@ def main():
         notes.append(f"{physical} physical-only cells dropped")
     if arguments.scan_chains:
         notes.append("scan_en held low, scan_out off")
+    if arguments.reset:
+        notes.append(f"from {arguments.reset} for {arguments.reset_cycles} cycles")
     if notes:
         summary += " (" + "; ".join(notes) + ")"
     print(summary)

@@ -65,13 +65,16 @@ equivalence-bad: $(SLICE_LAYOUT_NETLIST)
 # The ECO RTL's own synthesis is proven equal to the patched RTL, and the
 # ECO layout's netlist equal to that synthesis. The layout's gates come from
 # the base's synthesis, whose hints do not fit the patched RTL, and the
-# direct proof had no answer after 444 s.
+# direct proof had no answer after 444 s. The layout's step starts both
+# netlists from rst_n low: from any power-up state it found no relation
+# between the registers and ended without an answer in about 60 s.
 .PHONY: equivalence-eco equivalence-eco-bad
 
 equivalence-eco: $(EQUIVALENCE)/subid_slice_eco/synth.pass $(EQUIVALENCE)/subid_slice_eco/layout.pass
 	@cat $^
 
 ECO_EQCHECK := $(EQCHECK) --level subid_slice --design designs/subid_slice_eco.json --stages $(SYNTHDIR)/subid_slice_eco/stages
+ECO_RESET   := --reset rst_n=0 --reset-cycles 2
 
 $(EQUIVALENCE)/subid_slice_eco/synth.pass: $(SLICE_ECO_NETLIST) $(EQCHECK_INPUTS) designs/subid_slice_eco.json
 	@echo "equivalence: subid_slice_eco synth"
@@ -80,10 +83,10 @@ $(EQUIVALENCE)/subid_slice_eco/synth.pass: $(SLICE_ECO_NETLIST) $(EQCHECK_INPUTS
 
 $(EQUIVALENCE)/subid_slice_eco/layout.pass: $(SLICE_ECO)/final.v $(EQUIVALENCE)/subid_slice_eco/synth.pass
 	@echo "equivalence: subid_slice_eco layout"
-	@$(ECO_EQCHECK) --netlist $< --golden-netlist $(SLICE_ECO_NETLIST) --out $(EQUIVALENCE)/subid_slice_eco/layout --scan-chains
+	@$(ECO_EQCHECK) --netlist $< --golden-netlist $(SLICE_ECO_NETLIST) --out $(EQUIVALENCE)/subid_slice_eco/layout --scan-chains $(ECO_RESET)
 	@cp $(EQUIVALENCE)/subid_slice_eco/layout/result $@
 
 # The ECO layout against the base's synthesis must end in "not equivalent"
 # (exit 1), so this target fails.
 equivalence-eco-bad: $(SLICE_ECO)/final.v
-	@$(ECO_EQCHECK) --netlist $< --golden-netlist $(SLICE_NETLIST) --out $(EQUIVALENCE)/subid_slice_eco/bad --scan-chains
+	@$(ECO_EQCHECK) --netlist $< --golden-netlist $(SLICE_NETLIST) --out $(EQUIVALENCE)/subid_slice_eco/bad --scan-chains $(ECO_RESET)
