@@ -303,6 +303,13 @@ while {true} {
   set reset [output_net [[lindex $loads 0] getInst] Y]
 }
 
+# A buffer at the driver takes the long wire, which on the port's buffer
+# itself slowed the whole reset tree by 60 ps.
+set reset_driver [[$reset getFirstOutput] getInst]
+set reset_buffer [gate bank buf BUFx4f_ASAP7_75t_R eco_b_generation_reset $reset_driver]
+connect $reset_buffer A $reset
+set reset [gate_output $reset_buffer]
+
 # Bank register command for this position
 set label eco_b_generation
 set same {}
@@ -326,14 +333,15 @@ set keep [gate bank inv INVx1_ASAP7_75t_R ${label}_keep $command_data]
 connect $keep A [gate_output $load]
 
 # The select stands by the configuration register with the rest of the
-# load logic, and one x4 gate drives the wire to the flip-flop: x1 gates
-# there drove 22 fF each and missed setup by 114 ps.
-set select [gate bank ao AO22x1_ASAP7_75t_R ${label}_select $command_data]
+# load logic, and an x2 gate drives the wire to the flip-flop: x1 gates
+# there drove 22 fF each and missed setup by 114 ps. The reset gate stands
+# by the flip-flop, so that the late reset crosses one long wire, not two.
+set select [gate bank ao AO22x2_ASAP7_75t_R ${label}_select $command_data]
 connect $select A1 [gate_output $load]
 connect $select A2 [register_value bank "u_bank.config_data\[3\]" ${label}_data3]
 connect $select B1 [gate_output $keep]
 connect $select B2 [gate_output $generation_value]
-set next [gate bank and2 AND2x4_ASAP7_75t_R ${label}_next $command_data]
+set next [gate bank and2 AND2x2_ASAP7_75t_R ${label}_next $generation]
 connect $next A [gate_output $select]
 connect $next B $reset
 connect $generation D [gate_output $next]
