@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. 15_eco_layout.rst : layout ECO of the slice for ECO A
+.. 16_eco_layout.rst : layout ECO of the slice for ECO A and ECO B
 .. ===========================================================================
 
 =========================================
@@ -178,3 +178,199 @@ through the new gates, and hold is met (4 ps). Both misses stand in
   from the slice's configuration register, and each way's match takes one
   more term, the XNOR of the entry's bit 0 and the register, which the
   channel's XNOR spares serve. The proof and counts then run as above.
+
+7 New base and ECO B
+====================
+
+7.1 Run
+-------
+
+The base slice was routed again from the RTL with the 85-bit request
+ports, in which the base sends GENERATION writes as configuration command
+1. ECO B's patch is now a change of the bank alone (section 12 of the
+interface specification), and ``ECO_LAYOUT_PATCHES`` lists both patches.
+The figures below are from the tree at commit 2b1131b.
+
+ECO A was first rebuilt on the new base with the script as it stood. The
+counts and timing changed as listed below, because the new base places the
+engines' slot registers apart from run 13's.
+
+.. table:: ECO A on the old and new base
+
+   ======================  ==============  ==============
+   Figure                  Run 13 base     New base
+   ======================  ==============  ==============
+   cells added             73              79
+   nets routed again       115             114
+   setup WNS at SS (ps)    -83.98          -68.79
+   setup TNS at SS (ps)    -7,412          -5,396
+   hold WNS (ps)           5.43            9.08
+   router violations       0               0
+   ======================  ==============  ==============
+
+7.2 ECO B gates
+---------------
+
+The generation register is a spare flip-flop of a compare channel, the one
+nearest the bank's configuration register (``spare_channel1_flop1``). It is
+already a clock leaf and on chain 0, so only its D pin changes. Its load
+term is the AND of the registered command valid, command 1 and the three
+bits of cfg_data[2:0] equal to the position register, and a select takes
+cfg_data[3] or the old value. The reset gate ANDs in rst_n, taken behind
+the port's buffer and buffered again at its side.
+
+Each way's match takes the generation term at the entry's valid bit. The
+compare word holds a constant 1 against bit 127, so the loads of that
+register move to valid & (spare == generation), which changes the match
+alone. Each way takes one XNOR and one NOR, placed by the valid bit.
+
+Four timing repairs followed, each after one run of the ECO.
+
+.. table:: Timing repairs of ECO B
+
+   =============================================  =================  ==========
+   Cause                                          Fix                WNS (ps)
+   =============================================  =================  ==========
+   x1 flip-flop drives 28 fF to both channels     x6 inverter by it  -240.6
+   x1 load gates drive 22 fF to the flip-flop     select x2, by the  -113.7
+                                                  configuration
+   XNOR by the spare bit, 80 um from the valid    by the valid bit   -129.9
+   bit (9 fF on an x1 output)
+   reset tapped at the port's buffer (33 fF)      own x4 buffer      -72.3
+   =============================================  =================  ==========
+
+The last column gives the final report's setup before each fix. After the
+last, the worst path at SS reads as below.
+
+::
+
+   2    4.2   78.3  115.8  389.9 ^ spare_channel1_flop1/QN (SDFHx1_ASAP7_75t_R)
+   5   41.6   96.7   61.5  451.4 v eco_b_generation_value/Y (INVx6_ASAP7_75t_R)
+   1    3.4   58.1   74.4  525.8 v spare_channel1_xnor1/Y (XNOR2x1_ASAP7_75t_R)
+
+7.3 Scan chains
+---------------
+
+The first ECO netlist failed the scan shift on three of the four chains:
+
+::
+
+   FAIL chain0, 745 of 3048 bits wrong, first in cycle 1519
+   FAIL chain2, 182 of 3048 bits wrong, first in cycle 1518
+   FAIL chain3, 173 of 3050 bits wrong, first in cycle 1518
+
+A chain passes from a register through hold buffers to the next scan
+input, and the script moved those buffers with the register's other loads
+to the new gates. ECO A's layout in run 16 had the same fault, which its
+record did not find because the shift was not run. The script now keeps a
+scan input, and a buffer that feeds scan inputs alone, on the register's
+own net. ``make scan-shift-eco`` then gives:
+
+::
+
+   PASS chain0, 1516 flip-flops, 3048 bits shifted, not inverted
+   PASS chain1, 1516 flip-flops, 3048 bits shifted, not inverted
+   PASS chain2, 1516 flip-flops, 3048 bits shifted, not inverted
+   PASS chain3, 1517 flip-flops, 3050 bits shifted, inverted
+   PASS scan shift, 4 chains
+
+7.4 Results
+-----------
+
+The counts of ``tests/eco_counts.py`` on the base and ECO DEFs are given
+below. ECO A adds 79 cells, ECO B adds 16 and takes four spares (the
+flip-flop, one XNOR and two NOR gates).
+
+::
+
+   subid_slice  base cells   23863  added   95  removed    0  moved     0  resized    0
+   PASS added: 95 cells, at most 150
+   PASS moved: 0 of 23863 slice cells (0.00%), at most 1.0%
+
+The flow's final report before and after the ECO is listed below.
+
+.. table:: New base and its ECO revision
+
+   ======================  ==========  ==========  ==========
+   Figure                  Base        ECO A       ECO A, B
+   ======================  ==========  ==========  ==========
+   cells                   23,855      23,934      23,949
+   cell area (um2)         4,230.08    4,236.16    4,238.13
+   setup WNS at SS (ps)    -50.26      -68.79      -69.99
+   setup TNS at SS (ps)    -2,686      -5,396      -6,583
+   hold WNS (ps)           8.98        9.08        9.16
+   router violations       0           0           0
+   nets routed again       ..          114         142
+   ======================  ==========  ==========  ==========
+
+The ECO A column is from before the scan fix of section 7.3.
+
+7.5 Equivalence
+---------------
+
+``make equivalence-eco`` proves the ECO layout in the same two steps as
+before, now against the RTL with both patches. The layout's step first had
+no answer in 62 s, both for ECO A alone and for both ECOs, with the note
+that no relation between the registers was found from an arbitrary
+power-up state. The direct proof against the patched RTL with the base's
+hints had no answer after 487 s. The layout's step now starts both
+netlists from rst_n low for two cycles, and the generation register is
+paired with the spare flip-flop by behaviour.
+
+::
+
+   PASS subid_slice build/synth/subid_slice_eco/synth.v: equivalent, 16 s, 0.56 GB peak
+   PASS subid_slice build/subid_slice_eco/final.v: equivalent, 667 s, 2.33 GB peak (scan_en held low, scan_out off; from rst_n=0 for 2 cycles)
+
+A proof from reset covers the states that reset reaches, not every
+power-up state, which the base's own layout proof still covers without a
+reset.
+
+As the bad input, ``make equivalence-eco-bad`` proves the ECO layout from
+the same reset against the base's synthesis:
+
+::
+
+   FAIL subid_slice build/subid_slice_eco/final.v: not equivalent, 129 s, 0.56 GB peak (scan_en held low, scan_out off; from rst_n=0 for 2 cycles)
+
+7.6 Sign-off
+------------
+
+``signoff run signoff/subid_slice_eco.toml --only
+frozen,slack,electrical,clocks`` on commit 2b1131b gave the lines below.
+The configuration has both modes, its port budgets and its macro, scan and
+allow tables.
+
+::
+
+   PASS  frozen       6 of 6 items passed, 173 s
+   OPEN  electrical   7 of 13 items passed, 374 s
+           fail slew/func/SS: 7 pins over; worst scan_en_buffer_1_12/A 0.4138 ns (at most 0.32), scan_en_buffer_1_14/A 0.3965 ns (at most 0.32)
+   OPEN  slack        35 of 36 items passed, 374 s
+           fail setup/func/SS: -0.061818 ns (at least 0), spare_channel1_flop1/QN to u_bank.bank_rsp_data[19]$_SDFF_PP0_/D; 271 of 13278 endpoints miss, by 4.003 ns in all
+   FAIL  clocks       8 of 10 items passed, 1320 s
+           fail slew/func/TT: 116.37 ps (at most 60), credit_return[0]$_SDFF_PP0_/CLK; 8 of 6065 pins over
+   figures: period_ns=0.709 setup_slack_ns=-0.061818 hold_slack_ns=0.007662
+
+The frozen table now passes in full: ports, pins, pin order, outline,
+placement and clock tree are the base's. Setup misses by 62 ps, worst on
+ECO B's generation path, and hold is met (7.7 ps). The slew misses are on
+the base's scan-enable buffers, in both modes and at every corner (7 pins
+at SS, 3 at TT, 2 at FF), and the clock slew miss is at TT on 8 clock pins.
+The ECO changes neither: the nets into those scan-enable buffers and every
+clock net are routed exactly as in the base's DEF. The slack, electrical
+and clocks misses stand in ``signoff/pending``.
+
+8 Not run or open
+=================
+
+* The ECO bench (``signoff run signoff/subid_slice_eco.toml --only
+  lock,design,bench``) was not run in this round, so neither patch has been
+  simulated on this base.
+* The rest of the ECO revision's sign-off (gates, routing, DRC, LVS, IR
+  drop and the others) was not run. ``make slice-eco-gds`` was not run.
+* Setup at SS misses by 62 ps (sign-off) and 70 ps (the flow's final
+  report, where the base reads -50 ps). The worst ECO B path runs from the
+  generation register through five gates of the bank's compare tree.
+* The layout proof holds from reset only (section 7.5).
+* The top's ECO revision, which places this slice, has not been built.

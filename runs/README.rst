@@ -23,7 +23,8 @@ first global route after placement and the stage figures after the clock
 tree with the global route at the start of the route stage. Run 14's rows
 give the same for the top, and the detailed router's count when its route
 was stopped. Run 15's rows give the slice's flow final report and the first
-global route of each trial.
+global route of each trial, and run 16's rows the flow's final report of
+the ECO revision.
 
 .. table:: Runs
 
@@ -85,6 +86,10 @@ global route of each trial.
         left to the placer (not kept)           route
    16   slice ECO A on run 13's routed          detailed     -84.0         -7.41       +5.4      ..            0        4,263
         slice: 73 new cells, base locked        route
+   16   slice ECO A on the new base (85-bit    detailed     -68.8         -5.40       +9.1      ..            0        4,236
+        request ports): 79 new cells            route
+   16   slice ECO A and ECO B on the new base:  detailed     -70.0         -6.58       +9.2      ..            0        4,238
+        95 new cells, 4 spares                  route
    ===  ======================================  ===========  ============  ==========  ========  ============  =======  ==============
 
 2 Records

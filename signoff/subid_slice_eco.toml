@@ -23,7 +23,7 @@ gds   = "build/subid_slice_eco/final.gds"
 [frozen]
 start  = "build/subid_slice/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO adds gates on free sites with every base cell locked, and adds no flip-flop"
+reason = "the ECO adds gates on free sites with every base cell locked, and takes a spare flip-flop, already a clock leaf, for its one new register"
 
 # ----------------------------------------------------------------------------
 # Modes
