@@ -261,8 +261,10 @@ The first ECO netlist failed the scan shift on three of the four chains:
 
 A chain passes from a register through hold buffers to the next scan
 input, and the script moved those buffers with the register's other loads
-to the new gates. ECO A's layout in run 16 had the same fault, which its
-record did not find because the shift was not run. The script now keeps a
+to the new gates. The breaks on chains 2 and 3 lie at ECO A's gates and
+the one on chain 0 at ECO B's, so the ECO A layout of section 4, whose
+shift was not run, is likely to have carried the same fault. The script
+now keeps a
 scan input, and a buffer that feeds scan inputs alone, on the register's
 own net. ``make scan-shift-eco`` then gives:
 
@@ -371,6 +373,7 @@ and clocks misses stand in ``signoff/pending``.
   drop and the others) was not run. ``make slice-eco-gds`` was not run.
 * Setup at SS misses by 62 ps (sign-off) and 70 ps (the flow's final
   report, where the base reads -50 ps). The worst ECO B path runs from the
-  generation register through five gates of the bank's compare tree.
+  generation register through ECO B's inverter, XNOR and NOR into the
+  base's compare tree.
 * The layout proof holds from reset only (section 7.5).
 * The top's ECO revision, which places this slice, has not been built.
