@@ -86,7 +86,7 @@ the ECO revision.
         left to the placer (not kept)           route
    16   slice ECO A on run 13's routed          detailed     -84.0         -7.41       +5.4      ..            0        4,263
         slice: 73 new cells, base locked        route
-   16   slice ECO A on the new base (85-bit    detailed     -68.8         -5.40       +9.1      ..            0        4,236
+   16   slice ECO A on the new base (85-bit     detailed     -68.8         -5.40       +9.1      ..            0        4,236
         request ports): 79 new cells            route
    16   slice ECO A and ECO B on the new base:  detailed     -70.0         -6.58       +9.2      ..            0        4,238
         95 new cells, 4 spares                  route
