@@ -360,8 +360,10 @@ ECO B's generation path, and hold is met (7.7 ps). The slew misses are on
 the base's scan-enable buffers, in both modes and at every corner (7 pins
 at SS, 3 at TT, 2 at FF), and the clock slew miss is at TT on 8 clock pins.
 The ECO changes neither: the nets into those scan-enable buffers and every
-clock net are routed exactly as in the base's DEF. The slack, electrical
-and clocks misses stand in ``signoff/pending``.
+clock net are routed exactly as in the base's DEF. ``signoff run
+signoff/subid_slice.toml --only clocks`` on the base gives the same clock
+slew miss (116.37 ps at credit_return[0]$_SDFF_PP0_/CLK, 8 of 6065 pins).
+The slack, electrical and clocks misses stand in ``signoff/pending``.
 
 8 Not run or open
 =================
