@@ -338,6 +338,15 @@ $(SCAN)/subid_slice/result: $(call scan_netlist,subid_slice) $(SLICE)/chains.txt
 $(SCAN)/subid_top/result: $(call scan_netlist,subid_top) $(call scan_netlist,subid_slice) $(TOP)/chains.txt FORCE
 	$(call run_scan_shift,subid_top,$(call scan_netlist,subid_top) $(call scan_netlist,subid_slice),$(TOP)/chains.txt,$(@D))
 
+# The ECO revision's slice keeps the base's chains, with the generation
+# register on one of them as a spare flip-flop.
+.PHONY: scan-shift-eco
+
+scan-shift-eco: $(SCAN)/subid_slice_eco/result
+
+$(SCAN)/subid_slice_eco/result: $(SLICE_ECO)/final.v $(SLICE_ECO)/chains.txt FORCE
+	$(call run_scan_shift,subid_slice,$(SLICE_ECO)/final.v,$(SLICE_ECO)/chains.txt,$(@D))
+
 # A copy of the slice's netlist with one chain broken must fail.
 scan-shift-bad: $(call scan_netlist,subid_slice) $(SLICE)/chains.txt
 	@mkdir -p $(SCAN)/bad
@@ -494,10 +503,8 @@ eco-sources: $(ECO_PATCHES) FORCE
 # The ECO script edits a copy of the base's routed database, and the base's
 # final, GDS and view steps then run on it in build/subid_slice_eco. The ECO
 # RTL is synthesized with the base's script only to prove the result equal
-# to it. ECO_LAYOUT_PATCHES names the RTL patches that the layout carries:
-# ECO B's bank-only patch joins the list, and its gates the script, once it
-# applies to the base.
-ECO_LAYOUT_PATCHES ?= eco/eco_a.patch
+# to it. ECO_LAYOUT_PATCHES names the RTL patches that the layout carries.
+ECO_LAYOUT_PATCHES ?= eco/eco_a.patch eco/eco_b.patch
 
 .PHONY: slice-eco slice-eco-synth slice-eco-gds
 
