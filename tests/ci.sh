@@ -94,8 +94,12 @@ layout() {
     --early build/subid_top/place.def --out "$out/signoff_top_early" &
   step floorplan_check make check &
   step targets make targets &
+  # The top's timing checks read the extraction of a route that is stopped
+  # with violations, and took 70 minutes and more on it, so a landing holds
+  # the routed top to its macros, supplies and routing alone. make signoff
+  # times it.
   step top_routed signoff_step "$out/top_routed" signoff/subid_top.toml \
-    --only sdc,constrained,macros,grid,routing,slack --out "$out/signoff_top_routed" -j 4 &
+    --only macros,grid,routing --out "$out/signoff_top_routed" -j 4 &
   step equivalence equivalence
   wait
 }
