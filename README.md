@@ -38,36 +38,41 @@ left the request ports (556 wires cross the spine in a lane, 608 before),
 a GENERATION write is stored for read-back and sent to the banks as
 configuration command 1, and the table-write stream takes the core reset
 alone. ECO B is therefore a change of the slice's bank alone. The layout
-ECO stage for ECO A (`make slice-eco`, runs/16) adds 73 cells and moves
-none, routes clean and is proven equal to the patched RTL on run 13's
-slice. The slice routes with no router violation and misses setup by
-50 ps in the flow's final report, on its descriptor tap registers' wires
-(runs/15 records two placements that did not help). Every miss stands in
-`signoff/pending` with its figure.
+ECO stage (`make slice-eco`, runs/16) takes both ECOs into the routed
+slice of this build with 95 new cells and 4 spares, moves no cell, routes
+clean, shifts every chain, and is proven equal to the patched RTL from
+reset (from any power-up state the proof gave no answer). The slice's
+whole sign-off run on this build passed 24 checks, DRC, LVS, IR, power,
+mutants and coverage among them, and ended SIGNOFF FAIL: setup misses by
+47 ps, the scan enable tree and 8 clock pins miss their slew limits, the
+gate-level runs stopped on a testbench assertion fixed since (commit
+cc122c8, not rerun), and `runs/signoff.csv` still holds run 12's figures.
+The 'tool:' rows are gone: the sign-off timer reads the top's extraction.
+Every miss stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| core clock at SS, routed, 5% OCV, 21 ps | 709 ps | slice -50 ps in the flow's final report; top -87 ps after the tree, -205 ps on core_clk and -400 ps on the reset input's max-delay path on the dirty route | 656c760 | open |
-| hold at FF, routed | 0 ps | slice +9 ps; top +3 ps on the dirty route | 656c760 | slice met, top open |
+| core clock at SS, routed, 5% OCV, 21 ps | 709 ps | slice -47 ps at sign-off (-50 ps in the flow's report); top -87 ps after the tree, -1,223 ps at sign-off on the stopped route | 656c760 | open |
+| hold at FF, routed | 0 ps | slice met at sign-off; top -8.2 ps at sign-off on the stopped route | 656c760 | slice met, top open |
 | ring clock | 4 ns | met on the dirty route | 656c760 | not judged by sign-off |
 | descriptor, result, punt, ring port budgets | 461, 320, 285, 2,000 ps | in the SDC; `signoff --early` passes | CI | constrained |
 | throughput, four lookups a chain | 1000 per 1,000 cycles | 1000 (window A), 1000 without option 82 (window B) | bench `test=workload` | met |
 | lookup round trip without contention | at most 10 cycles | 9 cycles | bench `test=latency` | met |
-| mutants caught | sign-off's bars | both levels pass (run 12 sources) | 11, 12 | not rerun on the Q1 to Q5 sources |
-| line and branch coverage | 90% each | top 99.3% / 99.1%, slice 100% / 100% (run 08 sources) | 08 | not rerun on the Q1 to Q5 sources |
+| mutants caught | sign-off's bars | both levels pass | 656c760 | met |
+| line and branch coverage | 90% each | slice passes at sign-off; top 99.3% / 99.1% (run 08 sources) | 656c760, 08 | slice met, top not rerun |
 | usable table capacity | stated by the model | 14,905 of 16,384 entries, p = 0.99; one bank filled to 1,863 of 2,048 places and every entry found | `make fill-test`, `make fill-bank` | stated |
 | SLVT share | at most 35% per level | slice 11.1%, top 16.8% | 656c760 | met |
 | die area | slice 26,822 um2, top 277,000 um2 | slice 157.25 x 170.10 um (26,748 um2); top 327.35 x 838.62 um (274,520 um2) | 656c760 | met |
 | channels and spine | at most 12 um | 11.964 and 11.976 um | 12, `make check` | met |
 | routing congestion | no overflow | slice 0 router violations; top 0.00% of gcells over after placement, 0.03% after the tree, none at the spine; top detailed route 166,895 violations | 656c760 | slice met, top open |
 | routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 | 656c760 | slice met |
-| static IR drop | 1.5% per level, 2.5 mW per SRAM | slice passes (run 12); top not judged on a clean route | 12 | slice met, top open |
-| DRC and LVS | no class beyond a stock block's | slice passes both (run 12); top not judged on a clean route | 12 | slice met, top open |
+| static IR drop | 1.5% per level, 2.5 mW per SRAM | slice passes; top not judged on a clean route | 656c760 | slice met, top open |
+| DRC and LVS | no class beyond a stock block's | slice passes both; top not judged on a clean route | 656c760 | slice met, top open |
 | equivalence to the RTL | proven | slice and top synthesized, slice routed: equivalent (run 12 sources); ECO A layout equal to the patched RTL (runs/16); routed top: no answer (run 12) | `make equivalence` | top open |
 | scan shift | every chain | 4 slice chains, 34 top chains pass (run 13 netlists) | `make scan-shift` | met on run 13 |
 | control outputs after reset, four states | never unknown | none unknown at either level | `make fourstate` | met |
 | cells, slice / top | plan 38,000 / 35,000 | 23,855 routed slice; top 69,116 after the tree, 80,422 on the dirty route | 656c760 | slice below plan with ENGINES_PER_SLICE = 3 |
-| ECO budget | 150 cells added, 1% moved | ECO A: 73 added, 0 moved (run 13's slice); ECO B not laid out | 16 | open |
+| ECO budget | 150 cells added, 1% moved | 95 added for both ECOs, 0 moved | 16, 656c760 | met on this base |
 
 Closed: the specification and review tables, the reference model and fill
 test, the RTL at full size with three engines a slice, the review findings
@@ -95,15 +100,19 @@ Open, each with its figure in `signoff/pending`:
 * the slice's setup (-50 ps) on the descriptor tap registers' wires;
 * finding Q2 (bank responses from rows 1 and 4) is not timed on a clean
   route;
-* the ECOs: ECO B in the layout ECO stage, both ECOs on the final base,
-  their sign-off runs, the ECO revision's mutants and coverage, the
-  hand-off views of both revisions and the integration notes;
+* the ECOs: setup of the ECO slice (-62 ps at sign-off), the proof of
+  the ECO layout from any power-up state, the ECO revision's whole sign-off
+  runs, mutants and coverage, the ECO bench on this base, the top's ECO
+  revision, the hand-off views of both revisions and the integration
+  notes;
 * mutants and coverage on the current sources;
 * `make signoff` in one call from a clean checkout, and release 1.0.
 
 The integration run (`make ci`) took 83 minutes at its last landing (stop
-11); the top's route now stops after its first optimization pass, which
-shortens it.
+11). The top's route now stops after its first optimization pass, and the
+landing holds the stopped top to its macros, supplies and routing, since
+its timing checks took over 70 minutes on that extraction; `make signoff`
+still runs them.
 
 ## RTL freeze
 
