@@ -105,7 +105,7 @@ Open, each with its figure in `signoff/pending`:
   runs, mutants and coverage, the ECO bench on this base, the top's ECO
   revision, the hand-off views of both revisions and the integration
   notes;
-* mutants and coverage on the current sources;
+* the top's coverage on the current sources (its mutants pass);
 * `make signoff` in one call from a clean checkout, and release 1.0.
 
 The integration run (`make ci`) took 83 minutes at its last landing (stop
