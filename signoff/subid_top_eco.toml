@@ -31,8 +31,10 @@ sdc  = ["constraints/subid_top/shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets in shift and of the scan ports
 # ----------------------------------------------------------------------------
-# Shift keeps the functional budgets. Scan ports keep 30% of the period
-# outside, because the slices' chains also cross the top.
+# Shift keeps the functional budgets. In the functional mode the scan ports
+# keep 10% of the period outside, as in the base: scan enable is held low
+# there, so the budget bounds only the top's wires between a port and a
+# slice's chain. Shift keeps 3 ns.
 [[timing.port]]
 name      = ["desc_*"]
 modes     = ["shift"]
@@ -60,8 +62,8 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name      = ["scan_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.213]
-output_ns = [0.0, 0.213]
+input_ns  = [0.0, 0.071]
+output_ns = [0.0, 0.071]
 
 [[timing.port]]
 name      = ["scan_*"]
