@@ -368,9 +368,17 @@ The slack, electrical and clocks misses stand in ``signoff/pending``.
 8 Not run or open
 =================
 
-* The ECO bench (``signoff run signoff/subid_slice_eco.toml --only
-  lock,design,bench``) was not run in this round, so neither patch has been
-  simulated on this base.
+* The ECO bench was run afterwards on commit 26bc55a, whose RTL and
+  patches are those of this run: ``signoff run
+  signoff/subid_slice_eco.toml --only lock,design,bench`` passed 15 of 15
+  bench items and ``signoff run signoff/subid_top_eco.toml --only
+  lock,design,bench`` 16 of 16, with 1000 descriptors per 1,000 cycles in
+  both workload windows and a round trip of 9 cycles::
+
+     PASS  bench        15 of 15 items passed, 583 s
+     PASS  bench        16 of 16 items passed, 569 s
+
+  The ECO revision's mutants and coverage were not run.
 * The rest of the ECO revision's sign-off (gates, routing, DRC, LVS, IR
   drop and the others) was not run. ``make slice-eco-gds`` was not run.
 * Setup at SS misses by 62 ps (sign-off) and 70 ps (the flow's final
