@@ -368,7 +368,7 @@ The slack, electrical and clocks misses stand in ``signoff/pending``.
 8 Not run or open
 =================
 
-* The ECO bench was run afterwards on commit 26bc55a, whose RTL and
+* The ECO bench was run afterwards on commit 9280d2a, whose RTL and
   patches are those of this run: ``signoff run
   signoff/subid_slice_eco.toml --only lock,design,bench`` passed 15 of 15
   bench items and ``signoff run signoff/subid_top_eco.toml --only
