@@ -554,3 +554,171 @@ $(SLICE_ECO)/final.gds: $(SLICE_ECO)/final.def flow/common/gds.py
 	  --gds $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
 	  --allow-empty fakeram_256x128 \
 	  --out $@ > $(SLICE_ECO)/gds.log 2>&1 || (tail -n 20 $(SLICE_ECO)/gds.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, LEF, netlist, and Liberty, SPEF and SDC for each corner and mode, of
+# both revisions at both levels, in build/handoff/REVISION/LEVEL. The top is
+# extracted at the slow and fast corners alone, so those two are handed off.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := slow fast
+MODES           := func shift
+TOP_ECO         := $(BUILD)/subid_top_eco
+
+SLICE_ECO_VIEWS := $(SLICE_ECO)/subid_slice.lef $(foreach corner,$(CORNERS),$(SLICE_ECO)/subid_slice_$(corner).lib)
+TOP_VIEWS       := $(TOP)/subid_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/subid_top_$(corner).lib)
+TOP_ECO_VIEWS   := $(TOP_ECO)/subid_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_ECO)/subid_top_$(corner).lib)
+MODE_SDC        := $(foreach folder,$(SLICE) $(SLICE_ECO) $(TOP),$(foreach mode,$(MODES),$(folder)/final_$(mode).sdc))
+
+.PHONY: handoff slice-eco-views top-views top-eco-views top-eco-gds mode-sdc
+
+slice-eco-views: $(SLICE_ECO_VIEWS) $(SLICE_ECO)/lef.check
+top-views:       $(TOP_VIEWS)
+top-eco-views:   $(TOP_ECO_VIEWS)
+top-eco-gds:     $(TOP_ECO)/final.gds
+mode-sdc:        $(MODE_SDC)
+
+# Level, folder of its results, corner. Each corner is written in a session
+# of its own, since a session with several corners loaded writes the slow
+# corner's delays into the fast view.
+define run_abstract
+	@mkdir -p $(2)
+	@echo "layout: $(notdir $(2)) abstract $(3)"
+	@FLOW_CORNER=$(3) FLOW_VIEWS=$(2) $(LAYOUT) -log $(2)/abstract_$(3).log flow/$(1)/abstract.tcl > /dev/null 2>&1 || \
+	  (tail -n 30 $(2)/abstract_$(3).log; exit 1)
+endef
+
+# Level, folder of its results, mode. The constraints are written from the
+# routed database, with the reference pins of its own clock tree.
+define run_mode_sdc
+	@echo "layout: $(notdir $(2)) constraints $(3)"
+	@FLOW_SDC=constraints/$(1)/$(3).sdc $(LAYOUT) -log $(2)/sdc_$(3).log flow/$(1)/sdc.tcl > /dev/null 2>&1 || \
+	  (tail -n 30 $(2)/sdc_$(3).log; exit 1)
+endef
+
+# ----------------------------------------------------------------------------
+# Constraints of each mode
+# ----------------------------------------------------------------------------
+$(SLICE)/sdc.key: $(SLICE)/final.odb FORCE
+	$(call write_key,$(SLICE)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(SLICE)/final_$(corner).spef) $(SLICE_FLOW) flow/subid_slice/sdc.tcl)
+
+$(SLICE)/final_%.sdc: $(SLICE)/sdc.key
+	$(call run_mode_sdc,subid_slice,$(SLICE),$*)
+
+$(SLICE_ECO)/sdc.key: $(SLICE_ECO)/final.odb FORCE
+	$(call write_key,$(SLICE_ECO)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_ECO)/final_$(corner).spef) $(SLICE_FLOW) flow/subid_slice/sdc.tcl)
+
+$(SLICE_ECO)/final_%.sdc: $(SLICE_ECO)/sdc.key
+	$(call run_mode_sdc,subid_slice,$(SLICE_ECO),$*)
+
+$(TOP)/sdc.key: $(TOP)/final.odb FORCE
+	$(call write_key,$(TOP)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/final_$(corner).spef) $(SLICE_VIEWS) $(TOP_FLOW) flow/subid_top/sdc.tcl)
+
+$(TOP)/final_%.sdc: $(TOP)/sdc.key
+	$(call run_mode_sdc,subid_top,$(TOP),$*)
+
+# ----------------------------------------------------------------------------
+# ECO slice views
+# ----------------------------------------------------------------------------
+# The ECO slice's views come from its routed database by the base's script.
+$(SLICE_ECO)/views.key: $(SLICE_ECO)/final.odb FORCE
+	$(call write_key,$(SLICE_ECO)/final.odb $(foreach corner,$(CORNERS),$(SLICE_ECO)/final_$(corner).spef) $(SLICE_FLOW) flow/subid_slice/abstract.tcl)
+
+$(SLICE_ECO)/subid_slice_%.lib: $(SLICE_ECO)/views.key
+	$(call run_abstract,subid_slice,$(SLICE_ECO),$*)
+
+$(SLICE_ECO)/subid_slice.lef: $(SLICE_ECO)/subid_slice_slow.lib
+
+# The ECO moves no pin, so its abstract must equal the base's line for line,
+# the tool's comment at the head aside. The top's ECO revision rests on that.
+$(SLICE_ECO)/lef.check: $(SLICE)/subid_slice.lef $(SLICE_ECO)/subid_slice.lef
+	@echo "check: ECO slice LEF against the base's"
+	@grep -v '^#' $(SLICE)/subid_slice.lef > $@.base
+	@grep -v '^#' $(SLICE_ECO)/subid_slice.lef | diff $@.base - > $@.diff || \
+	  (rm -f $@ $@.base; head -n 20 $@.diff; echo "FAIL the ECO slice's LEF differs from the base's, see $@.diff"; exit 1)
+	@rm -f $@.base $@.diff
+	@echo "PASS the ECO slice's LEF equals the base's" | tee $@
+
+# ----------------------------------------------------------------------------
+# Top views
+# ----------------------------------------------------------------------------
+$(TOP)/views.key: $(TOP)/final.odb FORCE
+	$(call write_key,$(TOP)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/final_$(corner).spef) $(SLICE_VIEWS) $(TOP_FLOW) flow/subid_top/abstract.tcl)
+
+$(TOP)/subid_top_%.lib: $(TOP)/views.key
+	$(call run_abstract,subid_top,$(TOP),$*)
+
+$(TOP)/subid_top.lef: $(TOP)/subid_top_slow.lib
+
+# ----------------------------------------------------------------------------
+# ECO revision of the top
+# ----------------------------------------------------------------------------
+# ECO B adds no top port and the top's RTL is the same in both revisions, so
+# the top's ECO revision is the base top's routed database with the ECO
+# slice inside. Its netlist, DEF, SPEF and SDC are the base top's. Its GDS
+# merges the ECO slice's GDS, and its timing views are written with the ECO
+# slice's views.
+$(TOP_ECO)/%: export FLOW_RESULTS := $(TOP)
+$(TOP_ECO)/%: export FLOW_BLOCKS  := $(SLICE_ECO)
+$(TOP_ECO)/%: export FLOW_SDC     := $(TOP_SDC)
+
+$(TOP_ECO)/views.key: $(TOP)/final.odb $(SLICE_ECO_VIEWS) FORCE
+	$(call write_key,$(TOP)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/final_$(corner).spef) $(SLICE_ECO_VIEWS) $(TOP_FLOW) flow/subid_top/abstract.tcl)
+
+$(TOP_ECO)/subid_top_%.lib: $(TOP_ECO)/views.key | $(SLICE_ECO)/lef.check
+	$(call run_abstract,subid_top,$(TOP_ECO),$*)
+
+$(TOP_ECO)/subid_top.lef: $(TOP_ECO)/subid_top_slow.lib
+
+$(TOP_ECO)/final.gds: $(TOP)/final.def $(SLICE_ECO)/final.gds flow/common/gds.py | $(SLICE_ECO)/lef.check
+	@mkdir -p $(TOP_ECO)
+	@echo "gds: subid_top, ECO revision"
+	@$(PYTHON) flow/common/gds.py \
+	  --def $(TOP)/final.def \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(abspath $(SLICE_ECO)/subid_slice.lef) \
+	  --gds $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(SLICE_ECO)/final.gds \
+	  --allow-empty fakeram_256x128 \
+	  --out $@ > $(TOP_ECO)/gds.log 2>&1 || (tail -n 20 $(TOP_ECO)/gds.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Collection
+# ----------------------------------------------------------------------------
+# Revision, level: the files handed off for that level
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(2)/$(2), .gds .lef .v \
+                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+                  $(foreach mode,$(MODES),_$(mode).sdc))
+
+# Revision, level, folder of its GDS and views, folder of its netlist, SPEF
+# and constraints
+define handoff_rules
+$(HANDOFF)/$(1)/$(2)/$(2).gds:    $(3)/final.gds    ; $$(copy_gds)
+$(HANDOFF)/$(1)/$(2)/$(2).lef:    $(3)/$(2).lef     ; $$(copy_view)
+$(HANDOFF)/$(1)/$(2)/$(2)_%.lib:  $(3)/$(2)_%.lib   ; $$(copy_view)
+$(HANDOFF)/$(1)/$(2)/$(2).v:      $(4)/final.v      ; $$(copy_view)
+$(HANDOFF)/$(1)/$(2)/$(2)_%.spef: $(4)/final_%.spef ; $$(copy_view)
+$(HANDOFF)/$(1)/$(2)/$(2)_%.sdc:  $(4)/final_%.sdc  ; $$(copy_view)
+endef
+
+copy_view = @mkdir -p $(@D) && cp $< $@
+
+# The top's merge leaves the slices empty when the slice's GDS was missing as
+# make started, and a later make does not redo it if the top's GDS is the
+# newer file. A GDS is handed off only where the slice has a drawing.
+define copy_gds
+	@mkdir -p $(@D) && cp $< $@
+	@$(PYTHON) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  cell = layout.cell('subid_slice'); sys.exit(0 if cell and not cell.is_empty() else 1)" $@ || \
+	  (rm -f $@; echo "FAIL $< holds no drawing of subid_slice; delete it and make top-gds"; exit 1)
+endef
+
+$(eval $(call handoff_rules,base,subid_slice,$(SLICE),$(SLICE)))
+$(eval $(call handoff_rules,base,subid_top,$(TOP),$(TOP)))
+$(eval $(call handoff_rules,eco,subid_slice,$(SLICE_ECO),$(SLICE_ECO)))
+$(eval $(call handoff_rules,eco,subid_top,$(TOP_ECO),$(TOP)))
+
+$(HANDOFF)/eco/subid_slice/subid_slice.lef: | $(SLICE_ECO)/lef.check
+
+handoff: $(foreach revision,base eco,$(foreach level,subid_slice subid_top,$(call handoff_files,$(revision),$(level))))
+	@cd $(HANDOFF) && find . -type f | sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
