@@ -373,7 +373,7 @@ endef
 # and the top, each in full and in both modes, then the project's own checks.
 # Every part runs, and the target fails if any of them fails.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_LEVELS := subid_slice subid_top
+SIGNOFF_LEVELS := subid_slice subid_top subid_slice_eco subid_top_eco
 
 .PHONY: signoff power-sources
 
@@ -383,7 +383,7 @@ SIGNOFF_LEVELS := subid_slice subid_top
 power-sources: $(TOP)/final.def
 	python3 flow/subid_top/power_sources.py --def $< --out signoff/subid_top.sources.toml
 
-signoff: slice-gds slice-views top-gds
+signoff: slice-gds slice-views top-gds slice-eco-gds slice-eco-views top-eco-gds handoff
 	@mkdir -p $(SIGNOFF_OUT)
 	@python3 flow/subid_top/power_sources.py --def $(TOP)/final.def --out $(SIGNOFF_OUT)/subid_top.sources.toml
 	@cmp -s $(SIGNOFF_OUT)/subid_top.sources.toml signoff/subid_top.sources.toml || \
@@ -576,7 +576,7 @@ MODE_SDC        := $(foreach folder,$(SLICE) $(SLICE_ECO) $(TOP),$(foreach mode,
 slice-eco-views: $(SLICE_ECO_VIEWS) $(SLICE_ECO)/lef.check
 top-views:       $(TOP_VIEWS)
 top-eco-views:   $(TOP_ECO_VIEWS)
-top-eco-gds:     $(TOP_ECO)/final.gds
+top-eco-gds:     $(TOP_ECO)/final.gds $(TOP_ECO)/final.def
 mode-sdc:        $(MODE_SDC)
 
 # Level, folder of its results, corner. Each corner is written in a session
@@ -670,6 +670,9 @@ $(TOP_ECO)/subid_top_%.lib: $(TOP_ECO)/views.key | $(SLICE_ECO)/lef.check
 	$(call run_abstract,subid_top,$(TOP_ECO),$*)
 
 $(TOP_ECO)/subid_top.lef: $(TOP_ECO)/subid_top_slow.lib
+
+$(TOP_ECO)/final.def: $(TOP)/final.def
+	@mkdir -p $(@D) && cp $< $@
 
 $(TOP_ECO)/final.gds: $(TOP)/final.def $(SLICE_ECO)/final.gds flow/common/gds.py | $(SLICE_ECO)/lef.check
 	@mkdir -p $(TOP_ECO)

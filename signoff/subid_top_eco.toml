@@ -4,18 +4,28 @@
 
 include = ["signoff/subid_top.limits.toml", "signoff/subid_top.sources.toml"]
 # The ECO revision's RTL and testbench are the patched copy that make
-# eco-sources writes. The [frozen] table is left out until the layout ECO
-# script exists, and [files] names the base's layout until then.
+# eco-sources writes. Both ECOs lie inside the slice, so the top's ECO
+# revision is the base top's routed design with the ECO slice placed in it
+# (make top-eco-gds): its DEF is a copy of the base's, and its GDS and slice
+# views are the ECO slice's.
 design  = "designs/subid_top_eco.json"
 
 # The slice's abstract and timing views, as its layout writes them
 [vars]
-slice_views = "build/subid_slice"
+slice_views = "build/subid_slice_eco"
 
 [files]
 synth = "build/synth/subid_top/synth.v"
-def   = "build/subid_top/final.def"
-gds   = "build/subid_top/final.gds"
+def   = "build/subid_top_eco/final.def"
+gds   = "build/subid_top_eco/final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen against the base
+# ----------------------------------------------------------------------------
+[frozen]
+start  = "build/subid_top/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the ECOs change the slice alone, and the top's layout is the base's"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -81,7 +91,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "subid_slice"
 lef  = "$slice_views/subid_slice.lef"
-gds  = "build/subid_slice/final.gds"
+gds  = "build/subid_slice_eco/final.gds"
 lib  = { slow = "$slice_views/subid_slice_slow.lib", typical = "$slice_views/subid_slice_typical.lib", fast = "$slice_views/subid_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------
