@@ -205,7 +205,7 @@ proc adopt_new_cells {block {fill 0.85} {reach 20.0}} {
   }
   set moved 0
   foreach inst [$block getInsts] {
-    if {![is_logic $inst]} {
+    if {![is_logic $inst] || [$inst getPlacementStatus] in {FIRM LOCKED}} {
       continue
     }
     set bbox [$inst getBBox]

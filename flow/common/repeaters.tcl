@@ -148,6 +148,11 @@ proc plan_repeaters {block net strips master reach fanout span} {
   set start [new_repeater $block $master ${name}_launch $driver_x $launch_y $net]
   set trunk [list $start]
 
+  # A net that leaves a band turns in the band, where the crossbar lanes
+  # have the tracks for it, and runs straight to its loads from there. The
+  # channels are too short of tracks for the turns of every response bit.
+  set from_band [expr {$home == 0 || $home == [llength $strips] - 1}]
+
   foreach step {1 -1} {
     set far [expr {$step > 0 ? [tcl::mathfunc::max {*}$reached] : [tcl::mathfunc::min {*}$reached]}]
     if {($far - $home) * $step <= 0} {
@@ -158,12 +163,14 @@ proc plan_repeaters {block net strips master reach fanout span} {
     set last $home
     for {set strip [expr {$home + $step}]} {1} {incr strip $step} {
       set here [loads_in $loads $strip]
-      if {[llength $here] > 0} {
-        set x [load_x $here]
-      }
       set next $strip
       while {$next != $far && [llength [loads_in $loads $next]] == 0} {
         incr next $step
+      }
+      if {[llength $here] > 0} {
+        set x [load_x $here]
+      } elseif {$from_band} {
+        set x [load_x [loads_in $loads $next]]
       }
       if {$strip != $far && ([llength $here] > 0 || ($next - $last) * $step > $span)} {
         set feed [new_repeater $block $master ${name}_stretch_$strip $x [strip_middle $strips $strip] $feed]
@@ -244,4 +251,39 @@ proc plan_run {block net strips master reach spacing} {
   }
   $load connect $feed
   return [concat [list $net] $trunk]
+}
+
+# Global routing capacity beside the blocks
+# The global route counted the 12 um spine and the die's margins beside
+# each row of blocks at their full M2 to M6 tracks and ran hundreds of
+# stretches up the spine, where a first detailed route found up to 1.5
+# times what it can fill. The spine keeps a fifth of those tracks, for
+# the slices' clock pins and the cells that stand there, and the margins
+# keep none, so that the stretches cross the rows on M7 over the blocks.
+proc limit_beside_blocks {block spine_share} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set rows {}
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set bbox [$inst getBBox]
+      lappend rows [list [$bbox yMin] [$bbox yMax]]
+      lappend edges [$bbox xMin] [$bbox xMax]
+    }
+  }
+  lassign [lsort -integer -unique $edges] left_x0 left_x1 right_x0 right_x1
+  foreach row [lsort -unique $rows] {
+    lassign $row y0 y1
+    set boxes [list \
+      [list $left_x1 $y0 $right_x0 $y1] [expr {1.0 - $spine_share}] \
+      [list [$die xMin] $y0 $left_x0 $y1] 1.0 \
+      [list $right_x1 $y0 [$die xMax] $y1] 1.0]
+    foreach {box share} $boxes {
+      set region [lmap value $box { expr {$value / double($dbu)} }]
+      foreach layer {M2 M3 M4 M5 M6} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment $share
+      }
+    }
+  }
 }

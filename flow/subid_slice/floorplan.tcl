@@ -227,6 +227,31 @@ foreach pair [lsort -integer -index 0 [lmap name $crossbar { list [port_lane $na
     lappend crossbar_south $name
   }
 }
+
+# Interleaved buses
+# Each bus of a half spreads over the whole span, its bits taking every
+# k-th place, so that the top's repeaters of a bus do not crowd the spine's
+# end of the span, where the request and response buses stood in name order
+# and the channels ran out of tracks.
+proc interleave {names} {
+  set buses [dict create]
+  foreach name $names {
+    regsub {\[[0-9]+\]$} $name {} bus
+    dict lappend buses $bus $name
+  }
+  set keyed {}
+  dict for {bus members} $buses {
+    set count [llength $members]
+    set index 0
+    foreach name [lsort -dictionary $members] {
+      lappend keyed [list [expr {($index + 0.5) / $count}] $name]
+      incr index
+    }
+  }
+  return [lmap pair [lsort -real -index 0 $keyed] { lindex $pair 1 }]
+}
+set crossbar_north [interleave $crossbar_north]
+set crossbar_south [interleave $crossbar_south]
 set placed [concat $north $south $east $crossbar]
 foreach port [port_names $block *] {
   if {$port ni $placed} {
@@ -287,7 +312,10 @@ proc spread_pins {names tracks y layer} {
 
 set m5_offset  0.012
 set clearance  0.060
-set inner_x1   [expr {$die_width - 1.5}]
+# The crossbar pins keep 6 um off the edge that faces the spine, so that
+# the top's launch buffers beside them leave the spine's ends of the
+# channels to the wires that cross there.
+set inner_x1   [expr {$die_width - 6.0}]
 spread_pins $north [free_m5_tracks $block [expr {$margin_x + 1.0}] [expr {$logic_x - 1.0}] $m5_pitch $m5_offset $clearance] $die_height $pin_layer_vertical
 spread_pins $crossbar_north [free_m5_tracks $block [expr {$logic_x + 1.0}] $inner_x1 $m5_pitch $m5_offset $clearance] $die_height $pin_layer_vertical
 

@@ -84,8 +84,10 @@ write_chains $results/chains.txt [lsort -dictionary -index 1 $listed]
 # Nets between the bands and channels, such as the crossbar ports, the
 # descriptor copies, the result chains, resets and credits, get a repeater in
 # each band or channel that they reach, and at least every second row in
-# those that they only cross. Their stretches are routed and
-# estimated on M6 and M7, since M7 is all they have over a slice. A pin up
+# those that they only cross. Their stretches are asked to keep to M6 and
+# M7, since M7 is all they have over a slice, but the range is not kept in
+# the saved design and the global route of this stage was seen to leave it
+# as well (run 17), so the global routing margins below steer them. A pin up
 # to 60 um from a slice's corner counts to the channel there. A net between
 # two pins far apart along one channel or band gets a repeater every 120 um,
 # and runs on M6 as well.
@@ -114,6 +116,19 @@ foreach net [concat $trunks $runs] {
 restrict_routing_layers [lmap net [concat $trunks $runs] { $net getName }] M6 M7
 puts "place: [llength $trunks] planned stretches, [llength $runs] along a channel or band"
 puts "place: [adopt_new_cells $block] new cells join their fences"
+
+# The planned repeaters are legalized and then fixed where the plan put
+# them. The timing repairs had pulled launch buffers up to 20 um along the
+# channels towards the crossbars at the spine, where their via stacks met.
+detailed_placement
+set fixed 0
+foreach inst [$block getInsts] {
+  if {[regexp {_(launch|stretch_[0-9]+|local_[0-9]+|run_[0-9]+)$} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+puts "place: $fixed planned repeaters fixed"
 
 unset_dont_touch [get_nets scan_en]
 puts "place: [buffer_tree $block scan_en BUFx4f_ASAP7_75t_R 16] buffers on scan_en"
@@ -157,12 +172,18 @@ save_stage $results place
 # A trial route for congestion alone, above all beside the middle rows,
 # where the spine and M7 over the slices carry the crossbar ports between
 # the lanes. M2 holds the rails and the pins of the cells and keeps the
-# widest margin for detailed routing. M5 to M7 hold few pins and the grid's
-# straps are counted as blockages already, so a tenth is kept on them.
+# widest margin for detailed routing. M6 and M7 keep half and a third of
+# their tracks back. The global route gives the long stretches to them
+# first, for their low resistance, and with a tenth kept back the detailed
+# router left four in five of its violations on M6, M7 and V6, where every
+# stretch's via stack meets the grid's straps (run 17).
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5-M7 0.10
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.50
+set_global_routing_layer_adjustment M7 0.35
+limit_beside_blocks $block 0.2
 global_route \
   -allow_congestion \
   -congestion_report_file $results/place.congestion.rpt

@@ -20,7 +20,10 @@ set block [ord::get_db_block]
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5-M7 0.10
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.50
+set_global_routing_layer_adjustment M7 0.35
+limit_beside_blocks $block 0.2
 global_route \
   -allow_congestion \
   -congestion_report_file $results/route.congestion.rpt
