@@ -283,7 +283,12 @@ proc sink_groups {sinks fanout} {
                  [sink_groups [lrange $sorted $half end] $fanout]]
 }
 
-proc buffer_tree {block net_name buffer fanout} {
+# The leaves take the given buffer and fanout. Where a branch buffer is
+# given, the levels above take it with their own fanout, and one more buffer
+# beside the port drives the top level. A strong cell with few loads keeps
+# the edge sharp on the upper levels, whose nets span half the block, and
+# the top's driver then sees a single load at its pin.
+proc buffer_tree {block net_name buffer fanout {branch_buffer ""} {branch_fanout 0}} {
   set net [$block findNet $net_name]
   set master [[ord::get_db] findMaster $buffer]
   set sinks {}
@@ -319,6 +324,30 @@ proc buffer_tree {block net_name buffer fanout} {
     }
     set sinks $inputs
     incr level
+    if {$branch_buffer ne ""} {
+      set master [[ord::get_db] findMaster $branch_buffer]
+      set fanout $branch_fanout
+    }
   }
-  return $added
+
+  # Root beside the port
+  set ports [$net getBTerms]
+  if {$branch_buffer eq "" || [llength $ports] == 0 || [llength $sinks] < 2} {
+    return $added
+  }
+  set inst [odb::dbInst_create $block $master ${net_name}_buffer_${level}_0]
+  set branch [odb::dbNet_create $block ${net_name}_tree_${level}_0]
+  [$inst findITerm Y] connect $branch
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $branch
+  }
+  [$inst findITerm A] connect $net
+  lassign [[lindex $ports 0] getFirstPinLocation] found x y
+  set die [$block getDieArea]
+  set x [expr {min(max($x, [$die xMin]), [$die xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$die yMin]), [$die yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return [expr {$added + 1}]
 }

@@ -80,37 +80,38 @@ while {[llength $front]} {
 }
 puts "cts: [llength $leaves] ungated leaf nets"
 
-# An SRAM clock pin loads 25 fF, fifty flip-flops' worth, so a leaf takes at
-# most two SRAMs and its driver is sized up to keep its slew and the latency
-# of its registers.
-set leaf_driver [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set taken [dict create]
+# An SRAM clock pin loads 25 fF, fifty flip-flops' worth. A leaf that took
+# two of them from 40 um away left its own registers at 130 ps of clock
+# slew, so each SRAM gets a buffer of its own beside its clock pin instead,
+# fed from the net that feeds the nearest leaf driver. It then stands at the
+# depth of a leaf and loads no register's leaf.
+set sram_driver [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set index 0
 foreach pin $sram_clocks {
   lassign [$pin getAvgXY] found x y
   set best ""
   foreach net $leaves {
-    if {[dict exists $taken $net] && [dict get $taken $net] >= 2} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        lassign [$driver getAvgXY] found driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $net
-          set best_driver [$driver getInst]
-          set best_distance $distance
-        }
-      }
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_driver [$driver getInst]
+      set best_distance $distance
     }
   }
-  $pin connect $best
-  dict incr taken $best
-  if {[$best_driver getMaster] ne $leaf_driver} {
-    $best_driver swapMaster $leaf_driver
-  }
-  puts [format "cts: %s on %s, driver %.1f um away" [[$pin getInst] getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set feed [[$best_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_driver sram_clock_buffer_$index]
+  set branch [odb::dbNet_create $block sram_clock_$index]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $branch
+  $pin connect $branch
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s fed beside its pin from %s, the feed of %s %.1f um away" \
+    [[$pin getInst] getName] [$feed getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  incr index
 }
 
 # ----------------------------------------------------------------------------

@@ -42,9 +42,14 @@ foreach chain {0 1 2 3} {
 }
 write_chains $results/chains.txt $listed
 
-# Functional mode holds scan_en by case analysis, so repairs leave it alone,
-# and it gets its own tree of 16 loads a buffer.
-puts "place: [buffer_tree $block scan_en BUFx4f_ASAP7_75t_R 16] buffers on scan_en"
+# Functional mode holds scan_en by case analysis, so repairs add nothing to
+# it, and it gets its own tree: 16 loads a leaf buffer, and six a branch
+# buffer above them, since a branch level of 12 loads across the slice broke
+# the 320 ps slew limit in shift mode. The repairs see no timing on these
+# constant nets and took out 45 branch buffers for area, so the tree is kept
+# from them.
+puts "place: [buffer_tree $block scan_en BUFx4f_ASAP7_75t_R 16 BUFx12f_ASAP7_75t_R 6] buffers on scan_en"
+set_dont_touch [get_cells scan_en_buffer_*]
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
