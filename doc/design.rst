@@ -322,11 +322,18 @@ last stage of its table write request and its reset registers.
 
 A slice's pins of the north half and its configuration bus stand on M5 on
 its north edge, and those of the south half on its south edge, over the
-inner side between the SRAM columns and the spine. Each wire then enters
-its band at its own x and crosses the rows between on M7. A net that
-reaches a band or channel has a repeater there. A channel that a net only
-crosses gets one only where the wire would otherwise cross more than two
-rows, since each repeater brings two via stacks from M7 into the channel.
+inner side between the SRAM columns and the spine, ending 6 um short of
+the spine. The buses of a half are interleaved, each spread over the whole
+span, so that no bus's repeaters crowd one end of it. Each wire then
+enters its band at its own x and crosses the rows between on M7. A net
+that reaches a band or channel has a repeater there, and a net that leaves
+a band turns in the band and runs straight at the x of its loads. A
+channel that a net only crosses gets one only where the wire would
+otherwise cross more than two rows, since each repeater brings two via
+stacks from M7 into the channel. The planned repeaters are fixed once
+legal, and the global route keeps a fifth of M2 to M6 in the spine beside
+the rows, none in the die's margins there, and half of M6 and a third of
+M7 everywhere, for the via stacks of the repeaters (run 17).
 The slice's clock pin stays on its inner edge at mid-height.
 
 The horizontal tracks of each strip are counted below at 37 free tracks a

@@ -24,7 +24,9 @@ tree with the global route at the start of the route stage. Run 14's rows
 give the same for the top, and the detailed router's count when its route
 was stopped. Run 15's rows give the slice's flow final report and the first
 global route of each trial, and run 16's rows the flow's final report of
-the ECO revision.
+the ECO revision. Run 17's rows give the route stage's figures on the
+stopped route, with the global route's overflow counted against its
+margins.
 
 .. table:: Runs
 
@@ -93,6 +95,10 @@ the ECO revision.
         request ports): 79 new cells            route
    16   slice ECO A and ECO B on the new base:  detailed     -70.0         -6.58       +9.2      ..            0        4,238
         95 new cells, 4 spares                  route
+   17   top: interleaved crossbar pins, fixed   detailed     -466          -396.5      -3.5      855           193,724  ..
+        repeaters, spine limits (trial A)       route
+   17   trial A with half of M6 and a third of  detailed     -403          -441.1      -19.6     46,632        31,615   ..
+        M7 kept back (trial A2, kept)           route
    ===  ======================================  ===========  ============  ==========  ========  ============  =======  ==============
 
 2 Records
@@ -134,3 +140,7 @@ the ECO revision.
   the tree but left the route over M6 crowded; run 13's flow stands.
 * ``16_eco_layout.rst``: the layout ECO of the slice for ECO A, its
   proof through the ECO synthesis, counts and sign-off figures.
+* ``17_top_routing.rst``: why the top's detailed route did not converge
+  (stretches up the spine, M6 and M7 filled by the global route), the
+  trials that cut the first pass from 166,895 to 31,615 violations, and
+  further passes that still diverge.
