@@ -217,6 +217,21 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
+# The die's margins beside the slice rows are 0.43 um wide. The global
+# route ran result chain stretches down them on M5 and M6, where the
+# detailed router left tens of thousands of violations (run 17), so they
+# are closed to routing below M7.
+set die [$block getDieArea]
+dict for {index inst} $slices {
+  set bbox [$inst getBBox]
+  set edge_x [expr {[$inst getOrient] eq "MY" ? [$bbox xMax] : [$bbox xMin]}]
+  set outer_x [expr {[$inst getOrient] eq "MY" ? [$die xMax] : [$die xMin]}]
+  foreach layer {M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
+      [expr {min($edge_x, $outer_x)}] [$bbox yMin] [expr {max($edge_x, $outer_x)}] [$bbox yMax]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
