@@ -365,6 +365,28 @@ signoff/subid_slice.toml --only clocks`` on the base gives the same clock
 slew miss (116.37 ps at credit_return[0]$_SDFF_PP0_/CLK, 8 of 6065 pins).
 The slack, electrical and clocks misses stand in ``signoff/pending``.
 
+7.7 Rebuild on the base of commit ad0d0ad
+-----------------------------------------
+
+The ECO stage was run again on the base of commit ad0d0ad (run 18's slice
+on run 17's interleaved pins). It took 4 spares and added 94 cells, moved
+none, and left no router violation, and every chain shifted (``make
+slice-eco scan-shift-eco``). ``make equivalence-eco`` proved the ECO
+synthesis equal to the patched RTL and the ECO layout equal to the ECO
+synthesis from reset::
+
+   PASS subid_slice build/subid_slice_eco/final.v: equivalent, 282 s, 2.56 GB peak (scan_en held low, scan_out off; from rst_n=0 for 2 cycles)
+   PASS added: 94 cells, at most 150
+   PASS moved: 0 of 23858 slice cells (0.00%), at most 1.0%
+
+The ECO revision's sign-off subset (``--only
+slack,electrical,clocks,frozen,routing``) passed frozen and routing, read
+setup at SS -75 ps (the flow -88 ps, the base -44 ps), and the data and
+clock slew items that run 18 closed in the base passed here too. The ECO
+revision's mutants and coverage passed at both levels on commit 9280d2a's
+sources (slice: 96.7% of mutants, 95.0% of control mutants, 100% of lines
+and branches).
+
 8 Not run or open
 =================
 
@@ -378,7 +400,8 @@ The slack, electrical and clocks misses stand in ``signoff/pending``.
      PASS  bench        15 of 15 items passed, 583 s
      PASS  bench        16 of 16 items passed, 569 s
 
-  The ECO revision's mutants and coverage were not run.
+  The ECO revision's mutants and coverage were run afterwards (section
+  7.7).
 * The rest of the ECO revision's sign-off (gates, routing, DRC, LVS, IR
   drop and the others) was not run. ``make slice-eco-gds`` was not run.
 * Setup at SS misses by 62 ps (sign-off) and 70 ps (the flow's final

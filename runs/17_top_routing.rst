@@ -129,6 +129,22 @@ tracks that the limits leave, while the detailed router left only 375
 violations beside the rows. The stopped route is shown in
 ``pictures/17_top_final.png``.
 
+5.1 With the slice of run 18
+----------------------------
+
+The slice of run 18 (commit ad0d0ad) changed the slices' timing views:
+their clock arrives about 30 ps later. The top built on them took 86,599
+cells after the route stage's repairs (77,126 before), its hold repair
+stopped at its buffer limit, and the first pass left 175,008 violations.
+Of these, 73,434 lay in the die's 0.43 um margins beside the slice rows,
+on the result chain's stretches, which the global route had run down them
+on M5 and M6 although its capacity there was cut to nothing. The margins
+are therefore closed below M7 by routing obstructions in the floorplan
+(commit 076ffdc), and the first pass then left 98,270 violations with
+82,305 cells. The count of the first pass thus moves by a factor of three
+with the repairs that fill the channels and bands, and 31,615 is not a
+stable figure of the flow.
+
 6 Not checked
 =============
 

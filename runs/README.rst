@@ -99,6 +99,10 @@ margins.
         repeaters, spine limits (trial A)       route
    17   trial A with half of M6 and a third of  detailed     -403          -441.1      -19.6     46,632        31,615   ..
         M7 kept back (trial A2, kept)           route
+   17   trial A2 with the slice of run 18 and   detailed     -387          -404.7      -59.5     52,857        98,270   ..
+        the die's margins closed below M7       route
+   18   slice: enable tree branch buffers,      detailed     -44.2         -2.68       +7.5      ..            0        ..
+        a clock buffer at each SRAM pin         route
    ===  ======================================  ===========  ============  ==========  ========  ============  =======  ==============
 
 2 Records
@@ -144,3 +148,6 @@ margins.
   (stretches up the spine, M6 and M7 filled by the global route), the
   trials that cut the first pass from 166,895 to 31,615 violations, and
   further passes that still diverge.
+* ``18_slice_closure.rst``: the slice's scan enable tree and SRAM clock
+  leaves, which close its data and clock slew items, and 13 trials on its
+  setup at the descriptor tap inputs.

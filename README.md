@@ -17,21 +17,32 @@ crossbars, the result chains and merge, the buckets and the ring node.
 
 The block is not signed off. Both levels run from RTL through the clock
 tree, global and detailed routing, extraction and the GDS merge, and the
-figures below come from the build of commit 656c760 unless a row names
-another run.
+figures below come from the build of commit 076ffdc unless a row names
+another run or commit.
 
-Run 14 found why the top's clock tree filled the channels: the units'
-exclusive fences kept every tree buffer out, so leaves stood up to 60 um
-from their registers. The tree stage now takes the fences off and builds
-the clock gates' trees before the root's. Hold repair after the tree fell
-from 13,284 to about 4,400 buffers, the top's registers arrive within 35 ps
-of each other (650 to 685 ps at SS), and the global route after the tree
-overflows 0.03% of gcells, none at the spine (8.1% in run 13). The
-detailed route does not converge yet: it leaves about 167,000 violations,
-half of them within 10 um of the spine on M7, M6 and V6, on the crossbar
-nets' repeaters where the spine meets the channels (runs/14). Until that
-demand is cut, the top's route stops after its first optimization pass,
-and every top figure after routing is that of a dirty route.
+Run 17 found why the top's detailed route did not converge although its
+global route showed no overflow. The global route ran hundreds of crossbar
+stretches up the 12 um spine on M3 and M5, where the router's own
+routability check asked for up to 1.5 times what detailed routing can fill,
+and it filled M6 and M7 beyond what the router can wire around the grid's
+straps and the repeaters' via stacks. The slices' crossbar buses are now
+interleaved and end 6 um short of the spine, the planned repeaters stay
+where the plan puts them, and the global route keeps a fifth of the lower
+layers in the spine beside the rows and half of M6 and a third of M7 back.
+The first detailed pass left 31,615 violations (166,895 in run 14) on the
+build of commit 6d92048, and 98,270 on the build of commit 076ffdc, whose
+new slice views brought more repair buffers into the channels. Further
+passes still do not converge, so the top's route stops after its first
+optimization pass and every top figure after routing is that of a dirty
+route (runs/17).
+
+Run 18 closed two of the slice's sign-off misses: the scan enable tree
+takes strong branch buffers and each SRAM clock pin its own buffer, so
+data slew and clock slew now pass. The slice's setup at SS misses by 45 ps
+on its descriptor tap inputs. The hand-off views of both revisions are
+built by `make handoff`, and `doc/integration.rst` holds the integration
+notes. Run 14 had cleared the clock tree: the top's
+registers arrive within 35 ps of each other at SS.
 
 The design review findings Q1, Q3, Q4 and Q5 are built: key bits 9 to 0
 left the request ports (556 wires cross the spine in a lane, 608 before),
@@ -39,33 +50,32 @@ a GENERATION write is stored for read-back and sent to the banks as
 configuration command 1, and the table-write stream takes the core reset
 alone. ECO B is therefore a change of the slice's bank alone. The layout
 ECO stage (`make slice-eco`, runs/16) takes both ECOs into the routed
-slice of this build with 95 new cells and 4 spares, moves no cell, routes
-clean, shifts every chain, and is proven equal to the patched RTL from
-reset (from any power-up state the proof gave no answer). The slice's
-whole sign-off run on this build passed 24 checks, DRC, LVS, IR, power,
-mutants and coverage among them, and ended SIGNOFF FAIL: setup misses by
-47 ps, the scan enable tree and 8 clock pins miss their slew limits, the
-gate-level runs stopped on a testbench assertion (fixed in commit cc122c8,
-after which the gate-level check passed 22 of 22 items), and
-`runs/signoff.csv` still holds run 12's figures.
+slice of the build of commit ad0d0ad with 94 new cells and 4 spares, moves
+no cell, routes clean, shifts every chain, and is proven equal to the
+patched RTL from reset (from any power-up state the proof gave no answer).
+The ECO bench, mutants and coverage pass at both levels. The slice's whole
+sign-off run on the build of commit ad0d0ad had passed 22 checks, DRC,
+LVS, IR, power, coverage and the bench among them, with setup open at
+-45 ps, when this revision was committed; its mutants, gate-level runs and
+record were still running.
 The 'tool:' rows are gone: the sign-off timer reads the top's extraction.
 Every miss stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| core clock at SS, routed, 5% OCV, 21 ps | 709 ps | slice -47 ps at sign-off (-50 ps in the flow's report); top -87 ps after the tree, -1,223 ps at sign-off on the stopped route | 656c760 | open |
+| core clock at SS, routed, 5% OCV, 21 ps | 709 ps | slice -45 ps at sign-off (-44 ps in the flow's report); ECO slice -75 ps; top -387 ps on the stopped route (flow), -1,223 ps at sign-off on the route of 656c760 | ad0d0ad, 076ffdc | open |
 | hold at FF, routed | 0 ps | slice met at sign-off; top -8.2 ps at sign-off on the stopped route | 656c760 | slice met, top open |
 | ring clock | 4 ns | met on the dirty route | 656c760 | not judged by sign-off |
 | descriptor, result, punt, ring port budgets | 461, 320, 285, 2,000 ps | in the SDC; `signoff --early` passes | CI | constrained |
 | throughput, four lookups a chain | 1000 per 1,000 cycles | 1000 (window A), 1000 without option 82 (window B) | bench `test=workload` | met |
 | lookup round trip without contention | at most 10 cycles | 9 cycles | bench `test=latency` | met |
-| mutants caught | sign-off's bars | both levels pass | 656c760 | met |
-| line and branch coverage | 90% each | slice passes at sign-off; top 99.3% / 99.1% (run 08 sources) | 656c760, 08 | slice met, top not rerun |
+| mutants caught | sign-off's bars | both levels pass; ECO revision passes at both levels (slice 96.7% of mutants, 95.0% of control mutants) | 656c760, 9280d2a | met |
+| line and branch coverage | 90% each | slice passes at sign-off; top 99.8% / 99.7%; ECO revision passes at both levels (slice 100% / 100%) | ad0d0ad, 9280d2a | met |
 | usable table capacity | stated by the model | 14,905 of 16,384 entries, p = 0.99; one bank filled to 1,863 of 2,048 places and every entry found | `make fill-test`, `make fill-bank` | stated |
 | SLVT share | at most 35% per level | slice 11.1%, top 16.8% | 656c760 | met |
 | die area | slice 26,822 um2, top 277,000 um2 | slice 157.25 x 170.10 um (26,748 um2); top 327.35 x 838.62 um (274,520 um2) | 656c760 | met |
 | channels and spine | at most 12 um | 11.964 and 11.976 um | 12, `make check` | met |
-| routing congestion | no overflow | slice 0 router violations; top 0.00% of gcells over after placement, 0.03% after the tree, none at the spine; top detailed route 166,895 violations | 656c760 | slice met, top open |
+| routing congestion | no overflow | slice 0 router violations; top detailed route 98,270 violations after its first pass (31,615 on 6d92048), global route 2.91% over against its margins | ad0d0ad, 076ffdc | slice met, top open |
 | routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 | 656c760 | slice met |
 | static IR drop | 1.5% per level, 2.5 mW per SRAM | slice passes; top not judged on a clean route | 656c760 | slice met, top open |
 | DRC and LVS | no class beyond a stock block's | slice passes both; top not judged on a clean route | 656c760 | slice met, top open |
@@ -73,7 +83,7 @@ Every miss stands in `signoff/pending` with its figure.
 | scan shift | every chain | 4 slice chains, 34 top chains pass (run 13 netlists) | `make scan-shift` | met on run 13 |
 | control outputs after reset, four states | never unknown | none unknown at either level | `make fourstate` | met |
 | cells, slice / top | plan 38,000 / 35,000 | 23,855 routed slice; top 69,116 after the tree, 80,422 on the dirty route | 656c760 | slice below plan with ENGINES_PER_SLICE = 3 |
-| ECO budget | 150 cells added, 1% moved | 95 added for both ECOs, 0 moved | 16, 656c760 | met on this base |
+| ECO budget | 150 cells added, 1% moved | 94 added for both ECOs, 4 spares, 0 moved; ECO layout equal to the patched RTL from reset; every chain shifts | `make slice-eco`, ad0d0ad | met on this base |
 
 Closed: the specification and review tables, the reference model and fill
 test, the RTL at full size with three engines a slice, the review findings
@@ -92,25 +102,22 @@ own per-net layer command behind a hook in `tools/`.
 
 Open, each with its figure in `signoff/pending`:
 
-* the top's detailed route (runs/14), and with it every top check that
+* the top's detailed route (runs/17), and with it every top check that
   reads the routed top: timing on extracted wires, IR, power, DRC, LVS,
   the routed top's equivalence and flat timing across both levels;
-* setup of the top's descriptor inputs after the tree and of the request
-  paths to the lower slices on routed wires, and the slices' registers
-  standing about 60 ps ahead of the top's;
-* the slice's setup (-50 ps) on the descriptor tap registers' wires;
+* setup of the top's descriptor inputs and of the request and response
+  paths to the lower slices on routed wires;
+* the slice's setup (-45 ps at sign-off) on its descriptor tap inputs
+  (runs/18), and the ECO slice's (-75 ps);
 * finding Q2 (bank responses from rows 1 and 4) is not timed on a clean
   route;
-* the ECOs: setup of the ECO slice (-62 ps at sign-off), the proof of
-  the ECO layout from any power-up state, the ECO revision's whole sign-off
-  runs, mutants and coverage, the ECO bench on this base, the top's ECO
-  revision, the hand-off views of both revisions and the integration
-  notes;
-* the top's coverage on the current sources (its mutants pass);
+* the ECO layout's proof from any power-up state, and the ECO revision's
+  whole sign-off runs;
+* `runs/signoff.csv`, which the slice's whole run of this build rewrites;
 * `make signoff` in one call from a clean checkout, and release 1.0.
 
-The integration run (`make ci`) took 83 minutes at its last landing (stop
-11). The top's route now stops after its first optimization pass, and the
+The integration run (`make ci`) took 72 minutes at its last landing
+(4,327 s). The top's route now stops after its first optimization pass, and the
 landing holds the stopped top to its macros, supplies and routing, since
 its timing checks took over 70 minutes on that extraction; `make signoff`
 still runs them.
@@ -137,6 +144,9 @@ from the build of commit 656c760.
   verify from.
 * `doc/design_review.rst`: the review findings and the test or run that
   covers each.
+* `doc/integration.rst`: integration notes (pins and sides, port budgets,
+  clocks and resets, power feed and IR shares, scan, both revisions and
+  what software does for them).
 * `doc/checks.rst`: the project's own checks (targets that the sign-off
   command does not measure, flat timing, clock arrival, equivalence, scan
   shift and the four-state reset simulation).
@@ -157,7 +167,8 @@ installed sign-off command `signoff`, which judges every level
 | `make` | synthesis, floorplan, scan and placement of both levels, slice views, pictures and the floorplan check |
 | `make slice-gds slice-views` | the slice through clock tree, routing, extraction, GDS and hand-off views (LEF, Liberty a corner, netlist, SPEF, SDC) |
 | `make top-gds` | the top through clock tree, routing, extraction and GDS with the slices' layouts |
-| `make signoff` | every level to GDS, the sign-off command on the slice and the top, and the project's own checks |
+| `make signoff` | every level and both revisions to GDS, the hand-off views, the sign-off command on the slice and the top of both revisions, and the project's own checks |
+| `make handoff` | GDS, LEF, netlist, and Liberty, SPEF and SDC a corner or mode, of both revisions at both levels, in `build/handoff/REVISION/LEVEL` |
 | `make equivalence` | each level's synthesized and last layout netlist proven equal to the RTL |
 | `make scan-shift` | a shift through every scan chain of both levels |
 | `make fourstate` | the four-state reset simulation of both levels |
