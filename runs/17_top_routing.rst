@@ -21,8 +21,7 @@ trials A and A2.
 2 Cause
 =======
 
-The routability check (``check_routability`` of the layout tool, which
-routes a copy of the placed design in detail without timing) foretold
+The layout tool's routability check (its own command, which routes a copy of the placed design in detail without timing) foretold
 799,104 violations on run 14's placement, 54% of them in the 12 um spine
 beside the slice rows, where no cell of the plan stands::
 
