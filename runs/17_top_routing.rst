@@ -21,13 +21,11 @@ trials A and A2.
 2 Cause
 =======
 
-The layout tool's routability check (its own command, which routes a copy of the placed design in detail without timing) foretold
-799,104 violations on run 14's placement, 54% of them in the 12 um spine
-beside the slice rows, where no cell of the plan stands::
-
-   The design will not route. A first detailed routing leaves 799104
-   violations among 64865 nets ... The tightest area, (281.6, 246.2)
-   (283.9, 248.5) um, asks for 147% of what detailed routing fills with ease
+The layout tool's routability check, which routes a copy of the placed
+design in detail without timing, foretold 799,104 violations on run 14's
+placement, 54% of them in the 12 um spine beside the slice rows, where no
+cell of the plan stands. Its tightest area asked for 1.47 times what
+detailed routing fills with ease.
 
 The global route's guides showed why. The planned stretches of the
 crossbar nets ran up the spine on M3 and M5 for the whole height of a row,
