@@ -126,6 +126,75 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Tap pin buffers
+# ----------------------------------------------------------------------------
+# The tap pins stand over the SRAM columns, up to 80 um from their registers,
+# and the top's driver on that wire reached the register with up to 260 ps
+# of slew. Each tap input whose load lies over 10 um from its pin gets a
+# strong buffer in the top row, at the point nearest the pin on the way to
+# its loads, so the top drives only the stub. The stub is kept from repairs,
+# so that no hold buffer lands ahead of the pin buffer. A buffer in the row
+# nearest the pin but away from its loads sent more wire back over the SRAMs
+# and routed worse.
+set dbu [$block getDbUnitsPerMicron]
+set tap_buffer [get_lib_cells BUFx8_ASAP7_75t_R]
+set tap_reach  [expr {10 * $dbu}]
+set top_row_y 0
+foreach row [$block getRows] {
+  set top_row_y [expr {max($top_row_y, [[$row getBBox] yMin])}]
+}
+set top_segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == $top_row_y} {
+    lappend top_segments [list [$box xMin] [$box xMax]]
+  }
+}
+set buffered 0
+foreach port [$block getBTerms] {
+  if {![string match tap_* [$port getName]] || [$port getIoType] ne "INPUT"} {
+    continue
+  }
+  set net [$port getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set pin_x [[$port getBBox] xCenter]
+  set pin_y [[$port getBBox] yCenter]
+  set far 0
+  set xs {}
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $tap_reach} {
+      set far 1
+    }
+  }
+  if {!$far} {
+    continue
+  }
+  set load_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set best ""
+  foreach segment $top_segments {
+    lassign $segment low high
+    set x [expr {min(max($pin_x, $low), $high)}]
+    set cost [expr {abs($x - $pin_x) + abs($x - $load_x)}]
+    if {$best eq "" || $cost < $best_cost || ($cost == $best_cost && abs($x - $pin_x) < abs($best - $pin_x))} {
+      set best $x
+      set best_cost $cost
+    }
+  }
+  insert_buffer -buffer_cell $tap_buffer -net [get_nets [$net getName]] \
+    -location [list [expr {$best / double($dbu)}] [expr {$top_row_y / double($dbu)}]] \
+    -buffer_name tap_pin_buffer
+  set_dont_touch [get_nets [[$port getNet] getName]]
+  incr buffered
+}
+puts "cts: $buffered tap inputs buffered beside their pins"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # Setup repair changes only the cells of failing paths, since sizing the
@@ -143,11 +212,10 @@ repair_timing -hold -hold_margin 6
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
-# Every input that switches meets a buffer. Hold repair buffered most of
-# them, and the rest, which reach logic or a register directly, get one amid
-# their cells, since the pins over the SRAMs have no rows nearby.
+# Every input that switches meets a buffer. The tap pin buffers and hold
+# repair buffered most of them, and the rest, which reach logic or a
+# register directly, get one amid their cells.
 set port_buffer [get_lib_cells BUFx4_ASAP7_75t_R]
-set dbu [$block getDbUnitsPerMicron]
 set buffered 0
 foreach port [$block getBTerms] {
   set net [$port getNet]

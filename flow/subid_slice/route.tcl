@@ -35,14 +35,16 @@ write_congestion $results route {M2 M3 M4 M5 M6}
 # Repair on global routes
 # ----------------------------------------------------------------------------
 # The SDC is read again on the routed estimates, so that its port references
-# come from arrivals with the clock wires.
+# come from arrivals with the clock wires. The 6 ps hold margin is laid here,
+# before detailed routing, at the ends under it only. Padding the ends that
+# meet it narrowly put 837 buffers into the crowded north band.
 estimate_parasitics -global_routing
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -few_cells
-repair_timing -hold -hold_margin 6
+repair_hold_misses 6
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -68,26 +70,37 @@ detailed_route \
   -verbose              1
 
 # ----------------------------------------------------------------------------
-# Slew and hold on extracted wires
+# Slew, setup and hold on extracted wires
 # ----------------------------------------------------------------------------
-# Hold into the input registers reads several picoseconds worse once routed,
-# a few long nets pass the 320 ps slew limit, and setup on the descriptor
-# registers' fan-out reads about 20 ps worse, so all three are repaired once
-# more on the extracted wires and the router mends the nets that changed.
-# Slew keeps a tenth in hand for the nets that the router moves. The SRAM
-# pin faults named in final.tcl are let through.
+# A few long nets pass the 320 ps slew limit and setup on the tap inputs
+# reads worse once routed, so both are repaired on the extracted wires. The
+# router then reroutes the changed nets and the nets around them in the
+# crowded north band, which took back all that the repair had gained and up
+# to 100 ps more, so each round is routed and extracted again and a round
+# that leaves timing worse is undone. The hold margin was laid on the global
+# routes, so hold takes buffers here only at ends that miss it. Slew keeps a
+# tenth in hand for the nets that the router moves. The SRAM pin faults
+# named in final.tcl are let through.
+repair_on_routed_wires $platform/rcx_patterns.rules 6 $results/route.drc.rpt
+
+# ----------------------------------------------------------------------------
+# Hold after the reroute
+# ----------------------------------------------------------------------------
+# A reroute moves the coupling of the nets beside the changed ones, and once
+# took tap inputs from 6 ps of hold to 3 ps. Ends that still miss the margin
+# take buffers here, and only their nets are routed again.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing -allow_connection_faults
-global_route -start_incremental
-repair_design -slew_margin 10
-repair_timing -setup
-repair_timing -hold -hold_margin 6
-detailed_placement
-global_route -end_incremental
-detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    M6 \
-  -output_drc           $results/route.drc.rpt \
-  -verbose              1
+if {[sta::worst_slack -min] < 6} {
+  global_route -start_incremental
+  repair_hold_misses 6
+  detailed_placement
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    M6 \
+    -output_drc           $results/route.drc.rpt \
+    -verbose              1
+}
 
 # ----------------------------------------------------------------------------
 # Fill

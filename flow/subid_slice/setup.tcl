@@ -19,6 +19,7 @@ source $common/platform.tcl
 source $common/scan.tcl
 source $common/stage.tcl
 source $common/lanes.tcl
+source $::env(FLOW_HOOKS)
 
 # ----------------------------------------------------------------------------
 # Layers
