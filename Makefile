@@ -174,7 +174,7 @@ $(TOP)/place.odb: $(TOP)/place.key
 top-cts: $(TOP)/cts.odb
 
 $(TOP)/cts.key: $(TOP)/place.odb FORCE
-	$(call write_key,$(TOP)/place.odb $(SLICE_VIEWS) $(TOP_FLOW) flow/subid_top/cts.tcl)
+	$(call write_key,$(TOP)/place.odb $(SLICE_VIEWS) $(TOP_FLOW) flow/subid_top/block_clocks.tcl flow/subid_top/cts.tcl)
 
 $(TOP)/cts.odb: $(TOP)/cts.key
 	$(call run_layout,subid_top,cts)
@@ -182,7 +182,7 @@ $(TOP)/cts.odb: $(TOP)/cts.key
 top-route: $(TOP)/route.odb
 
 $(TOP)/route.key: $(TOP)/cts.odb FORCE
-	$(call write_key,$(TOP)/cts.odb $(SLICE_VIEWS) $(TOP_FLOW) flow/subid_top/route.tcl)
+	$(call write_key,$(TOP)/cts.odb $(SLICE_VIEWS) $(TOP_FLOW) flow/subid_top/block_clocks.tcl flow/subid_top/route.tcl)
 
 $(TOP)/route.odb: $(TOP)/route.key
 	$(call run_layout,subid_top,route)

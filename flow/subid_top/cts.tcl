@@ -83,6 +83,26 @@ clock_tree_synthesis -clk_nets [list [$root_net getName] $ring_net] {*}$tree_opt
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Slices' clock pins
+# ----------------------------------------------------------------------------
+# The slices' own trees are brought to the top's registers by a chain of
+# buffers before each slice's clock pin (block_clocks.tcl). Estimates from
+# the placement put the slices 41 ps ahead, those from a global route 47 to
+# 123 ps (run 19), and the extracted route about as much as the latter, so
+# the chains are sized on a global route of the tree.
+source [file join [file dirname [info script]] block_clocks.tcl]
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.50
+set_global_routing_layer_adjustment M7 0.35
+limit_beside_blocks $block 0.2
+global_route -allow_congestion
+balance_block_clocks $block [lindex [dict get $block_libs slow] 0] core_clk -global_routing
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Core scan chain by clock leaf
 # ----------------------------------------------------------------------------
 # The core chain was stitched by location before the tree, so that it passed

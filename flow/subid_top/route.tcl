@@ -29,31 +29,29 @@ global_route \
   -congestion_report_file $results/route.congestion.rpt
 write_congestion $results route {M2 M3 M4 M5 M6 M7}
 
-# Detailed routing of a die that still overflows ends with violations by
-# the hundred thousand, and its later passes only trade one for another. The
-# top without overflow did the same along the spine (run 14: 163,872
-# violations after the first optimization pass, 1,775,242 after the second),
-# so every top route stops after the first optimization pass, which left the
-# fewest, for a database to measure and to hand over as it stands, until the
-# spine's demand is cut.
 set handle [open $results/route.congestion]
 regexp {all\s+overflow\s+(\d+) tracks\s+gcells over\s+([0-9.]+)%} [read $handle] -> overflow share
 close $handle
 save_stage $results route_global
-puts "route: $overflow tracks over in $share% of the gcells; detailed routing up to the first optimization pass"
-set route_passes {-droute_end_iter 1}
+puts "route: $overflow tracks over in $share% of the gcells"
 
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
 # The SDC is read again on the routed estimates, so that its port references
-# come from arrivals with the clock wires.
+# come from arrivals with the clock wires. Slew and load are left as the
+# tree stage repaired them: on global routes that repair buffered 6,319
+# nets, most of them detours over the slices, and its 7,282 buffers in the
+# channels and bands tripled the violations of the first detailed pass
+# (run 19: 98,270 with it, 25,790 without).
 estimate_parasitics -global_routing
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+source [file join [file dirname [info script]] block_clocks.tcl]
+balance_block_clocks $block [lindex [dict get $block_libs slow] 0] core_clk -global_routing
+detailed_placement
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement
@@ -63,11 +61,33 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    M7 \
-  -output_drc           $results/route.drc.rpt \
-  {*}$route_passes
+# A route of the whole die rises to some 78,000 violations over its first
+# iterations, wherever it starts from, before it falls, and each call ends
+# by itself once its count falls too slowly. The first call stops after its
+# first optimization pass, and each later call goes on from the wires that
+# the last one left (run 19: 26,350, then 2,929, then 184). The route ends
+# when a call gains nothing.
+proc route_violations {report} {
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+set route_layers {-bottom_routing_layer M2 -top_routing_layer M7}
+detailed_route {*}$route_layers -output_drc $results/route.drc.rpt -droute_end_iter 1
+set violations [route_violations $results/route.drc.rpt]
+puts "route: $violations violations after the first optimization pass"
+for {set call 1} {$call <= 3 && $violations > 0} {incr call} {
+  detailed_route {*}$route_layers -output_drc $results/route.drc.rpt -droute_end_iter 30
+  set left [route_violations $results/route.drc.rpt]
+  puts "route: $left violations after call $call"
+  if {$left >= $violations} {
+    set violations $left
+    break
+  }
+  set violations $left
+}
 
 # ----------------------------------------------------------------------------
 # Fill
