@@ -4,7 +4,7 @@
 
 # The tree builder reaches the slices' clock pins so early that their
 # registers, at the pin plus the tree inside the slice, run 47 to 123 ps
-# ahead of the top's registers at SS on a global route (run 19). Every slice
+# ahead of the top's registers at SS on a global route (run 20). Every slice
 # output that a top register takes then needs hold padding: 1,501 of the
 # 2,178 ends that missed hold on the route stage's global route of run 17,
 # and some 11,000 hold buffers in the channels and bands. A chain of buffers

@@ -88,7 +88,7 @@ detailed_placement
 # The slices' own trees are brought to the top's registers by a chain of
 # buffers before each slice's clock pin (block_clocks.tcl). Estimates from
 # the placement put the slices 41 ps ahead, those from a global route 47 to
-# 123 ps (run 19), and the extracted route about as much as the latter, so
+# 123 ps (run 20), and the extracted route about as much as the latter, so
 # the chains are sized on a global route of the tree.
 source [file join [file dirname [info script]] block_clocks.tcl]
 set_global_routing_layer_adjustment M2 0.35

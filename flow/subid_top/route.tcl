@@ -43,7 +43,7 @@ puts "route: $overflow tracks over in $share% of the gcells"
 # tree stage repaired them: on global routes that repair buffered 6,319
 # nets, most of them detours over the slices, and its 7,282 buffers in the
 # channels and bands tripled the violations of the first detailed pass
-# (run 19: 98,270 with it, 25,790 without).
+# (run 20: 98,270 with it, 25,790 without).
 estimate_parasitics -global_routing
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -65,7 +65,7 @@ global_route -end_incremental
 # iterations, wherever it starts from, before it falls, and each call ends
 # by itself once its count falls too slowly. The first call stops after its
 # first optimization pass, and each later call goes on from the wires that
-# the last one left (run 19: 26,350, then 2,929, then 184). The route ends
+# the last one left (run 20: 26,350, then 2,929, then 141). The route ends
 # when a call gains nothing.
 proc route_violations {report} {
   set handle [open $report]
