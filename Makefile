@@ -370,31 +370,52 @@ endef
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level to GDS and its views, then the sign-off command on the slice
-# and the top, each in full and in both modes, then the project's own checks.
-# Every part runs, and the target fails if any of them fails.
+# and the top of both revisions, each in full and in both modes, and the
+# project's own checks. One inner make runs them side by side, SIGNOFF_JOBS
+# at a time, each sign-off run on SIGNOFF_THREADS threads and each layout
+# stage on its own four: a level's sign-off starts as soon as its layout and
+# views are built, the slice's beside the top's layout. Every part runs, the
+# target fails if any of them fails, and it prints its wall time.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_LEVELS := subid_slice subid_top subid_slice_eco subid_top_eco
+SIGNOFF_JOBS ?= 4
+SIGNOFF_THREADS ?= 4
+SIGNOFF_RUNS := $(addprefix signoff-,$(SIGNOFF_LEVELS))
+OWN_CHECKS := targets flat-timing clock-skew equivalence scan-shift fourstate
 
-.PHONY: signoff power-sources
+.PHONY: signoff power-sources signoff-sources $(SIGNOFF_RUNS)
 
 # The top's feed points, where the chip's M8 straps cross its M7 straps, are
 # a committed include of its sign-off configuration. power-sources writes
-# them again, and signoff fails if the committed copy differs from the DEF.
+# them again, and signoff-sources fails if the committed copy differs from
+# the DEF.
 power-sources: $(TOP)/final.def
 	python3 flow/subid_top/power_sources.py --def $< --out signoff/subid_top.sources.toml
 
-signoff: slice-gds slice-views top-gds slice-eco-gds slice-eco-views top-eco-gds handoff
+signoff-sources: $(TOP)/final.def
 	@mkdir -p $(SIGNOFF_OUT)
 	@python3 flow/subid_top/power_sources.py --def $(TOP)/final.def --out $(SIGNOFF_OUT)/subid_top.sources.toml
 	@cmp -s $(SIGNOFF_OUT)/subid_top.sources.toml signoff/subid_top.sources.toml || \
 	  (echo "signoff: signoff/subid_top.sources.toml differs from the top's DEF; run make power-sources"; exit 1)
-	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j 4 > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
-	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
-	done; \
-	$(MAKE) -k targets flat-timing clock-skew equivalence scan-shift fourstate || status=1; \
+
+signoff-subid_slice:     slice-gds slice-views
+signoff-subid_top:       top-gds signoff-sources
+signoff-subid_slice_eco: slice-eco-gds slice-eco-views
+signoff-subid_top_eco:   top-eco-gds slice-eco-views
+
+$(SIGNOFF_RUNS):
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff: $(@:signoff-%=%) started $$(date -u +%H:%M)"
+	@signoff run signoff/$(@:signoff-%=%).toml --out $(SIGNOFF_OUT)/$(@:signoff-%=%) -j $(SIGNOFF_THREADS) \
+	  > $(SIGNOFF_OUT)/$(@:signoff-%=%).log 2>&1; \
+	  status=$$?; echo "signoff: $(@:signoff-%=%) ended $$(date -u +%H:%M): $$(tail -n 1 $(SIGNOFF_OUT)/$(@:signoff-%=%).log)"; \
+	  exit $$status
+
+signoff:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS) handoff $(OWN_CHECKS); \
+	status=$$?; \
+	echo "signoff: $$(( ($$(date +%s) - start + 59) / 60 )) minutes of wall time"; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
