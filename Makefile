@@ -367,6 +367,29 @@ define run_scan_shift
 endef
 
 # ----------------------------------------------------------------------------
+# ECO counts
+# ----------------------------------------------------------------------------
+# Cells that the ECO revision adds and moves, from the base's and the ECO's
+# routed DEFs; the top keeps its base layout and adds none. The bad input is
+# the ECO DEF with 60 cells more and 300 moved, which must fail.
+ECO_COUNTS := $(BUILD)/eco_counts
+
+.PHONY: eco-counts eco-counts-bad
+
+eco-counts: $(ECO_COUNTS)/result
+
+$(ECO_COUNTS)/result: $(SLICE)/final.def $(SLICE_ECO)/final.def tests/eco_counts.py
+	@mkdir -p $(@D)
+	@python3 tests/eco_counts.py --slice-base $(SLICE)/final.def --slice-eco $(SLICE_ECO)/final.def > $(@D)/log; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(@D)/log | tee $@; exit $$status
+
+eco-counts-bad: $(SLICE)/final.def $(SLICE_ECO)/final.def
+	@mkdir -p $(ECO_COUNTS)
+	@python3 tests/cases/eco_spoil_def.py $(SLICE_ECO)/final.def $(ECO_COUNTS)/spoiled.def 60 300
+	@python3 tests/eco_counts.py --slice-base $(SLICE)/final.def --slice-eco $(ECO_COUNTS)/spoiled.def > $(ECO_COUNTS)/bad.log; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(ECO_COUNTS)/bad.log; exit $$status
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level to GDS and its views, then the sign-off command on the slice
@@ -381,7 +404,7 @@ SIGNOFF_LEVELS := subid_slice subid_top subid_slice_eco subid_top_eco
 SIGNOFF_JOBS ?= 4
 SIGNOFF_THREADS ?= 4
 SIGNOFF_RUNS := $(addprefix signoff-,$(SIGNOFF_LEVELS))
-OWN_CHECKS := targets flat-timing clock-skew equivalence scan-shift fourstate
+OWN_CHECKS := targets flat-timing clock-skew equivalence scan-shift fourstate eco-counts
 
 .PHONY: signoff power-sources signoff-sources $(SIGNOFF_RUNS)
 
