@@ -387,6 +387,129 @@ revision's mutants and coverage passed at both levels on commit 9280d2a's
 sources (slice: 96.7% of mutants, 95.0% of control mutants, 100% of lines
 and branches).
 
+7.8 Rebuild on the base of run 19
+---------------------------------
+
+The ECO stage was run again on the slice of run 19 (commit a8e9b16), whose
+route stage now ends in repair rounds on extracted wires and has 21,742
+cells. It took the same 4 spares, added 94 cells, moved none and left no
+router violation (``make slice-eco slice-eco-gds slice-eco-views``). The
+ECO LEF equals the base's, every chain shifts, and ``make equivalence-eco``
+proved the layout equal to the ECO synthesis from reset::
+
+   PASS subid_slice build/subid_slice_eco/final.v: equivalent, 377 s, 2.60 GB peak (scan_en held low, scan_out off; from rst_n=0 for 2 cycles)
+   PASS added: 94 cells, at most 150
+   PASS moved: 0 of 21750 slice cells (0.00%), at most 1.0%
+
+The counts now come from ``make eco-counts``, and ``make eco-counts-bad``
+fails on a copy of the ECO DEF with 60 cells more and 300 moved. The
+flow's final report of the ECO revision reads setup -80.0 ps at SS (TNS
+-5.29 ns) and hold +6.18 ps, against -8.9 ps and +6.16 ps for the base.
+The worst path ran from a slot's strict register through ECO A's new gates
+into the request merge (section 7.9).
+
+7.9 Setup of the ECO gates
+--------------------------
+
+On the base of commit de5a495, whose own final report reads -8.7 ps, the
+ECO revision read -80.0 ps at SS (TNS -5.29 ns) in the flow's final report.
+The worst paths, read with ``report_checks`` on the ECO database and its
+SPEF, fell into four groups, each through ECO gates:
+
+::
+
+   3    2.8   49.5   57.7  449.7 ^ eco_a_engine2_slot2_stop/Y (AND3x1_ASAP7_75t_R)
+   2    2.4   39.6   35.5  485.2 v eco_a_engine2_slot2_mac_vlans_enable_go/Y (NOR2x1_ASAP7_75t_R)
+   3   16.5  264.0  190.9  464.1 ^ u_bank.u_channel0.entry[128]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+   3   11.7  131.4  104.5  380.9 ^ position[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+
+The enable masks of ECO A sat behind the strict value's x1 inverter and
+the stop gate, two levels more than the base, so the MAC plus VLANs enable
+reached the base's miss logic 97 ps later than in the base (18.4 ps of
+slack on the same endpoint there). The spare bit of ECO B drove its 80 um
+wire from an x1 QN, and one x6 inverter drove the generation value to both
+channels (36 fF). ECO B's position compare hung a long wire on the QN of
+the position registers, which also start the engines' digest paths (43
+endpoints of ``u_digest.word``, worst -38.8 ps).
+
+The miss decision reads the MAC plus VLANs enable only at the digest step,
+and the VLANs enable only where step[1] is low, so the masks need strict
+alone and strict & step[0], not the full stop. Each mask is now one gate
+at its enable register (NOR2 and AOI21), fed by an own x3 inverter of the
+strict register, and the loads of the enable's QN take a second gate of
+the same inputs (OR2 and AO21) in place of an inverter after the first.
+The stop gate stays for the reason read, which has slack. In ECO B, a
+buffer at each position register and at each spare bit takes the long
+wire, each channel has its own inverter of the generation register, and
+the compare and mask at the valid bit are new x2 and x1 SLVT gates, not
+the x1 spares. The function is unchanged, which ``make equivalence-eco``
+proves.
+
+Each trial below is one run of ``make slice-eco`` and the flow's final
+report. The first put each mask into one gate with a second gate for the
+QN loads, and buffered the position registers and the spare bits. The
+second gave the masks their own strict inverter, each channel its own
+generation inverter, and moved the compare to the spare bit. The third,
+which is kept, fed the QN gates from the strict inverter as well and put
+the compare back by the valid bit, behind the spare bit's buffer.
+
+.. table:: Setup repair of the ECO gates
+
+   ========================  =======  ========  ======  =====  ======  =====  ==========
+   Trial                     WNS      TNS       Hold    Added  Spares  Moved  Router
+                             (ps)     (ps)      (ps)                          violations
+   ========================  =======  ========  ======  =====  ======  =====  ==========
+   start (commit de5a495)    -80.02   -5,287    6.18    94     4       0      0
+   first                     -48.80   -1,119    6.17    100    5       0      0
+   second                    -32.33   -404      6.18    113    2       0      0
+   third (kept)              -13.38   -76       6.18    118    1       0      0
+   ========================  =======  ========  ======  =====  ======  =====  ==========
+
+``signoff run signoff/subid_slice_eco.toml --only slack,frozen,routing``
+on the kept form gave the lines below. The two ECO paths miss by 2.6 and
+1.9 ps at sign-off, and the worst misses are the base's own tap paths
+(the base reads -8.1 ps on 4 endpoints). Hold is met by 3.5 ps.
+
+::
+
+   PASS  frozen       6 of 6 items passed, 265 s
+   OPEN  slack        35 of 36 items passed, 551 s
+           fail setup/func/SS: -0.008857 ns (at least 0), tap_data[212] to descriptor_data[212]$_DFF_P_/D; 9 of 13278 endpoints miss, by 0.02174 ns in all
+   PASS  routing      6 of 6 items passed, 558 s
+   figures: wire_length_um=3.4076e+05 period_ns=0.709 setup_slack_ns=-0.008857 hold_slack_ns=0.003468
+
+The kept form gave the results below.
+
+::
+
+   PASS subid_slice build/synth/subid_slice_eco/synth.v: equivalent, 13 s, 0.60 GB peak
+   PASS subid_slice build/subid_slice_eco/final.v: equivalent, 450 s, 2.62 GB peak (scan_en held low, scan_out off; from rst_n=0 for 2 cycles)
+   PASS added: 118 cells, at most 150
+   PASS moved: 0 of 21750 slice cells (0.00%), at most 1.0%
+   PASS scan shift, 4 chains
+
+The worst path is still the MAC plus VLANs mask of engine 2, slot 2. The
+strict register's QN takes its own load mux, a scan input and the new
+inverter (3.4 fF, 112 ps against 93 ps in the base), and the mask arrives
+30 ps later than the base's enable value, on an endpoint with 18 ps of
+slack in the base:
+
+::
+
+   3    3.4   61.2  111.9  382.3 v g_engine[2].u_engine.g_slot[2].u_slot.strict$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+   3    3.3   28.1   18.5  400.7 ^ eco_a_engine2_slot2_strict_value/Y (INVx3_ASAP7_75t_SL)
+   2    2.3   36.3   18.7  419.4 v eco_a_engine2_slot2_mac_vlans_enable_go/Y (NOR2x1_ASAP7_75t_SL)
+   1    0.7   24.0   63.7  483.2 v _5144_/Y (OA33x2_ASAP7_75t_R)
+
+Closing it needs a base cell of the miss logic changed (the RVT OA33 that
+the mask feeds takes 64 ps), which the script does not do. Two smaller
+misses remain. The spare bit of way 0 in channel 0 still reaches its
+compare at 467 ps, because its QN carries the base's own 12.5 fF to the
+response logic (-6.7 ps at ``u_bank.bank_rsp_data[18]``). The reset tap of
+the generation register is a second load on the port buffer of rst_n,
+and a reset path into a slot state register, about 5 ps slower than in
+the base, misses by 2.0 ps.
+
 8 Not run or open
 =================
 

@@ -77,7 +77,7 @@ proc connect {inst pin net} {
 # A combinational spare of the group is taken where one is left within
 # spare_reach of the given instance, and a new cell of the same master
 # otherwise, placed at that instance for the legalizer to move to the
-# nearest free site. The reach keeps x1 gates off long wires: spares across
+# nearest free site. An empty group kind always gives a new cell. The reach keeps x1 gates off long wires: spares across
 # the engine put 17 to 23 fF on each gate of the strict stop and cost
 # 600 ps of setup. A spare leaves its tie cell and tie net in place, so the
 # base placement stays as it is.
@@ -99,7 +99,10 @@ proc near_spare {group kind beside} {
 }
 
 proc gate {group kind master name beside} {
-  set inst [near_spare $group $kind $beside]
+  set inst "NULL"
+  if {$kind ne ""} {
+    set inst [near_spare $group $kind $beside]
+  }
   if {$inst ne "NULL"} {
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
@@ -160,11 +163,12 @@ proc scan_input {iterm} {
 }
 
 # The loads of a register move to the output of a new gate, those of its
-# value to the gate's output and those of QN to an inverter of it. The gate
-# that feeds the register's own D pin keeps the old value, and so do the
-# scan inputs. Moving the hold buffers between a register and the next scan
-# input put the new gates on three of the four chains.
-proc move_loads {group name label go} {
+# value to the gate's output and those of QN to an inverter of it, or to
+# the gate that make_inverse returns. The gate that feeds the register's own
+# D pin keeps the old value, and so do the scan inputs. Moving the hold
+# buffers between a register and the next scan input put the new gates on
+# three of the four chains.
+proc move_loads {group name label go {make_inverse {}}} {
   set register [register $name]
   set hold [[[$register findITerm D] getNet] getFirstOutput]
   if {$hold eq "NULL"} {
@@ -197,8 +201,12 @@ proc move_loads {group name label go} {
     connect [$iterm getInst] [[$iterm getMTerm] getName] [gate_output $go]
   }
   if {[llength $inverted_loads]} {
-    set inverse [gate $group inv INVx1_ASAP7_75t_R ${label}_inverse $go]
-    connect $inverse A [gate_output $go]
+    if {[llength $make_inverse]} {
+      set inverse [{*}$make_inverse]
+    } else {
+      set inverse [gate $group inv INVx1_ASAP7_75t_R ${label}_inverse $go]
+      connect $inverse A [gate_output $go]
+    }
     foreach iterm $inverted_loads {
       connect [$iterm getInst] [[$iterm getMTerm] getName] [gate_output $inverse]
     }
@@ -217,10 +225,19 @@ remove_fillers
 # ----------------------------------------------------------------------------
 # ECO A: strict interfaces
 # ----------------------------------------------------------------------------
-# For each slot, stop = strict & (step == digest). The stop masks the two
-# fallback enables where the miss decision reads them, and raises bit 0 of
+# For each slot, stop = strict & (step == digest), which masks the two
+# fallback enables where the miss decision reads them and raises bit 0 of
 # the reason where the result reads it, so that an unknown subscriber at a
 # strict stop leaves with the strict reason.
+#
+# The miss decision reads the MAC plus VLANs enable only at the digest step
+# and the VLANs enable only at the digest and MAC plus VLANs steps, where
+# step[1] is low. Each enable is therefore masked by strict alone and by
+# strict & step[0], in one gate beside its register, and the loads of QN
+# take a second gate of the same inputs, not an inverter after the first.
+# The full stop gate and the reason read are off the critical path. Through
+# the stop gate and an inverter, the masks missed setup by 80 ps into the
+# request merge.
 set engines [lsort -unique [lmap name [dict keys $registers] {
   expr {[regexp {^g_engine\[([0-9]+)\]\.u_engine\.slot_step\[} $name -> engine] ? $engine : [continue]}
 }]]
@@ -235,19 +252,48 @@ foreach engine $engines {
     set slot_prefix "$prefix.g_slot\[$slot\].u_slot"
     set label       eco_a_engine${engine}_slot$slot
     set strict      [register $slot_prefix.strict]
+    set step        "$prefix.slot_step\[$slot\]\[0\]"
+
+    set step_value [register_value $group $step ${label}_step]
 
     set stop [gate $group and3 AND3x1_ASAP7_75t_R ${label}_stop $strict]
     connect $stop A [register_value $group $slot_prefix.strict ${label}_strict]
-    connect $stop B [register_value $group "$prefix.slot_step\[$slot\]\[0\]" ${label}_step]
+    connect $stop B $step_value
     connect $stop C [register_inverted "$prefix.slot_step\[$slot\]\[1\]"]
 
-    foreach enable {mac_vlans_enable vlans_enable} {
-      set name $slot_prefix.$enable
-      set go [gate $group nor NOR2x1_ASAP7_75t_R ${label}_${enable}_go [register $name]]
-      move_loads $group $name ${label}_${enable}_go $go
-      connect $go A [register_inverted $name]
-      connect $go B [gate_output $stop]
-    }
+    # The strict value of synthesis also feeds the register's own load mux,
+    # and with three new loads its x1 inverter took 52 ps, so the masks take
+    # their own inverter at the register. It is the only new load of the
+    # register's QN, which four loads slowed by 16 ps.
+    set strict_inverter [gate $group "" INVx3_ASAP7_75t_SL ${label}_strict_value $strict]
+    connect $strict_inverter A [register_inverted $slot_prefix.strict]
+    set strict_value [gate_output $strict_inverter]
+
+    # MAC plus VLANs: enable & ~strict
+    set name $slot_prefix.mac_vlans_enable
+    set go [gate $group nor NOR2x1_ASAP7_75t_SL ${label}_mac_vlans_enable_go [register $name]]
+    connect $go B $strict_value
+    move_loads $group $name ${label}_mac_vlans_enable_go $go [list apply {{group name label strict} {
+      set inverse [gate $group "" OR2x2_ASAP7_75t_SL ${label}_mac_vlans_enable_stop [register $name]]
+      connect $inverse A [register_inverted $name]
+      connect $inverse B $strict
+      return $inverse
+    }} $group $name $label $strict_value]
+    connect $go A [register_inverted $name]
+
+    # VLANs: enable & ~(strict & step[0])
+    set name $slot_prefix.vlans_enable
+    set go [gate $group aoi21 AOI21x1_ASAP7_75t_SL ${label}_vlans_enable_go [register $name]]
+    connect $go A1 $strict_value
+    connect $go A2 $step_value
+    move_loads $group $name ${label}_vlans_enable_go $go [list apply {{group name label strict step} {
+      set inverse [gate $group "" AO21x1_ASAP7_75t_SL ${label}_vlans_enable_stop [register $name]]
+      connect $inverse A1 $strict
+      connect $inverse A2 $step
+      connect $inverse B  [register_inverted $name]
+      return $inverse
+    }} $group $name $label $strict_value $step_value]
+    connect $go B [register_inverted $name]
 
     set name   "$prefix.slot_reason\[$slot\]\[0\]"
     set value  [register_value $group $name ${label}_reason_value]
@@ -287,9 +333,9 @@ lappend taken [$generation getName]
 set generation_inverted [output_net $generation QN]
 
 # The x1 flip-flop drove 28 fF of wire to both channels and missed setup by
-# 240 ps, so an x6 inverter at its side drives the register's value to
-# every load.
-set generation_value [gate bank inv INVx6_ASAP7_75t_R eco_b_generation_value $generation]
+# 240 ps, so inverters at its side drive the register's value, this one to
+# the select and one for each channel to its compares.
+set generation_value [gate bank inv INVx2_ASAP7_75t_R eco_b_generation_value $generation]
 connect $generation_value A $generation_inverted
 
 # Reset is taken behind the port's buffers, where it still has the port's
@@ -310,14 +356,19 @@ set reset_buffer [gate bank buf BUFx4f_ASAP7_75t_R eco_b_generation_reset $reset
 connect $reset_buffer A $reset
 set reset [gate_output $reset_buffer]
 
-# Bank register command for this position
+# Bank register command for this position. The position registers also
+# start the engines' digest paths, and the long wire to the bank on their
+# QN cost those paths 40 ps of setup, so a buffer at each register takes it.
 set label eco_b_generation
 set same {}
 foreach bit {0 1 2} {
-  set name "u_bank.config_data\[$bit\]"
+  set name     "u_bank.config_data\[$bit\]"
+  set position "position\[$bit\]"
+  set tap [gate bank buf BUFx2_ASAP7_75t_R ${label}_position${bit}_tap [register $position]]
+  connect $tap A [register_inverted $position]
   set same_bit [gate bank xnor XNOR2x1_ASAP7_75t_R ${label}_position$bit [register $name]]
   connect $same_bit A [register_inverted $name]
-  connect $same_bit B [register_inverted "position\[$bit\]"]
+  connect $same_bit B [gate_output $tap]
   lappend same [gate_output $same_bit]
 }
 set addressed [gate bank and3 AND3x1_ASAP7_75t_R ${label}_addressed $command_data]
@@ -358,22 +409,31 @@ if {[llength $channels] == 0} {
   error "eco: no compare channel found"
 }
 
+# Each channel takes its own inverter of the generation register, at the
+# register. One x6 inverter for both channels drove 36 fF and gave the
+# compares a slow edge.
 foreach channel $channels {
   set group  channel$channel
   set prefix u_bank.u_channel$channel
+  set channel_generation [gate bank "" INVx4_ASAP7_75t_SL eco_b_channel${channel}_generation $generation]
+  connect $channel_generation A $generation_inverted
   for {set way 0} {[dict exists $registers "$prefix.entry\[[expr {$way * $entry_width}]\]"]} {incr way} {
     set label eco_b_channel${channel}_way$way
     set spare "$prefix.entry\[[expr {$way * $entry_width}]\]"
     set valid "$prefix.entry\[[expr {($way + 1) * $entry_width - 1}]\]"
 
     # The spare and valid bits stand up to 80 um apart along the SRAM pins.
-    # The gates stand by the valid bit, on the late path, and the spare bit's
-    # QN, which is early, takes the long wire.
-    set differs [gate $group xnor XNOR2x1_ASAP7_75t_R ${label}_differs [register $valid]]
-    connect $differs A [register_inverted $spare]
-    connect $differs B [gate_output $generation_value]
+    # The gates stand by the valid bit, on the late path, and a buffer at
+    # the spare bit takes the long wire. On the spare bit's x1 QN the wire
+    # gave 190 ps and missed setup by 59 ps, and an x2 compare at the spare
+    # bit driving it missed by 25 ps.
+    set tap [gate $group "" BUFx3_ASAP7_75t_SL ${label}_spare [register $spare]]
+    connect $tap A [register_inverted $spare]
+    set differs [gate $group "" XNOR2x2_ASAP7_75t_SL ${label}_differs [register $valid]]
+    connect $differs A [gate_output $tap]
+    connect $differs B [gate_output $channel_generation]
 
-    set go [gate $group nor NOR2x1_ASAP7_75t_R ${label}_valid [register $valid]]
+    set go [gate $group "" NOR2x1_ASAP7_75t_SL ${label}_valid [register $valid]]
     move_loads $group $valid ${label}_valid $go
     connect $go A [register_inverted $valid]
     connect $go B [gate_output $differs]
