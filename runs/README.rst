@@ -26,7 +26,9 @@ was stopped. Run 15's rows give the slice's flow final report and the first
 global route of each trial, and run 16's rows the flow's final report of
 the ECO revision. Run 17's rows give the route stage's figures on the
 stopped route, with the global route's overflow counted against its
-margins.
+margins. Run 19's row gives the slice's flow final report, and run 20's
+the route stage's figures on global routes with the detailed router's
+count after its last call.
 
 .. table:: Runs
 
@@ -103,6 +105,12 @@ margins.
         the die's margins closed below M7       route
    18   slice: enable tree branch buffers,      detailed     -44.2         -2.68       +7.5      ..            0        ..
         a clock buffer at each SRAM pin         route
+   19   slice: tap pin buffers, hold margin     detailed     -8.9          -0.013      +6.2      68            0        4,122
+        on global routes at missing ends,       route
+        repair rounds on routed wires
+   20   top: no slew repair on global routes,   detailed     -447          -418.4      -19.6     52,599        141      ..
+        slice clock chains, later router        route
+        calls (trial C, two further calls)
    ===  ======================================  ===========  ============  ==========  ========  ============  =======  ==============
 
 2 Records
@@ -151,3 +159,10 @@ margins.
 * ``18_slice_closure.rst``: the slice's scan enable tree and SRAM clock
   leaves, which close its data and clock slew items, and 13 trials on its
   setup at the descriptor tap inputs.
+* ``19_slice_setup.rst``: buffers on the tap inputs beside their pins, the
+  hold margin laid before detailed routing and repair rounds on the routed
+  wires, which take the slice's setup at sign-off from -45 to -8.1 ps.
+* ``20_top_route.rst``: why the top's route stage filled the channels
+  (slew repair on detours, slices clocked ahead of the top's registers),
+  the chains before the slices' clock pins, and further router calls that
+  take the top's route from 26,350 violations to 141.
