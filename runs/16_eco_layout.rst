@@ -510,6 +510,32 @@ the generation register is a second load on the port buffer of rst_n,
 and a reset path into a slot state register, about 5 ps slower than in
 the base, misses by 2.0 ps.
 
+7.10 Register feedback and the ECO bench sources
+------------------------------------------------
+
+The whole sign-off run of the ECO revision of section 7.9 failed its
+equivalence and RTL checks on one register::
+
+   FAIL  equiv        5 of 6 items passed, 1431 s
+           fail registers: 1 of 6065 registers' next states differ from the synthesised netlist: g_engine[0].u_engine.slot_reason[2][0]
+
+The ECO moves the loads of a register's value to its new gate and leaves
+the register's own next-state gate alone. That gate was found as the
+driver of D, and on the base of run 19 the D of that register is driven by
+an inverter behind its feedback gate, so the feedback took the ECO's
+reason value and the register's next state changed. The proof from reset
+had not shown it. The ECO stage now follows D back through inverters and
+buffers to the first other gate and leaves that path's loads in place.
+With the fix the ECO adds the same 118 cells and reads -13.4 ps in the
+flow, and the sign-off equivalence item passes::
+
+   PASS  equiv        6 of 6 items passed, 497 s
+
+The same run failed its bench, mutant and coverage items because the ECO
+synthesis step had written the ECO sources again with the RTL patches
+alone, without the testbench patch, so the ECO bench ran the base's tests
+(``unknown test strict``). That step now applies the testbench patch too.
+
 8 Not run or open
 =================
 

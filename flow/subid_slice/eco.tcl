@@ -168,18 +168,33 @@ proc scan_input {iterm} {
 # D pin keeps the old value, and so do the scan inputs. Moving the hold
 # buffers between a register and the next scan input put the new gates on
 # three of the four chains.
-proc move_loads {group name label go {make_inverse {}}} {
-  set register [register $name]
-  set hold [[[$register findITerm D] getNet] getFirstOutput]
-  if {$hold eq "NULL"} {
+# The register's own next-state gate keeps the old value. Behind D it may
+# stand after an inverter or a hold buffer, which alone would leave the
+# gate's feedback to the ECO's value and change the register.
+proc hold_path {register name} {
+  set driver [[[$register findITerm D] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
     error "eco: register $name has no driven D"
   }
-  set hold [$hold getInst]
+  set path [list [$driver getInst]]
+  while {[regexp {^(BUF|INV|HB)} [[[lindex $path end] getMaster] getName]]} {
+    set driver [[[[lindex $path end] findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    lappend path [$driver getInst]
+  }
+  return $path
+}
+
+proc move_loads {group name label go {make_inverse {}}} {
+  set register [register $name]
+  set hold [hold_path $register $name]
 
   set value_loads {}
   foreach net [value_nets $name] {
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] ne $hold && ![scan_input $iterm]} {
+      if {[$iterm isInputSignal] && [$iterm getInst] ni $hold && ![scan_input $iterm]} {
         lappend value_loads $iterm
       }
     }
@@ -188,7 +203,7 @@ proc move_loads {group name label go {make_inverse {}}} {
   foreach iterm [[register_inverted $name] getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {![$iterm isInputSignal] || $inst eq $hold || [string match INV* [$master getName]] || [scan_input $iterm]} {
+    if {![$iterm isInputSignal] || $inst in $hold || [string match INV* [$master getName]] || [scan_input $iterm]} {
       continue
     }
     lappend inverted_loads $iterm
