@@ -557,7 +557,7 @@ slice-eco-synth: $(SLICE_ECO_NETLIST)
 slice-eco-gds:   $(SLICE_ECO)/final.gds
 
 $(SYNTHDIR)/subid_slice_eco/synth.key: $(ECO_LAYOUT_PATCHES) FORCE
-	@$(MAKE) --no-print-directory eco-sources ECO_PATCHES="$(ECO_LAYOUT_PATCHES)"
+	@$(MAKE) --no-print-directory eco-sources ECO_PATCHES="$(ECO_LAYOUT_PATCHES) eco/tb.patch"
 	$(call write_key,tools/synth.tcl designs/subid_slice_eco.json $(wildcard $(ECO)/rtl/*.sv) $(wildcard constraints/subid_slice/*.sdc))
 
 $(SLICE_ECO_NETLIST): $(SYNTHDIR)/subid_slice_eco/synth.key
