@@ -72,12 +72,12 @@ equivalence() {
 }
 
 # ----------------------------------------------------------------------------
-# Layout flow at full size, through detailed routing of both levels
+# Layout flow at full size: the slice routed, the top to its clock tree
 # ----------------------------------------------------------------------------
-# The flow runs in the background. Each level's routed layout is then held to
+# The flow runs in the background. The slice's routed layout is then held to
 # its constraints, macros, supplies, routing and slack by the sign-off
-# command, and the last netlists are proved equal to the RTL. The slice's
-# checks run beside the top's flow, and the top's checks beside each other.
+# command, and each level's last netlist is proved equal to the RTL. The
+# slice's checks run beside the top's flow.
 slice_checks() {
   step slice_early signoff_step "$out/slice_early" signoff/subid_slice.toml \
     --early build/subid_slice/place.def --out "$out/signoff_slice_early"
@@ -89,17 +89,14 @@ layout() {
   step slice_flow make slice-gds slice-views
   slice_checks &
   local slice_job=$!
-  step top_flow make top-gds pictures
+  step top_flow make top-cts
   step top_early signoff_step "$out/top_early" signoff/subid_top.toml \
     --early build/subid_top/place.def --out "$out/signoff_top_early" &
   step floorplan_check make check &
   step targets make targets &
-  # The top's timing checks read the extraction of a route that is stopped
-  # with violations, and took 70 minutes and more on it, so a landing holds
-  # the routed top to its macros, supplies and routing alone. make signoff
-  # times it.
-  step top_routed signoff_step "$out/top_routed" signoff/subid_top.toml \
-    --only macros,grid,routing --out "$out/signoff_top_routed" -j 4 &
+  # The top's detailed route runs until a call of the router gains nothing,
+  # which takes about two hours on its own, so a landing builds the top
+  # through its clock tree and make signoff routes and judges it.
   step equivalence equivalence
   wait
 }
