@@ -336,9 +336,9 @@ core reset clears it (interface specification, section 12.2).
 
 The ECO slice keeps the ports, pins, pin order, outline, placement and
 clock tree of the base, as the frozen check in sign-off confirms. It adds
-95 cells (79 for ECO A and 16 for ECO B), uses four spare cells (one
-flip-flop, one XNOR and two NOR gates) and moves none of the 23,863 base
-cells (run 16, section 7.4). The generation register is a spare scan
+118 cells and uses one spare cell, the flip-flop that holds the generation
+bit, and moves none of the 21,750 base cells (run 16, sections 7.9 and
+7.10). The generation register is a spare scan
 flip-flop that was already a clock leaf on chain 0, and for this reason no
 chain changes length. The ECO layout is proven equivalent to the patched
 RTL starting from two cycles with rst_n low. Starting from an arbitrary

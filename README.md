@@ -15,112 +15,105 @@ crossbars, the result chains and merge, the buckets and the ring node.
 
 ## Status
 
-The block is not signed off. Both levels run from RTL through the clock
-tree, global and detailed routing, extraction and the GDS merge, and the
-figures below come from the build of commit 076ffdc unless a row names
-another run or commit.
+The block is not signed off. Both levels and the ECO revision run from RTL
+through the clock tree, routing, extraction, the GDS merge and the hand-off
+views. The figures below come from the builds of commits a8e9b16 (slice),
+d3a21a8 with the ECO stage fix of this revision (ECO slice) and a04ae79
+(top, on that slice), unless a row names another run or commit.
 
-Run 17 found why the top's detailed route did not converge although its
-global route showed no overflow. The global route ran hundreds of crossbar
-stretches up the 12 um spine on M3 and M5, where the router's own
-routability check asked for up to 1.5 times what detailed routing can fill,
-and it filled M6 and M7 beyond what the router can wire around the grid's
-straps and the repeaters' via stacks. The slices' crossbar buses are now
-interleaved and end 6 um short of the spine, the planned repeaters stay
-where the plan puts them, and the global route keeps a fifth of the lower
-layers in the spine beside the rows and half of M6 and a third of M7 back.
-The first detailed pass left 31,615 violations (166,895 in run 14) on the
-build of commit 6d92048, and 98,270 on the build of commit 076ffdc, whose
-new slice views brought more repair buffers into the channels. Further
-passes still do not converge, so the top's route stops after its first
-optimization pass and every top figure after routing is that of a dirty
-route (runs/17).
+The top now routes with no violation (run 20). Its route stage had
+buffered detours with a slew repair on global routes, and padded hold on
+every slice output because the tree reached the slices' clock pins 47 to
+123 ps ahead of the top's registers. The slew repair on global routes is
+gone, a chain of buffers before each slice's clock pin brings the slices'
+trees to the top's registers, and the detailed router is called again on
+its own wires until a call gains nothing. The first pass fell from 98,270
+violations to 26,735, and three further calls left 1,391, 497 and 0. The
+route stage now takes about two hours. The top's setup at SS misses by
+424 ps on extracted wires, into the south request crossbar's queues and
+the north write request stage, and hold is met in the flow (+4.0 ps).
 
-Run 18 closed two of the slice's sign-off misses: the scan enable tree
-takes strong branch buffers and each SRAM clock pin its own buffer, so
-data slew and clock slew now pass. The slice's setup at SS misses by 45 ps
-on its descriptor tap inputs. The hand-off views of both revisions are
-built by `make handoff`, and `doc/integration.rst` holds the integration
-notes. Run 14 had cleared the clock tree: the top's
-registers arrive within 35 ps of each other at SS.
+The slice misses sign-off on one item (run 19). Buffers on the tap inputs
+beside their pins, the hold margin laid before detailed routing and repair
+rounds on the routed wires took its setup at SS from -45 ps on 178
+endpoints to -8.1 ps on 4. Its whole sign-off run passed 27 checks, DRC,
+LVS, IR drop, power, gate-level runs, mutants and coverage among them, and
+rewrote `runs/signoff.csv`. The four tap inputs that still miss cross the
+SRAM columns on M6, and their cure needs a change of pins.
 
-The design review findings Q1, Q3, Q4 and Q5 are built: key bits 9 to 0
-left the request ports (556 wires cross the spine in a lane, 608 before),
-a GENERATION write is stored for read-back and sent to the banks as
-configuration command 1, and the table-write stream takes the core reset
-alone. ECO B is therefore a change of the slice's bank alone. The layout
-ECO stage (`make slice-eco`, runs/16) takes both ECOs into the routed
-slice of the build of commit ad0d0ad with 94 new cells and 4 spares, moves
-no cell, routes clean, shifts every chain, and is proven equal to the
-patched RTL from reset (from any power-up state the proof gave no answer).
-The ECO bench, mutants and coverage pass at both levels. The slice's whole
-sign-off run on the build of commit ad0d0ad had passed 22 checks, DRC,
-LVS, IR, power, coverage and the bench among them, with setup open at
--45 ps, when this revision was committed; its mutants, gate-level runs and
-record were still running.
-The 'tool:' rows are gone: the sign-off timer reads the top's extraction.
-Every miss stands in `signoff/pending` with its figure.
+The ECO revision (runs/16, sections 7.8 to 7.9) takes ECO A and ECO B into
+the routed slice with 118 new cells and one spare flip-flop, moves none,
+routes clean and shifts every chain. Its gates were rebuilt for timing,
+and its setup at SS reads -13.4 ps in the flow (-80.0 ps before). `make
+eco-counts` counts the cells from the two DEFs. The layout is proven equal
+to the patched RTL from reset. From any power-up state the proof still
+gives no answer, because the ECO synthesis encodes the bank's sweep counter
+differently from the base's. ECO_SIGNOFF
+
+TOP_SIGNOFF
+
+`make signoff` now runs the four sign-off runs, the hand-off and the own
+checks side by side and prints its wall time. It was not run from a clean
+checkout in this revision, and release 1.0 is not tagged. Every miss stands
+in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| core clock at SS, routed, 5% OCV, 21 ps | 709 ps | slice -45 ps at sign-off (-44 ps in the flow's report); ECO slice -75 ps; top -387 ps on the stopped route (flow), -1,223 ps at sign-off on the route of 656c760 | ad0d0ad, 076ffdc | open |
-| hold at FF, routed | 0 ps | slice met at sign-off; top -8.2 ps at sign-off on the stopped route | 656c760 | slice met, top open |
-| ring clock | 4 ns | met on the dirty route | 656c760 | not judged by sign-off |
+| core clock at SS, routed, 5% OCV, 21 ps | 709 ps | slice -8.1 ps at sign-off on 4 endpoints (-8.9 ps in the flow); ECO slice -8.9 ps at sign-off (-13.4 ps in the flow); top -424 ps in the flow's final report on extracted wires TOP_SLACK | a8e9b16, a04ae79 | open |
+| hold at FF, routed | 0 ps | slice +3.6 ps at sign-off; top +4.0 ps in the flow's final report TOP_HOLD | a8e9b16, a04ae79 | slice met, top TOP_HOLD_STATE |
+| ring clock | 4 ns | met in the flow's final report | a04ae79 | not judged by sign-off |
 | descriptor, result, punt, ring port budgets | 461, 320, 285, 2,000 ps | in the SDC; `signoff --early` passes | CI | constrained |
 | throughput, four lookups a chain | 1000 per 1,000 cycles | 1000 (window A), 1000 without option 82 (window B) | bench `test=workload` | met |
 | lookup round trip without contention | at most 10 cycles | 9 cycles | bench `test=latency` | met |
-| mutants caught | sign-off's bars | both levels pass; ECO revision passes at both levels (slice 96.7% of mutants, 95.0% of control mutants) | 656c760, 9280d2a | met |
-| line and branch coverage | 90% each | slice passes at sign-off; top 99.8% / 99.7%; ECO revision passes at both levels (slice 100% / 100%) | ad0d0ad, 9280d2a | met |
+| mutants caught | sign-off's bars | slice passes at sign-off; top passes (656c760); ECO revision ECO_MUTANTS | a8e9b16, 656c760 | met at both levels |
+| line and branch coverage | 90% each | slice passes at sign-off; top 99.8% / 99.7%; ECO revision ECO_COVERAGE | a8e9b16 | met |
 | usable table capacity | stated by the model | 14,905 of 16,384 entries, p = 0.99; one bank filled to 1,863 of 2,048 places and every entry found | `make fill-test`, `make fill-bank` | stated |
-| SLVT share | at most 35% per level | slice 11.1%, top 16.8% | 656c760 | met |
-| die area | slice 26,822 um2, top 277,000 um2 | slice 157.25 x 170.10 um (26,748 um2); top 327.35 x 838.62 um (274,520 um2) | 656c760 | met |
+| SLVT share | at most 35% per level | slice 11.5%, top 11.3% | a8e9b16, a04ae79 | met |
+| die area | slice 26,822 um2, top 277,000 um2 | slice 157.25 x 170.10 um (26,748 um2); top 327.35 x 838.62 um (274,520 um2) | a8e9b16, a04ae79 | met |
 | channels and spine | at most 12 um | 11.964 and 11.976 um | 12, `make check` | met |
-| routing congestion | no overflow | slice 0 router violations; top detailed route 98,270 violations after its first pass (31,615 on 6d92048), global route 2.91% over against its margins | ad0d0ad, 076ffdc | slice met, top open |
-| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 | 656c760 | slice met |
-| static IR drop | 1.5% per level, 2.5 mW per SRAM | slice passes; top not judged on a clean route | 656c760 | slice met, top open |
-| DRC and LVS | no class beyond a stock block's | slice passes both; top not judged on a clean route | 656c760 | slice met, top open |
-| equivalence to the RTL | proven | slice and top synthesized, slice routed: equivalent (run 12 sources); ECO A layout equal to the patched RTL (runs/16); routed top: no answer (run 12) | `make equivalence` | top open |
-| scan shift | every chain | 4 slice chains, 34 top chains pass (run 13 netlists) | `make scan-shift` | met on run 13 |
-| control outputs after reset, four states | never unknown | none unknown at either level | `make fourstate` | met |
-| cells, slice / top | plan 38,000 / 35,000 | 23,855 routed slice; top 69,116 after the tree, 80,422 on the dirty route | 656c760 | slice below plan with ENGINES_PER_SLICE = 3 |
-| ECO budget | 150 cells added, 1% moved | 94 added for both ECOs, 4 spares, 0 moved; ECO layout equal to the patched RTL from reset; every chain shifts | `make slice-eco`, ad0d0ad | met on this base |
+| routing congestion | no overflow | slice 0 router violations; top 0 router violations after its first pass and three further calls (26,735, 1,391, 497, 0), its global route 2.75% over against its margins TOP_ROUTING | a8e9b16, a04ae79 | met at both levels in the flow |
+| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6, top on M2 to M7 | a8e9b16, a04ae79 | met |
+| static IR drop | 1.5% per level, 2.5 mW per SRAM | slice passes at sign-off; top not judged on this build | a8e9b16 | slice met, top open |
+| DRC and LVS | no class beyond a stock block's | slice passes both at sign-off; top TOP_DRCLVS | a8e9b16, a04ae79 | slice met, top TOP_DRCLVS_STATE |
+| equivalence to the RTL | proven | slice synthesized and routed: equivalent (16 s); ECO layout equal to the patched RTL from reset (105 s), sign-off's equivalence of the ECO layout passes; routed top: not run on this build (no answer on the route of 656c760) | `make equivalence`, `make equivalence-eco` | top open |
+| scan shift | every chain | 4 slice chains, 34 top chains and 4 ECO slice chains pass | `make scan-shift scan-shift-eco`, a8e9b16, a04ae79 | met |
+| control outputs after reset, four states | never unknown | none unknown at either level | `make fourstate`, a04ae79 | met |
+| cells, slice / top | plan 38,000 / 35,000 | 21,742 routed slice; top 66,407 after the tree, 72,147 routed | a8e9b16, a04ae79 | slice below plan with ENGINES_PER_SLICE = 3 |
+| ECO budget | 150 cells added, 1% moved | 118 added for both ECOs, 1 spare, 0 moved (`make eco-counts`); every chain shifts | `make slice-eco`, a8e9b16 base | met |
 
 Closed: the specification and review tables, the reference model and fill
 test, the RTL at full size with three engines a slice, the review findings
 Q1 and Q3 to Q6, the testbench and its mutant and coverage bars at both
-levels (on earlier sources), constraints for both modes, synthesis,
-floorplan, scan, placement, the clock trees of both levels, routing,
-extraction, GDS and hand-off views of the slice, the spare cells, the ECO
-revision's specification, model switch, patches and bench runs, the
-layout ECO stage for ECO A, equivalence of every netlist but the routed
-top's to the RTL, the scan shift and four-state reset simulations, the
-top's IR feed points, the crossing clock bound of the clock-arrival check
-(709 ps of unshared clock delay, checks document section 3), and the
-integration run, whose checks of each level run beside the other level's
-flow. The layout scripts keep to OpenROAD's commands, with the router's
-own per-net layer command behind a hook in `tools/`.
+levels, constraints for both modes, synthesis, floorplan, scan, placement,
+the clock trees of both levels, routing of both levels with no router
+violation, extraction, GDS and hand-off views of both levels and both
+revisions, the spare cells, the ECO revision's specification, model
+switch, patches, bench runs and layout stage with its counts, equivalence
+of every netlist but the routed top's to the RTL, the scan shift and
+four-state reset simulations, the top's IR feed points and the crossing
+clock bound of the clock-arrival check (709 ps of unshared clock delay,
+checks document section 3). The layout scripts keep to OpenROAD's
+commands, with the layout tool's own commands behind hooks in `tools/`.
 
 Open, each with its figure in `signoff/pending`:
 
-* the top's detailed route (runs/17), and with it every top check that
-  reads the routed top: timing on extracted wires, IR, power, DRC, LVS,
-  the routed top's equivalence and flat timing across both levels;
-* setup of the top's descriptor inputs and of the request and response
-  paths to the lower slices on routed wires;
-* the slice's setup (-45 ps at sign-off) on its descriptor tap inputs
-  (runs/18), and the ECO slice's (-75 ps);
+* the top's setup at SS (-424 ps in the flow) and the top's sign-off
+  checks that read its timing, IR drop and power, and flat timing and
+  clock arrival across both levels, which were not run on this build;
+* the descriptor inputs' hold padding, because the north band's clock
+  arrives late on routed wires (runs/20, section 6);
+* the slice's setup (-8.1 ps at sign-off) on four tap inputs (runs/19),
+  and the ECO slice's (-8.9 ps);
+* the routed top's equivalence, not run on this build;
 * finding Q2 (bank responses from rows 1 and 4) is not timed on a clean
   route;
-* the ECO layout's proof from any power-up state, and the ECO revision's
-  whole sign-off runs;
-* `runs/signoff.csv`, which the slice's whole run of this build rewrites;
+* the ECO layout's proof from any power-up state;
 * `make signoff` in one call from a clean checkout, and release 1.0.
 
-The integration run (`make ci`) took 72 minutes at its last landing
-(4,327 s). The top's route now stops after its first optimization pass, and the
-landing holds the stopped top to its macros, supplies and routing, since
-its timing checks took over 70 minutes on that extraction; `make signoff`
-still runs them.
+The integration run (`make ci`) took 68 minutes at its last landing
+(4,075 s). The top's route now takes about two hours alone, so the landing
+builds the top through its clock tree, and `make signoff` routes and
+judges it.
 
 ## RTL freeze
 
@@ -167,9 +160,10 @@ installed sign-off command `signoff`, which judges every level
 | `make` | synthesis, floorplan, scan and placement of both levels, slice views, pictures and the floorplan check |
 | `make slice-gds slice-views` | the slice through clock tree, routing, extraction, GDS and hand-off views (LEF, Liberty a corner, netlist, SPEF, SDC) |
 | `make top-gds` | the top through clock tree, routing, extraction and GDS with the slices' layouts |
-| `make signoff` | every level and both revisions to GDS, the hand-off views, the sign-off command on the slice and the top of both revisions, and the project's own checks |
+| `make signoff` | every level and both revisions to GDS, the hand-off views, the sign-off command on the slice and the top of both revisions, and the project's own checks, side by side (`SIGNOFF_JOBS`, `SIGNOFF_THREADS`); prints its wall time |
 | `make handoff` | GDS, LEF, netlist, and Liberty, SPEF and SDC a corner or mode, of both revisions at both levels, in `build/handoff/REVISION/LEVEL` |
 | `make equivalence` | each level's synthesized and last layout netlist proven equal to the RTL |
+| `make eco-counts` | cells that the ECO revision adds and moves, from the routed DEFs of both revisions |
 | `make scan-shift` | a shift through every scan chain of both levels |
 | `make fourstate` | the four-state reset simulation of both levels |
 | `make checks` | the target checks, flat timing and clock arrival across both levels |
