@@ -2,9 +2,9 @@
 .. 20_top_route.rst : top detailed route, repairs and slice clocks
 .. ===========================================================================
 
-===============================================
+=================================================
 Run 20: the top's route, repairs and slice clocks
-===============================================
+=================================================
 
 1 Run
 =====
@@ -169,13 +169,35 @@ The worst setup paths in the final report run into the south request
 crossbar's queues (-424 ps, u_request_crossbar_south.g_queue[3]) and into
 the north write request stage (-393 ps).
 
-SIGNOFF_RESULTS
+``signoff run signoff/subid_top.toml --only
+routing,macros,grid,placement,lvs -j 3`` judged the routed top. Routing
+and LVS failed only on their pending rows, which described the old dirty
+routes and had nothing left under them, and are removed::
+
+   PASS  placement    4 of 4 items passed, 1030 s
+   PASS  grid         7 of 7 items passed, 1571 s
+   FAIL  lvs          7 of 8 items passed, 2060 s
+           fail pending/*: nothing fails under the pending row subid_top:lvs: remove the row
+   PASS  macros       7 of 7 items passed, 2199 s
+   FAIL  routing      6 of 7 items passed, 2876 s
+           fail pending/*: nothing fails under the pending row subid_top:routing: remove the row
+
+The sign-off command's DRC of the merged GDS and its timing checks of
+this build (slack, electrical, clocks) were started in runs of their own
+and had not ended when this record was written. The flow's final report
+lists 3,662 pins over the 320 ps slew limit at SS (3,333 on the stopped
+route of commit 076ffdc), worst the top's scan enable tree (4.55 ns) and
+the south request crossbar's queue inputs (1.61 ns), which also carry the
+worst setup paths.
 
 6 Open
 ======
 
-* Setup at SS misses by 424 ps on extracted wires (TNS -331.9 ns). The
-  worst paths were not analysed in this run.
+* Setup at SS misses by 424 ps on extracted wires (TNS -331.9 ns), and
+  3,662 pins break the slew limit. Slew is no longer repaired on the global
+  routes, and no repair on the extracted wires of the routed top follows
+  yet; the slice's repair rounds on routed wires (run 19) are the next
+  step for the top.
 * The 562 descriptor inputs still take hold padding. On the global route
   the north band's registers arrive 60 to 100 ps after the mean of the
   top's registers, although the tree builder placed every unit within 32

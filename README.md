@@ -18,7 +18,7 @@ crossbars, the result chains and merge, the buckets and the ring node.
 The block is not signed off. Both levels and the ECO revision run from RTL
 through the clock tree, routing, extraction, the GDS merge and the hand-off
 views. The figures below come from the builds of commits a8e9b16 (slice),
-d3a21a8 with the ECO stage fix of this revision (ECO slice) and a04ae79
+1b65892 (ECO slice) and a04ae79
 (top, on that slice), unless a row names another run or commit.
 
 The top now routes with no violation (run 20). Its route stage had
@@ -41,16 +41,29 @@ LVS, IR drop, power, gate-level runs, mutants and coverage among them, and
 rewrote `runs/signoff.csv`. The four tap inputs that still miss cross the
 SRAM columns on M6, and their cure needs a change of pins.
 
-The ECO revision (runs/16, sections 7.8 to 7.9) takes ECO A and ECO B into
+The ECO revision (runs/16, sections 7.8 to 7.10) takes ECO A and ECO B into
 the routed slice with 118 new cells and one spare flip-flop, moves none,
 routes clean and shifts every chain. Its gates were rebuilt for timing,
 and its setup at SS reads -13.4 ps in the flow (-80.0 ps before). `make
 eco-counts` counts the cells from the two DEFs. The layout is proven equal
 to the patched RTL from reset. From any power-up state the proof still
-gives no answer, because the ECO synthesis encodes the bank's sweep counter
-differently from the base's. ECO_SIGNOFF
+gives no answer: the checker finds no relation between the registers, and
+its diagnosis names the bank's sweep counter, which the ECO synthesis
+builds differently from the base's. A direct proof against the patched RTL ended
+without an answer after 502 s. Its whole sign-off run on that layout had
+passed every check it had reached, equivalence, LVS, frozen, placement,
+grid, clocks, constraints and macros among them, with setup open at -8.9
+ps on the base's tap inputs, when this revision was committed; an earlier
+run of the same revision failed its equivalence check on one register
+and its bench on sources without the testbench patch, and both causes are
+fixed (runs/16, section 7.10).
 
-TOP_SIGNOFF
+The sign-off command judged the routed top's placement, supplies,
+macros, routing and LVS, and all five pass; the routing and LVS rows of
+`signoff/pending` are gone. Its DRC and timing checks of this build had not
+ended when this revision was committed. The flow's report lists 3,662
+pins over the 320 ps slew limit, since slew is no longer repaired on
+global routes and no repair on the routed wires follows yet.
 
 `make signoff` now runs the four sign-off runs, the hand-off and the own
 checks side by side and prints its wall time. It was not run from a clean
@@ -59,22 +72,22 @@ in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| core clock at SS, routed, 5% OCV, 21 ps | 709 ps | slice -8.1 ps at sign-off on 4 endpoints (-8.9 ps in the flow); ECO slice -8.9 ps at sign-off (-13.4 ps in the flow); top -424 ps in the flow's final report on extracted wires TOP_SLACK | a8e9b16, a04ae79 | open |
-| hold at FF, routed | 0 ps | slice +3.6 ps at sign-off; top +4.0 ps in the flow's final report TOP_HOLD | a8e9b16, a04ae79 | slice met, top TOP_HOLD_STATE |
+| core clock at SS, routed, 5% OCV, 21 ps | 709 ps | slice -8.1 ps at sign-off on 4 endpoints (-8.9 ps in the flow); ECO slice -8.9 ps at sign-off (-13.4 ps in the flow); top -424 ps in the flow's final report on extracted wires; top routing, placement, supplies, macros and LVS pass at sign-off, and its timing checks had not ended | a8e9b16, a04ae79 | open |
+| hold at FF, routed | 0 ps | slice +3.6 ps at sign-off; top +4.0 ps in the flow's final report | a8e9b16, a04ae79 | slice met, top open (not judged by sign-off) |
 | ring clock | 4 ns | met in the flow's final report | a04ae79 | not judged by sign-off |
 | descriptor, result, punt, ring port budgets | 461, 320, 285, 2,000 ps | in the SDC; `signoff --early` passes | CI | constrained |
 | throughput, four lookups a chain | 1000 per 1,000 cycles | 1000 (window A), 1000 without option 82 (window B) | bench `test=workload` | met |
 | lookup round trip without contention | at most 10 cycles | 9 cycles | bench `test=latency` | met |
-| mutants caught | sign-off's bars | slice passes at sign-off; top passes (656c760); ECO revision ECO_MUTANTS | a8e9b16, 656c760 | met at both levels |
-| line and branch coverage | 90% each | slice passes at sign-off; top 99.8% / 99.7%; ECO revision ECO_COVERAGE | a8e9b16 | met |
+| mutants caught | sign-off's bars | slice passes at sign-off; top passes (656c760); ECO revision passed on 9280d2a (slice 96.7%, 95.0%); not ended on this build | a8e9b16, 656c760 | met at both levels |
+| line and branch coverage | 90% each | slice passes at sign-off; top 99.8% / 99.7%; ECO revision passed on 9280d2a (slice 100% / 100%); not ended on this build | a8e9b16 | met |
 | usable table capacity | stated by the model | 14,905 of 16,384 entries, p = 0.99; one bank filled to 1,863 of 2,048 places and every entry found | `make fill-test`, `make fill-bank` | stated |
 | SLVT share | at most 35% per level | slice 11.5%, top 11.3% | a8e9b16, a04ae79 | met |
 | die area | slice 26,822 um2, top 277,000 um2 | slice 157.25 x 170.10 um (26,748 um2); top 327.35 x 838.62 um (274,520 um2) | a8e9b16, a04ae79 | met |
 | channels and spine | at most 12 um | 11.964 and 11.976 um | 12, `make check` | met |
-| routing congestion | no overflow | slice 0 router violations; top 0 router violations after its first pass and three further calls (26,735, 1,391, 497, 0), its global route 2.75% over against its margins TOP_ROUTING | a8e9b16, a04ae79 | met at both levels in the flow |
+| routing congestion | no overflow | slice 0 router violations; top 0 router violations after its first pass and three further calls (26,735, 1,391, 497, 0), its global route 2.75% over against its margins; routing passes at sign-off | a8e9b16, a04ae79 | met at both levels in the flow |
 | routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6, top on M2 to M7 | a8e9b16, a04ae79 | met |
 | static IR drop | 1.5% per level, 2.5 mW per SRAM | slice passes at sign-off; top not judged on this build | a8e9b16 | slice met, top open |
-| DRC and LVS | no class beyond a stock block's | slice passes both at sign-off; top TOP_DRCLVS | a8e9b16, a04ae79 | slice met, top TOP_DRCLVS_STATE |
+| DRC and LVS | no class beyond a stock block's | slice passes both at sign-off; top LVS passes at sign-off, DRC not ended on this build | a8e9b16, a04ae79 | slice met, top open (DRC) |
 | equivalence to the RTL | proven | slice synthesized and routed: equivalent (16 s); ECO layout equal to the patched RTL from reset (105 s), sign-off's equivalence of the ECO layout passes; routed top: not run on this build (no answer on the route of 656c760) | `make equivalence`, `make equivalence-eco` | top open |
 | scan shift | every chain | 4 slice chains, 34 top chains and 4 ECO slice chains pass | `make scan-shift scan-shift-eco`, a8e9b16, a04ae79 | met |
 | control outputs after reset, four states | never unknown | none unknown at either level | `make fourstate`, a04ae79 | met |
