@@ -28,7 +28,8 @@ the ECO revision. Run 17's rows give the route stage's figures on the
 stopped route, with the global route's overflow counted against its
 margins. Run 19's row gives the slice's flow final report, and run 20's
 the route stage's figures on global routes with the detailed router's
-count after its last call.
+count after its last call for trial C, and the final report on extracted
+wires for the kept flow.
 
 .. table:: Runs
 
@@ -111,6 +112,9 @@ count after its last call.
    20   top: no slew repair on global routes,   detailed     -447          -418.4      -19.6     52,599        141      ..
         slice clock chains, later router        route
         calls (trial C, two further calls)
+   20   top: kept flow on the slice of run      detailed     -424          -331.9      +4.0      43,250        0        13,064
+        19, four router calls, extracted        route,
+                                                extracted
    ===  ======================================  ===========  ============  ==========  ========  ============  =======  ==============
 
 2 Records
