@@ -182,9 +182,19 @@ routes and had nothing left under them, and are removed::
    FAIL  routing      6 of 7 items passed, 2876 s
            fail pending/*: nothing fails under the pending row subid_top:routing: remove the row
 
-The sign-off command's DRC of the merged GDS and its timing checks of
-this build (slack, electrical, clocks) were started in runs of their own
-and had not ended when this record was written. The flow's final report
+``signoff run signoff/subid_top.toml --only
+slack,electrical,clocks,parasitics -j 3`` gave the lines below; its clock
+check and the DRC run of the merged GDS had not ended when this record was
+written::
+
+   OPEN  slack        32 of 36 items passed, 4201 s
+           fail setup/func/SS: -0.44984 ns (at least 0), u_slice3/lookup_req_data[75] to u_request_crossbar_south.g_queue[3].u_queue.g_entry[0].u_entry.q[35]$_DFF_P_/D; 3748 of 46490 endpoints miss, by 474.5 ns in all
+           fail output_setup/func/SS: -0.067583 ns (at least 0), u_slice3/scan_out[3] to scan_out[17]; 6 of 278 endpoints miss, by 0.1883 ns in all
+   OPEN  electrical   6 of 13 items passed, 4194 s
+           fail slew/func/SS: 4607 pins over; worst scan_en_buffer_2_0/A 4.147 ns (at most 0.32)
+           fail port_buffers: 68 ports meet logic with no buffer or pad between: punt_ready, result_ready, ring_in_data[0] and 65 more
+
+Every hold item passes at every corner. The flow's final report
 lists 3,662 pins over the 320 ps slew limit at SS (3,333 on the stopped
 route of commit 076ffdc), worst the top's scan enable tree (4.55 ns) and
 the south request crossbar's queue inputs (1.61 ns), which also carry the
@@ -208,3 +218,12 @@ worst setup paths.
   call. The landing checks therefore build the top through its clock tree
   only, and the routed top is built and judged by ``make signoff``.
 * The route ran at 4 threads and was not tried at 8.
+* The routed top's netlist was found not equivalent to the RTL in 288 s
+  (``tools/eqcheck_job.py`` on ``build/subid_top/final.v`` with the
+  slice's slow view as a box), with a difference at result_data[69] in
+  frame 95 from an arbitrary start, 9,242 compare points apart and
+  u_request_crossbar_north.bank_req_valid[0] named as the suspect
+  register. The placed netlist of the same build is equivalent (33 s).
+  The cause is not found; a real difference made by the tree stage (the
+  chains, the core chain stitched again) or by the route stage's repairs
+  is not ruled out.

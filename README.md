@@ -52,7 +52,7 @@ its diagnosis names the bank's sweep counter, which the ECO synthesis
 builds differently from the base's. A direct proof against the patched RTL ended
 without an answer after 502 s. Its whole sign-off run on that layout had
 passed every check it had reached, equivalence, LVS, frozen, placement,
-grid, clocks, constraints and macros among them, with setup open at -8.9
+grid, clocks, constraints, macros, routing, bench and coverage among them, with setup open at -8.9
 ps on the base's tap inputs, when this revision was committed; an earlier
 run of the same revision failed its equivalence check on one register
 and its bench on sources without the testbench patch, and both causes are
@@ -60,10 +60,15 @@ fixed (runs/16, section 7.10).
 
 The sign-off command judged the routed top's placement, supplies,
 macros, routing and LVS, and all five pass; the routing and LVS rows of
-`signoff/pending` are gone. Its DRC and timing checks of this build had not
-ended when this revision was committed. The flow's report lists 3,662
-pins over the 320 ps slew limit, since slew is no longer repaired on
-global routes and no repair on the routed wires follows yet.
+`signoff/pending` are gone. Its timing run found setup at SS 449.8 ps
+short on 3,748 endpoints, every hold item met and 4,607 pins over the
+320 ps slew limit at SS, since slew is no longer repaired on global routes
+and no repair on the routed wires follows yet. Its DRC and clock checks had
+not ended when this revision was committed. The routed top's netlist was
+found not equivalent to the RTL (a difference at result_data[69] from an
+arbitrary start), while its placed netlist is equivalent. The cause is not
+found, and a real difference made by the tree or route stage is not ruled
+out; it is the first open item.
 
 `make signoff` now runs the four sign-off runs, the hand-off and the own
 checks side by side and prints its wall time. It was not run from a clean
@@ -72,14 +77,14 @@ in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| core clock at SS, routed, 5% OCV, 21 ps | 709 ps | slice -8.1 ps at sign-off on 4 endpoints (-8.9 ps in the flow); ECO slice -8.9 ps at sign-off (-13.4 ps in the flow); top -424 ps in the flow's final report on extracted wires; top routing, placement, supplies, macros and LVS pass at sign-off, and its timing checks had not ended | a8e9b16, a04ae79 | open |
-| hold at FF, routed | 0 ps | slice +3.6 ps at sign-off; top +4.0 ps in the flow's final report | a8e9b16, a04ae79 | slice met, top open (not judged by sign-off) |
+| core clock at SS, routed, 5% OCV, 21 ps | 709 ps | slice -8.1 ps at sign-off on 4 endpoints (-8.9 ps in the flow); ECO slice -8.9 ps at sign-off (-13.4 ps in the flow); top -424 ps in the flow's final report on extracted wires at sign-off -449.8 ps on 3,748 endpoints (-424 ps in the flow's report on extracted wires) | a8e9b16, a04ae79 | open |
+| hold at FF, routed | 0 ps | slice +3.6 ps at sign-off; top met at sign-off at every corner (+4.0 ps in the flow's report) | a8e9b16, a04ae79 | met |
 | ring clock | 4 ns | met in the flow's final report | a04ae79 | not judged by sign-off |
 | descriptor, result, punt, ring port budgets | 461, 320, 285, 2,000 ps | in the SDC; `signoff --early` passes | CI | constrained |
 | throughput, four lookups a chain | 1000 per 1,000 cycles | 1000 (window A), 1000 without option 82 (window B) | bench `test=workload` | met |
 | lookup round trip without contention | at most 10 cycles | 9 cycles | bench `test=latency` | met |
 | mutants caught | sign-off's bars | slice passes at sign-off; top passes (656c760); ECO revision passed on 9280d2a (slice 96.7%, 95.0%); not ended on this build | a8e9b16, 656c760 | met at both levels |
-| line and branch coverage | 90% each | slice passes at sign-off; top 99.8% / 99.7%; ECO revision passed on 9280d2a (slice 100% / 100%); not ended on this build | a8e9b16 | met |
+| line and branch coverage | 90% each | slice passes at sign-off; top 99.8% / 99.7%; ECO revision passes at sign-off on this build | a8e9b16 | met |
 | usable table capacity | stated by the model | 14,905 of 16,384 entries, p = 0.99; one bank filled to 1,863 of 2,048 places and every entry found | `make fill-test`, `make fill-bank` | stated |
 | SLVT share | at most 35% per level | slice 11.5%, top 11.3% | a8e9b16, a04ae79 | met |
 | die area | slice 26,822 um2, top 277,000 um2 | slice 157.25 x 170.10 um (26,748 um2); top 327.35 x 838.62 um (274,520 um2) | a8e9b16, a04ae79 | met |
@@ -88,7 +93,7 @@ in `signoff/pending` with its figure.
 | routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6, top on M2 to M7 | a8e9b16, a04ae79 | met |
 | static IR drop | 1.5% per level, 2.5 mW per SRAM | slice passes at sign-off; top not judged on this build | a8e9b16 | slice met, top open |
 | DRC and LVS | no class beyond a stock block's | slice passes both at sign-off; top LVS passes at sign-off, DRC not ended on this build | a8e9b16, a04ae79 | slice met, top open (DRC) |
-| equivalence to the RTL | proven | slice synthesized and routed: equivalent (16 s); ECO layout equal to the patched RTL from reset (105 s), sign-off's equivalence of the ECO layout passes; routed top: not run on this build (no answer on the route of 656c760) | `make equivalence`, `make equivalence-eco` | top open |
+| equivalence to the RTL | proven | slice synthesized and routed: equivalent (16 s); ECO layout equal to the patched RTL from reset (105 s), sign-off's equivalence of the ECO layout passes; routed top: not equivalent (a difference at result_data[69], cause not found), placed top equivalent (33 s) | `make equivalence`, `make equivalence-eco` | top open |
 | scan shift | every chain | 4 slice chains, 34 top chains and 4 ECO slice chains pass | `make scan-shift scan-shift-eco`, a8e9b16, a04ae79 | met |
 | control outputs after reset, four states | never unknown | none unknown at either level | `make fourstate`, a04ae79 | met |
 | cells, slice / top | plan 38,000 / 35,000 | 21,742 routed slice; top 66,407 after the tree, 72,147 routed | a8e9b16, a04ae79 | slice below plan with ENGINES_PER_SLICE = 3 |
@@ -117,7 +122,8 @@ Open, each with its figure in `signoff/pending`:
   arrives late on routed wires (runs/20, section 6);
 * the slice's setup (-8.1 ps at sign-off) on four tap inputs (runs/19),
   and the ECO slice's (-8.9 ps);
-* the routed top's equivalence, not run on this build;
+* the routed top's equivalence: its netlist was found not equivalent to
+  the RTL while the placed netlist is equivalent (runs/20, section 6);
 * finding Q2 (bank responses from rows 1 and 4) is not timed on a clean
   route;
 * the ECO layout's proof from any power-up state;
