@@ -219,8 +219,8 @@ worst setup paths.
   only, and the routed top is built and judged by ``make signoff``.
 * The route ran at 4 threads and was not tried at 8.
 * The routed top's netlist was found not equivalent to the RTL in 288 s
-  (``tools/eqcheck_job.py`` on ``build/subid_top/final.v`` with the
-  slice's slow view as a box), with a difference at result_data[69] in
+  (the proof of ``make equivalence`` on ``build/subid_top/final.v``, with
+  the slice's slow view as a box), with a difference at result_data[69] in
   frame 95 from an arbitrary start, 9,242 compare points apart and
   u_request_crossbar_north.bank_req_valid[0] named as the suspect
   register. The placed netlist of the same build is equivalent (33 s).
