@@ -223,7 +223,8 @@ worst setup paths.
   the slice's slow view as a box), with a difference at result_data[69] in
   frame 95 from an arbitrary start, 9,242 compare points apart and
   u_request_crossbar_north.bank_req_valid[0] named as the suspect
-  register. The placed netlist of the same build is equivalent (33 s).
+  register. The placed netlist of the same build is equivalent (33 s), and the
+  proof of the netlist after the tree gave no answer in 900 s.
   The cause is not found; a real difference made by the tree stage (the
   chains, the core chain stitched again) or by the route stage's repairs
   is not ruled out.
