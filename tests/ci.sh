@@ -93,7 +93,9 @@ layout() {
   step top_early signoff_step "$out/top_early" signoff/subid_top.toml \
     --early build/subid_top/place.def --out "$out/signoff_top_early" &
   step floorplan_check make check &
-  step targets make targets &
+  # The top is not routed here, so its routing-layer check, which fails a
+  # database without wires, runs in make signoff only.
+  step targets make targets TOP_CHECKS="slvt channels pin_sides" &
   # The top's detailed route runs until a call of the router gains nothing,
   # which takes about two hours on its own, so a landing builds the top
   # through its clock tree and make signoff routes and judges it.

@@ -132,7 +132,9 @@ Open, each with its figure in `signoff/pending`:
 The integration run (`make ci`) took 68 minutes at its last landing
 (4,075 s). The top's route now takes about two hours alone, so the landing
 builds the top through its clock tree, and `make signoff` routes and
-judges it.
+judges it. The landing checks the top's targets on its placed database
+without the routing-layer check, which fails a database without wires;
+`make signoff` runs that check on the routed top.
 
 ## RTL freeze
 
