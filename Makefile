@@ -23,7 +23,7 @@ SLICE_VIEWS := $(SLICE)/subid_slice.lef $(foreach corner,$(CORNERS),$(SLICE)/sub
 
 COMMON_FLOW := $(sort $(wildcard flow/common/*.tcl)) tools/flow.mk $(FLOW_HOOKS)
 SLICE_FLOW  := $(COMMON_FLOW) flow/subid_slice/setup.tcl $(wildcard constraints/subid_slice/*.sdc)
-TOP_FLOW    := $(COMMON_FLOW) flow/subid_top/setup.tcl $(wildcard constraints/subid_top/*.sdc)
+TOP_FLOW    := $(COMMON_FLOW) flow/subid_top/setup.tcl flow/subid_top/ports.tcl $(wildcard constraints/subid_top/*.sdc)
 
 export FLOW_PLATFORM := $(PLATFORM)
 

@@ -168,12 +168,24 @@ proc through_buffers {net} {
   }
 }
 
+# Walking back from the port, a buffer belongs to the chain's end only while
+# the net that it drives serves the chain alone. The repairs after the
+# placement buffered the last flip-flop's output for its own loads as well,
+# and a buffer that feeds both stays with the flip-flop: moving it had given
+# that flip-flop's functional loads the new last flip-flop's value.
 proc back_through_buffers {net} {
   set input "NULL"
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" || [[$driver getMTerm] getName] ne "Y"} {
       return $input
+    }
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {$input ne "NULL" && ([llength $loads] != 1 || [llength [$net getBTerms]] > 0)} {
+      return $input
+    }
+    if {$input eq "NULL" && [llength $loads] > 0} {
+      error "cts: the scan output's net [$net getName] has loads of its own"
     }
     set input [[$driver getInst] findITerm A]
     set net [$input getNet]
@@ -214,7 +226,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_design
+repair_design_both_modes
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -83,8 +83,10 @@ write_chains $results/chains.txt [lsort -dictionary -index 1 $listed]
 # ----------------------------------------------------------------------------
 # Nets between the bands and channels, such as the crossbar ports, the
 # descriptor copies, the result chains, resets and credits, get a repeater in
-# each band or channel that they reach, and at least every second row in
-# those that they only cross. Their stretches are asked to keep to M6 and
+# each band or channel that they reach, and in each channel that they only
+# cross. With one every second row, a stretch over two rows (some 380 um)
+# took up to 560 ps at SS behind a BUFx4f and reached 1.7 ns of slew (run
+# 20), so the repeaters are BUFx6f and no stretch crosses more than one row. Their stretches are asked to keep to M6 and
 # M7, since M7 is all they have over a slice, but the range is not kept in
 # the saved design and the global route of this stage was seen to leave it
 # as well (run 17), so the global routing margins below steer them. A pin up
@@ -93,7 +95,7 @@ write_chains $results/chains.txt [lsort -dictionary -index 1 $listed]
 # and runs on M6 as well.
 set dbu       [$block getDbUnitsPerMicron]
 set strips    [free_strips $block]
-set repeater  [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set repeater  [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set reach     [expr {round(60.0 * $dbu)}]
 set spacing   [expr {round(120.0 * $dbu)}]
 set trunks    {}
@@ -103,7 +105,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
     continue
   }
-  set planned [plan_repeaters $block $net $strips $repeater $reach 4 2]
+  set planned [plan_repeaters $block $net $strips $repeater $reach 4 1]
   if {[llength $planned] > 0} {
     lappend trunks {*}$planned
   } else {
@@ -130,8 +132,13 @@ foreach inst [$block getInsts] {
 }
 puts "place: $fixed planned repeaters fixed"
 
+# The scan enable's upper levels span the die: strong branch buffers with
+# few loads, and one beside the port, as in the slice.
 unset_dont_touch [get_nets scan_en]
-puts "place: [buffer_tree $block scan_en BUFx4f_ASAP7_75t_R 16] buffers on scan_en"
+puts "place: [buffer_tree $block scan_en BUFx4f_ASAP7_75t_R 16 BUFx12f_ASAP7_75t_R 6] buffers on scan_en"
+
+# Every port that switches meets a buffer or an inverter, not logic.
+puts "place: [buffer_bare_ports $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] {core_clk ring_clk}] ports buffered"
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
@@ -140,7 +147,7 @@ puts "place: [buffer_tree $block scan_en BUFx4f_ASAP7_75t_R 16] buffers on scan_
 # leave easy ends, such as weak drivers of long nets, as they are.
 set_opt_config -close_reachable 1
 estimate_parasitics -placement
-repair_design
+repair_design_both_modes
 repair_timing -setup
 puts "place: [adopt_new_cells $block] new cells join their fences"
 detailed_placement
@@ -149,7 +156,7 @@ detailed_placement
 # what stands over a slice or in a full fence, so drivers can end up far
 # from their loads. A second round repairs from the legal placement.
 estimate_parasitics -placement
-repair_design
+repair_design_both_modes
 repair_timing -setup
 puts "place: [adopt_new_cells $block] new cells join their fences"
 detailed_placement
