@@ -83,16 +83,18 @@ write_chains $results/chains.txt [lsort -dictionary -index 1 $listed]
 # ----------------------------------------------------------------------------
 # Nets between the bands and channels, such as the crossbar ports, the
 # descriptor copies, the result chains, resets and credits, get a repeater in
-# each band or channel that they reach, and in each channel that they only
-# cross. With one every second row, a stretch over two rows (some 380 um)
-# took up to 560 ps at SS behind a BUFx4f and reached 1.7 ns of slew (run
-# 20), so the repeaters are BUFx6f and no stretch crosses more than one row. Their stretches are asked to keep to M6 and
-# M7, since M7 is all they have over a slice, but the range is not kept in
-# the saved design and the global route of this stage was seen to leave it
-# as well (run 17), so the global routing margins below steer them. A pin up
-# to 60 um from a slice's corner counts to the channel there. A net between
-# two pins far apart along one channel or band gets a repeater every 120 um,
-# and runs on M6 as well.
+# each band or channel that they reach, and at least every second row in
+# those that they only cross. A stretch over two rows (some 380 um) took up
+# to 560 ps at SS behind a BUFx4f and reached 1.7 ns of slew (run 20), so
+# the repeaters are BUFx6f. A repeater in every channel crossed read +4.8 ps
+# at placement against -72 ps, but its via stacks in the channels left
+# 149,189 violations after the first detailed pass against 22,418 (run 21).
+# The stretches are asked to keep to M6 and M7, since M7 is all they have
+# over a slice, but the range is not kept in the saved design and the global
+# route of this stage was seen to leave it as well (run 17), so the global
+# routing margins below steer them. A pin up to 60 um from a slice's corner
+# counts to the channel there. A net between two pins far apart along one
+# channel or band gets a repeater every 120 um, and runs on M6 as well.
 set dbu       [$block getDbUnitsPerMicron]
 set strips    [free_strips $block]
 set repeater  [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
@@ -105,7 +107,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
     continue
   }
-  set planned [plan_repeaters $block $net $strips $repeater $reach 4 1]
+  set planned [plan_repeaters $block $net $strips $repeater $reach 4 2]
   if {[llength $planned] > 0} {
     lappend trunks {*}$planned
   } else {
