@@ -292,7 +292,17 @@ latest arrival, SS and FF               (flat design)   1,518 ps, 905 ps
 ``make equivalence`` proves four netlists equal to the RTL: the synthesized
 netlist of each level, and the last layout netlist of each level. That is
 the routed ``final.v`` where the route has written one, and otherwise a
-netlist written from ``place.odb`` without taps, fillers and decaps. The
+netlist written from ``place.odb`` without taps, fillers and decaps.
+
+The top's routed netlist is proven in two steps: the placed netlist equal
+to the RTL, and the routed netlist equal to the placed one, which keeps
+every register's name. Proven against the RTL directly, the netlist after
+the clock tree gave no answer in 900 s. Both steps must end in "equal".
+On the routed top of commit a04ae79 the second step ended in "not
+equivalent" in 172 s, at the data input of u_result_merge.u_out.q[69]: the
+tree stage's scan restitch had moved a buffer that fed both the chain's
+end and that register's logic (run 21). That netlist is the bad input on
+which this proof was seen to fail. The
 slice is proven with its eight SRAMs compared at their pins. The top is
 proven with each slice as a box of the slice's timing view, compared at its
 pins, so the slice's contents are covered by the slice's own proofs. Every

@@ -29,7 +29,10 @@ stopped route, with the global route's overflow counted against its
 margins. Run 19's row gives the slice's flow final report, and run 20's
 the route stage's figures on global routes with the detailed router's
 count after its last call for trial C, and the final report on extracted
-wires for the kept flow.
+wires for the kept flow. Run 21's rows give the stage figures after the
+tree for trial B, whose route the router gave up, and the final report on
+extracted wires for trial A, with the route stage's global overflow and the
+detailed router's count after its last call for both.
 
 .. table:: Runs
 
@@ -115,6 +118,12 @@ wires for the kept flow.
    20   top: kept flow on the slice of run      detailed     -424          -331.9      +4.0      43,250        0        13,064
         19, four router calls, extracted        route,
                                                 extracted
+   21   top: repeater in every channel          clock tree,  -128          -45.8       -1.7      43,877        13,392   12,969
+        crossed (B), BUFx6f, scan enable        detailed
+        branches, port buffers, chain fix       route
+   21   top: repeater every second row (A),     detailed     -273          -180.6      -4.9      46,869        0        12,886
+        BUFx6f, scan enable branches, port      route,
+        buffers, chain fix (kept)               extracted
    ===  ======================================  ===========  ============  ==========  ========  ============  =======  ==============
 
 2 Records
