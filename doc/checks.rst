@@ -44,7 +44,12 @@ clock_skew.tcl             flat         every core_clk register and SRAM clock p
 ``make flat-timing`` links the top's netlist with the slice's netlist, which
 defines every copy, and reads the top's SPEF and the slice's SPEF once for
 each copy (by its instance path). The top's functional constraints are read
-with propagated clocks. Each corner runs in its own session, setup at the
+with propagated clocks, and read again once the parasitics are in, with
+the flag that takes the port budgets from the mean clock arrival at the
+registers, as the top's final stage does. Before run 21 they were read
+without it, so the port inputs counted from the clock's source, and a port
+input missed hold by 385 ps that the top's own timing met; the flat hold
+figures of runs 11 and 12 below carry that error. Each corner runs in its own session, setup at the
 slow corner and hold at the fast one. The netlists and SPEFs default to each
 level's ``final.v`` and ``final_CORNER.spef``, and the run fails while they
 are missing. A figures file (worst and total slack, violating endpoints and
@@ -285,6 +290,20 @@ drivers without parasitics (flat)       (flat design)   3,560
 arrival from the mean, SS and FF        (flat design)   337 ps, 259 ps
 latest arrival, SS and FF               (flat design)   1,518 ps, 905 ps
 ======================================  ==============  ===================
+
+Run 21 repeated the flat checks on the routed top of commit e43e525 with
+the slice of commit a8e9b16, after the change above.
+
+======================================  ===================
+Figure                                  flat design
+======================================  ===================
+flat setup WNS at SS                    -273.1 ps, 2,650 endpoints
+flat hold WNS at FF                     -2.4 ps, 6 endpoints
+drivers without parasitics (flat)       3,785
+arrival from the mean, SS and FF        73.1 ps, 40.6 ps
+unshared clock delay on a crossing,     1,049 ps, 672 ps
+SS and FF (bound 709 ps)
+======================================  ===================
 
 6 Equivalence to the RTL
 ========================

@@ -60,6 +60,21 @@ read_spef $::env(FLAT_TOP_SPEF)
 foreach slice $slices {
   read_spef -path $slice $::env(FLAT_SLICE_SPEF)
 }
+
+# With the trees built, the port budgets count from the mean clock arrival
+# at the registers, which the SDC takes from the extracted tree once this
+# flag is set, as the top's final stage does. Read without it, the ports
+# counted from the clock's source and a port input missed hold by 385 ps
+# (run 21). The port loads count only once the parasitics are read again.
+if {$clock_kind eq "propagated"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLAT_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach slice $slices {
+    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+  }
+}
 puts "flat design: [llength $slices] slices, $corner corner, $clock_kind clocks"
 
 # Nets with a driver and loads but no parasitics would be timed without
