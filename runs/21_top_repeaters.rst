@@ -152,8 +152,49 @@ Trial A's final report on extracted wires (build of commit e43e525):
 The proofs of ``make equivalence`` on this build: the placed netlist equal
 to the RTL in 22 s, the netlist after the tree equal to the placed one in
 116 s, and the routed netlist equal to the placed one in 105 s, so the
-routed top is equal to the RTL. The sign-off runs on this build had not
-ended when this section was first written.
+routed top is equal to the RTL.
+
+``signoff run signoff/subid_top.toml --only
+routing,macros,grid,placement,lvs -j 3`` passed every check::
+
+   PASS  lvs          7 of 7 items passed, 1579 s
+   PASS  placement    4 of 4 items passed, 1604 s
+   PASS  grid         7 of 7 items passed, 2352 s
+   PASS  macros       7 of 7 items passed, 2739 s
+   PASS  routing      6 of 6 items passed, 3424 s
+
+``signoff run signoff/subid_top.toml --only
+slack,electrical,clocks,parasitics,constrained,sdc,exceptions,power,ir -j
+3`` had not ended when this record was committed. The timing reports it
+had written (``timing/MODE/CORNER/sta.tsv`` and ``max_slew.rpt`` in its
+output folder) were read:
+
+.. table:: Sign-off timing reports read before the run ended
+
+   ======================  ==========================  ===================
+   Mode and corner         Setup                       Hold
+   ======================  ==========================  ===================
+   func, SS                -438.7 ps, 3,450 endpoints  met (+20.4 ps)
+   func, TT                -274.3 ps, 749 endpoints    met (+8.2 ps)
+   shift, TT               met (+134.2 ps)             met (+8.2 ps)
+   func FF, shift SS, FF   not reported                not reported
+   ======================  ==========================  ===================
+
+3,998 pins break the slew limit at SS in func mode. The worst setup path
+runs from u_slice7/bank_rsp_data[10] through its launch buffer and a
+stretch of 111 fF behind one BUFx6f (561 ps at the next repeater) into the
+north response crossbar. The flow's final report reads 165 ps less miss on
+the same build; in run 20 the two differed by 26 ps. The cause is not
+found.
+
+Flat timing across both levels (``make flat-timing clock-skew``, with the
+change to the flat checks described in the checks document, section 2):
+setup at SS -273.1 ps on 2,650 endpoints, hold at FF -2.4 ps on 6, 3,785
+drivers without parasitics, an arrival 73.1 ps from the mean at SS and
+40.6 ps at FF, and 1,049 ps of unshared clock delay on a crossing into
+u_slice6 at SS (672 ps at FF). Before the change, the same run read a
+hold miss of 384.7 ps at punt_ready, whose input delay then counted from
+the clock's source.
 
 The scan enable tree still breaks the slew limit: its top net runs 800 um
 of its 1,027 um on M5, where the placement's estimate gave 156 to 208 ps

@@ -18,20 +18,22 @@ crossbars, the result chains and merge, the buckets and the ring node.
 The block is not signed off. Both levels and the ECO revision run from RTL
 through the clock tree, routing, extraction, the GDS merge and the hand-off
 views. The figures below come from the builds of commits a8e9b16 (slice),
-1b65892 (ECO slice) and a04ae79
+1b65892 (ECO slice) and e43e525
 (top, on that slice), unless a row names another run or commit.
 
-The top now routes with no violation (run 20). Its route stage had
-buffered detours with a slew repair on global routes, and padded hold on
-every slice output because the tree reached the slices' clock pins 47 to
-123 ps ahead of the top's registers. The slew repair on global routes is
-gone, a chain of buffers before each slice's clock pin brings the slices'
-trees to the top's registers, and the detailed router is called again on
-its own wires until a call gains nothing. The first pass fell from 98,270
-violations to 26,735, and three further calls left 1,391, 497 and 0. The
-route stage now takes about two hours. The top's setup at SS misses by
-424 ps on extracted wires, into the south request crossbar's queues and
-the north write request stage, and hold is met in the flow (+4.0 ps).
+The top routes with no violation, and its routed netlist is now proven
+equal to the RTL (run 21). The difference that run 20 found came from the
+tree stage's restitch of the core scan chain, which had moved a buffer
+feeding both the chain's end and a register's logic; the restitch now
+stops at such a buffer, and `make equivalence` proves the routed netlist
+equal to the placed one, and the placed one equal to the RTL. The planned
+repeaters are now BUFx6f, the scan enable tree has branch buffers, and 685
+ports that met logic have a buffer. The route stage and the final stage
+took 53 minutes (about two hours in run 20), the detailed route reaching
+0 violations in its first further call. The top's setup at SS reads
+-273.5 ps in the flow's final report (-424 ps in run 20). Its worst paths
+run over two rows of slices in one planned stretch, and a repeater in
+every channel crossed (trial B of run 21) did not route.
 
 The slice misses sign-off on one item (run 19). Buffers on the tap inputs
 beside their pins, the hold margin laid before detailed routing and repair
@@ -58,17 +60,19 @@ run of the same revision failed its equivalence check on one register
 and its bench on sources without the testbench patch, and both causes are
 fixed (runs/16, section 7.10).
 
-The sign-off command judged the routed top's placement, supplies,
-macros, routing and LVS, and all five pass; the routing and LVS rows of
-`signoff/pending` are gone. Its timing run found setup at SS 449.8 ps
-short on 3,748 endpoints, every hold item met and 4,607 pins over the
-320 ps slew limit at SS, since slew is no longer repaired on global routes
-and no repair on the routed wires follows yet. Its DRC and clock checks had
-not ended when this revision was committed. The routed top's netlist was
-found not equivalent to the RTL (a difference at result_data[69] from an
-arbitrary start), while its placed netlist is equivalent. The cause is not
-found, and a real difference made by the tree or route stage is not ruled
-out; it is the first open item.
+The sign-off command judged the routed top of commit e43e525: placement,
+supplies, macros, routing and LVS pass. Its timing run had not ended when
+this revision was committed; its
+reports already written read setup at SS -438.7 ps on 3,450 endpoints
+(-449.8 ps on 3,748 in run 20), -274.3 ps at TT, hold met at SS and TT,
+and 3,998 pins over the 320 ps slew limit at SS, worst the scan enable
+tree's upper buffers (3.95 ns; its top net runs 800 um on M5) and then
+the stretches over two rows. The flow reads 165 ps less setup miss than
+sign-off on this build, against 26 ps in run 20; the cause is not found.
+Flat timing across both levels now reads the port budgets as the top does
+(they counted from the clock's source before): setup -273.1 ps, hold
+-2.4 ps on 6 endpoints, and an arrival 73.1 ps from the mean (337 ps in
+run 12). The top's DRC was not run on this build.
 
 `make signoff` now runs the four sign-off runs, the hand-off and the own
 checks side by side and prints its wall time. It was not run from a clean
@@ -77,26 +81,26 @@ in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| core clock at SS, routed, 5% OCV, 21 ps | 709 ps | slice -8.1 ps at sign-off on 4 endpoints (-8.9 ps in the flow); ECO slice -8.9 ps at sign-off (-13.4 ps in the flow); top -424 ps in the flow's final report on extracted wires at sign-off -449.8 ps on 3,748 endpoints (-424 ps in the flow's report on extracted wires) | a8e9b16, a04ae79 | open |
-| hold at FF, routed | 0 ps | slice +3.6 ps at sign-off; top met at sign-off at every corner (+4.0 ps in the flow's report) | a8e9b16, a04ae79 | met |
-| ring clock | 4 ns | met in the flow's final report | a04ae79 | not judged by sign-off |
+| core clock at SS, routed, 5% OCV, 21 ps | 709 ps | slice -8.1 ps at sign-off on 4 endpoints (-8.9 ps in the flow); ECO slice -8.9 ps at sign-off (-13.4 ps in the flow); top -438.7 ps on 3,450 endpoints in the sign-off run's SS report (run not ended), -273.5 ps in the flow's report on extracted wires; flat -273.1 ps | a8e9b16, e43e525 | open |
+| hold at FF, routed | 0 ps | slice +3.6 ps at sign-off; top: FF not yet reported by the sign-off run, met at SS and TT; -4.9 ps in the flow's report (punt_ready); flat -2.4 ps on 6 endpoints | a8e9b16, e43e525 | open |
+| ring clock | 4 ns | met in the flow's final report | e43e525 | not judged by sign-off |
 | descriptor, result, punt, ring port budgets | 461, 320, 285, 2,000 ps | in the SDC; `signoff --early` passes | CI | constrained |
 | throughput, four lookups a chain | 1000 per 1,000 cycles | 1000 (window A), 1000 without option 82 (window B) | bench `test=workload` | met |
 | lookup round trip without contention | at most 10 cycles | 9 cycles | bench `test=latency` | met |
 | mutants caught | sign-off's bars | slice passes at sign-off; top passes (656c760); ECO revision passed on 9280d2a (slice 96.7%, 95.0%); not ended on this build | a8e9b16, 656c760 | met at both levels |
 | line and branch coverage | 90% each | slice passes at sign-off; top 99.8% / 99.7%; ECO revision passes at sign-off on this build | a8e9b16 | met |
 | usable table capacity | stated by the model | 14,905 of 16,384 entries, p = 0.99; one bank filled to 1,863 of 2,048 places and every entry found | `make fill-test`, `make fill-bank` | stated |
-| SLVT share | at most 35% per level | slice 11.5%, top 11.3% | a8e9b16, a04ae79 | met |
-| die area | slice 26,822 um2, top 277,000 um2 | slice 157.25 x 170.10 um (26,748 um2); top 327.35 x 838.62 um (274,520 um2) | a8e9b16, a04ae79 | met |
+| SLVT share | at most 35% per level | slice 11.5%, top 8.8% | a8e9b16, e43e525 | met |
+| die area | slice 26,822 um2, top 277,000 um2 | slice 157.25 x 170.10 um (26,748 um2); top 327.35 x 838.62 um (274,520 um2) | a8e9b16, e43e525 | met |
 | channels and spine | at most 12 um | 11.964 and 11.976 um | 12, `make check` | met |
-| routing congestion | no overflow | slice 0 router violations; top 0 router violations after its first pass and three further calls (26,735, 1,391, 497, 0), its global route 2.75% over against its margins; routing passes at sign-off | a8e9b16, a04ae79 | met at both levels in the flow |
-| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6, top on M2 to M7 | a8e9b16, a04ae79 | met |
-| static IR drop | 1.5% per level, 2.5 mW per SRAM | slice passes at sign-off; top not judged on this build | a8e9b16 | slice met, top open |
-| DRC and LVS | no class beyond a stock block's | slice passes both at sign-off; top LVS passes at sign-off, DRC not ended on this build | a8e9b16, a04ae79 | slice met, top open (DRC) |
-| equivalence to the RTL | proven | slice synthesized and routed: equivalent (16 s); ECO layout equal to the patched RTL from reset (105 s), sign-off's equivalence of the ECO layout passes; routed top: not equivalent (a difference at result_data[69], cause not found), placed top equivalent (33 s) | `make equivalence`, `make equivalence-eco` | top open |
+| routing congestion | no overflow | slice 0 router violations; top 0 router violations after its first pass (22,418) and one further call, its global route 3.01% over against its margins; routing passes at sign-off | a8e9b16, e43e525 | met at both levels in the flow |
+| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6, top on M2 to M7 | a8e9b16, e43e525 | met |
+| static IR drop | 1.5% per level, 2.5 mW per SRAM | slice passes at sign-off; top not judged on this build (its run had not ended) | a8e9b16 | slice met, top open |
+| DRC and LVS | no class beyond a stock block's | slice passes both at sign-off; top LVS passes at sign-off, DRC not run on this build | a8e9b16, e43e525 | slice met, top open (DRC) |
+| equivalence to the RTL | proven | slice synthesized and routed: equivalent (16 s); ECO layout equal to the patched RTL from reset (105 s), sign-off's equivalence of the ECO layout passes; top placed equal to the RTL (22 s) and routed equal to placed (105 s) | `make equivalence`, `make equivalence-eco`, e43e525 | met |
 | scan shift | every chain | 4 slice chains, 34 top chains and 4 ECO slice chains pass | `make scan-shift scan-shift-eco`, a8e9b16, a04ae79 | met |
 | control outputs after reset, four states | never unknown | none unknown at either level | `make fourstate`, a04ae79 | met |
-| cells, slice / top | plan 38,000 / 35,000 | 21,742 routed slice; top 66,407 after the tree, 72,147 routed | a8e9b16, a04ae79 | slice below plan with ENGINES_PER_SLICE = 3 |
+| cells, slice / top | plan 38,000 / 35,000 | 21,742 routed slice; top 66,324 after the tree, 66,400 routed | a8e9b16, e43e525 | slice below plan with ENGINES_PER_SLICE = 3 |
 | ECO budget | 150 cells added, 1% moved | 118 added for both ECOs, 1 spare, 0 moved (`make eco-counts`); every chain shifts | `make slice-eco`, a8e9b16 base | met |
 
 Closed: the specification and review tables, the reference model and fill
@@ -107,7 +111,7 @@ the clock trees of both levels, routing of both levels with no router
 violation, extraction, GDS and hand-off views of both levels and both
 revisions, the spare cells, the ECO revision's specification, model
 switch, patches, bench runs and layout stage with its counts, equivalence
-of every netlist but the routed top's to the RTL, the scan shift and
+of every netlist to the RTL (the routed top's through its placed netlist), the scan shift and
 four-state reset simulations, the top's IR feed points and the crossing
 clock bound of the clock-arrival check (709 ps of unshared clock delay,
 checks document section 3). The layout scripts keep to OpenROAD's
@@ -115,24 +119,29 @@ commands, with the layout tool's own commands behind hooks in `tools/`.
 
 Open, each with its figure in `signoff/pending`:
 
-* the top's setup at SS (-424 ps in the flow) and the top's sign-off
-  checks that read its timing, IR drop and power, and flat timing and
-  clock arrival across both levels, which were not run on this build;
+* the top's setup at SS (-438.7 ps in the sign-off run's report, -273.5
+  ps in the flow) on planned stretches over two rows of slices, its slew
+  (3,998 pins, the scan enable tree's top net on M5 and those stretches),
+  the 4.9 ps hold miss on punt_ready in the flow, and the sign-off checks
+  of its timing run, IR drop and power, which had not ended on this build
+  (runs/21);
+* flat timing and clock arrival across both levels (setup -273.1 ps, an
+  arrival 73.1 ps from the mean, 3,785 drivers without parasitics in the
+  flat design);
+* the top's DRC on the merged GDS, not run on this build;
 * the descriptor inputs' hold padding, because the north band's clock
   arrives late on routed wires (runs/20, section 6);
 * the slice's setup (-8.1 ps at sign-off) on four tap inputs (runs/19),
   and the ECO slice's (-8.9 ps);
-* the routed top's equivalence: its netlist was found not equivalent to
-  the RTL while the placed netlist is equivalent (runs/20, section 6);
 * finding Q2 (bank responses from rows 1 and 4) is not timed on a clean
   route;
 * the ECO layout's proof from any power-up state;
 * `make signoff` in one call from a clean checkout, and release 1.0.
 
-The integration run (`make ci`) took 68 minutes at its last landing
-(4,075 s). The top's route now takes about two hours alone, so the landing
-builds the top through its clock tree, and `make signoff` routes and
-judges it. The landing checks the top's targets on its placed database
+The integration run (`make ci`) took 68 minutes at the last landing that
+measured it (4,075 s). The landing builds the top through its clock tree,
+and `make signoff` routes and judges it; the top's route and final stages
+now take about 53 minutes (run 21). The landing checks the top's targets on its placed database
 without the routing-layer check, which fails a database without wires;
 `make signoff` runs that check on the routed top.
 
