@@ -226,7 +226,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_design_both_modes
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

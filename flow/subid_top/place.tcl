@@ -134,10 +134,13 @@ foreach inst [$block getInsts] {
 }
 puts "place: $fixed planned repeaters fixed"
 
-# The scan enable's upper levels span the die: strong branch buffers with
-# few loads, and one beside the port, as in the slice.
+# The scan enable tree is built as in run 20. Branch buffers with six loads
+# (as in the slice) and repairs with the scan enable's case lifted were
+# tried in run 21: the repairs merged levels of the tree (up to 81 loads a
+# net, and 31 with the branch buffers alone, against the plan's 16), and
+# the routed tree's top net still reached 3.95 ns of slew on M5.
 unset_dont_touch [get_nets scan_en]
-puts "place: [buffer_tree $block scan_en BUFx4f_ASAP7_75t_R 16 BUFx12f_ASAP7_75t_R 6] buffers on scan_en"
+puts "place: [buffer_tree $block scan_en BUFx4f_ASAP7_75t_R 16] buffers on scan_en"
 
 # Every port that switches meets a buffer or an inverter, not logic.
 puts "place: [buffer_bare_ports $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] {core_clk ring_clk}] ports buffered"
@@ -149,7 +152,7 @@ puts "place: [buffer_bare_ports $block [[ord::get_db] findMaster BUFx4f_ASAP7_75
 # leave easy ends, such as weak drivers of long nets, as they are.
 set_opt_config -close_reachable 1
 estimate_parasitics -placement
-repair_design_both_modes
+repair_design
 repair_timing -setup
 puts "place: [adopt_new_cells $block] new cells join their fences"
 detailed_placement
@@ -158,7 +161,7 @@ detailed_placement
 # what stands over a slice or in a full fence, so drivers can end up far
 # from their loads. A second round repairs from the legal placement.
 estimate_parasitics -placement
-repair_design_both_modes
+repair_design
 repair_timing -setup
 puts "place: [adopt_new_cells $block] new cells join their fences"
 detailed_placement

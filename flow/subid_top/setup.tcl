@@ -37,16 +37,3 @@ set signal_layers M2-M7
 set clock_layers  M4-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
-
-# ----------------------------------------------------------------------------
-# Repairs for both modes
-# ----------------------------------------------------------------------------
-# The functional constraints hold scan_en low, and the repair leaves the
-# nets of a constant port with all their loads, so the scan enable tree
-# reached 4.1 ns of slew at SS (run 20). It switches in shift mode, so its
-# case is lifted while slew and load are repaired.
-proc repair_design_both_modes {} {
-  unset_case_analysis [get_ports scan_en]
-  repair_design
-  set_case_analysis 0 [get_ports scan_en]
-}
