@@ -82,10 +82,15 @@ that every port that switches meets a buffer or an inverter: 68 ports
 * The core chain's restitch leaves a buffer that also feeds functional
   loads with its flip-flop (section 2.1).
 * The planned repeaters are BUFx6f in place of BUFx4f.
-* The scan enable tree takes BUFx12f branch buffers with six loads and one
-  beside the port, as in the slice, and the repairs after placement and
-  after the tree run with the scan enable's case lifted
-  (``repair_design_both_modes`` in ``flow/subid_top/setup.tcl``).
+* In the build of commit e43e525 the scan enable tree took BUFx12f branch
+  buffers with six loads and one beside the port, as in the slice, and the
+  repairs after placement and after the tree ran with the scan enable's
+  case lifted. The repairs then merged levels of the tree, up to 81 loads
+  on a net against the plan's 16, and the floorplan check (``make check``)
+  fails that build on it (scan_enable_tree). With the branch buffers and
+  without the lifted case, a placement still gave 31 loads. The routed
+  tree's top net reached 3.95 ns of slew either way (section 5). The
+  scripts after that build make the tree as in run 20.
 * Each signal port whose net meets a cell other than a buffer or inverter
   gets a BUFx4f beside its pin (``flow/subid_top/ports.tcl``): 685 ports at
   placement.
@@ -211,4 +216,8 @@ inputs (launch nets of about 460 um on M6 and M7).
   away from the spine, or a plan that keeps each request in its own half.
 * The scan enable tree's upper nets need a layer range (M6 and M7) or
   planned repeaters like the stretches.
+* The build of commit e43e525, whose figures this record gives, fails the
+  floorplan check's scan_enable_tree item (81 loads on a net of the tree,
+  at most 16). The later scripts build the tree as in run 20, and were
+  checked through placement only.
 * Hold at FF misses by 4.9 ps on punt_ready in the flow's final report.

@@ -27,8 +27,7 @@ tree stage's restitch of the core scan chain, which had moved a buffer
 feeding both the chain's end and a register's logic; the restitch now
 stops at such a buffer, and `make equivalence` proves the routed netlist
 equal to the placed one, and the placed one equal to the RTL. The planned
-repeaters are now BUFx6f, the scan enable tree has branch buffers, and 685
-ports that met logic have a buffer. The route stage and the final stage
+repeaters are now BUFx6f, and 685 ports that met logic have a buffer. The route stage and the final stage
 took 53 minutes (about two hours in run 20), the detailed route reaching
 0 violations in its first further call. The top's setup at SS reads
 -273.5 ps in the flow's final report (-424 ps in run 20). Its worst paths
@@ -98,7 +97,7 @@ in `signoff/pending` with its figure.
 | static IR drop | 1.5% per level, 2.5 mW per SRAM | slice passes at sign-off; top not judged on this build (its run had not ended) | a8e9b16 | slice met, top open |
 | DRC and LVS | no class beyond a stock block's | slice passes both at sign-off; top LVS passes at sign-off, DRC not run on this build | a8e9b16, e43e525 | slice met, top open (DRC) |
 | equivalence to the RTL | proven | slice synthesized and routed: equivalent (16 s); ECO layout equal to the patched RTL from reset (105 s), sign-off's equivalence of the ECO layout passes; top placed equal to the RTL (22 s) and routed equal to placed (105 s) | `make equivalence`, `make equivalence-eco`, e43e525 | met |
-| scan shift | every chain | 4 slice chains, 34 top chains and 4 ECO slice chains pass | `make scan-shift scan-shift-eco`, a8e9b16, a04ae79 | met |
+| scan shift | every chain | 4 slice chains, 34 top chains and 4 ECO slice chains pass | `make scan-shift scan-shift-eco`, a8e9b16, e43e525 | met |
 | control outputs after reset, four states | never unknown | none unknown at either level | `make fourstate`, a04ae79 | met |
 | cells, slice / top | plan 38,000 / 35,000 | 21,742 routed slice; top 66,324 after the tree, 66,400 routed | a8e9b16, e43e525 | slice below plan with ENGINES_PER_SLICE = 3 |
 | ECO budget | 150 cells added, 1% moved | 118 added for both ECOs, 1 spare, 0 moved (`make eco-counts`); every chain shifts | `make slice-eco`, a8e9b16 base | met |
@@ -129,6 +128,10 @@ Open, each with its figure in `signoff/pending`:
   arrival 73.1 ps from the mean, 3,785 drivers without parasitics in the
   flat design);
 * the top's DRC on the merged GDS, not run on this build;
+* the build of commit e43e525 fails the floorplan check's scan enable
+  tree item (81 loads on a net against 16), since its repairs ran with the
+  scan enable's case lifted; later commits build the tree as in run 20,
+  checked through placement only (runs/21, section 3);
 * the descriptor inputs' hold padding, because the north band's clock
   arrives late on routed wires (runs/20, section 6);
 * the slice's setup (-8.1 ps at sign-off) on four tap inputs (runs/19),
