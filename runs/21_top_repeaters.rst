@@ -170,7 +170,14 @@ routing,macros,grid,placement,lvs -j 3`` passed every check::
 
 ``signoff run signoff/subid_top.toml --only
 slack,electrical,clocks,parasitics,constrained,sdc,exceptions,power,ir -j
-3`` had not ended when this record was committed. The timing reports it
+3`` had not ended when this record was committed. Its power check had
+ended, and failed only on the pending row that described the old build,
+which had nothing left under it and is removed::
+
+   FAIL  power        4 of 5 items passed, 3560 s
+           fail pending/*: nothing fails under the pending row subid_top:power: remove the row
+
+The timing reports it
 had written (``timing/MODE/CORNER/sta.tsv`` and ``max_slew.rpt`` in its
 output folder) were read:
 

@@ -122,8 +122,8 @@ Open, each with its figure in `signoff/pending`:
   ps in the flow) on planned stretches over two rows of slices, its slew
   (3,998 pins, the scan enable tree's top net on M5 and those stretches),
   the 4.9 ps hold miss on punt_ready in the flow, and the sign-off checks
-  of its timing run, IR drop and power, which had not ended on this build
-  (runs/21);
+  of its timing run and IR drop, which had not ended on this build
+  (runs/21); its power check passes at sign-off on this build;
 * flat timing and clock arrival across both levels (setup -273.1 ps, an
   arrival 73.1 ps from the mean, 3,785 drivers without parasitics in the
   flat design);
