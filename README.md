@@ -51,13 +51,13 @@ to the patched RTL from reset. From any power-up state the proof still
 gives no answer: the checker finds no relation between the registers, and
 its diagnosis names the bank's sweep counter, which the ECO synthesis
 builds differently from the base's. A direct proof against the patched RTL ended
-without an answer after 502 s. Its whole sign-off run on that layout had
-passed every check it had reached, equivalence, LVS, frozen, placement,
-grid, clocks, constraints, macros, routing, bench and coverage among them, with setup open at -8.9
-ps on the base's tap inputs, when this revision was committed; an earlier
-run of the same revision failed its equivalence check on one register
-and its bench on sources without the testbench patch, and both causes are
-fixed (runs/16, section 7.10).
+without an answer after 502 s. A whole sign-off run on that layout, run
+again in this revision, passed every check it had reached when this
+revision was committed (lock, size, structure, design, frozen, placement,
+LVS, crossings, supplies, parasitics, electrical, corners, exceptions,
+constraints, clocks, equivalence, macros, bench, power, RTL, routing,
+coverage and IR drop), with setup open at -8.9 ps on its pending row;
+its mutants, gate-level runs and DRC had not ended.
 
 The sign-off command judged the routed top of commit e43e525: placement,
 supplies, macros, routing and LVS pass. Its timing run had not ended when
