@@ -188,8 +188,10 @@ output folder) were read:
    ======================  ==========================  ===================
    func, SS                -438.7 ps, 3,450 endpoints  met (+20.4 ps)
    func, TT                -274.3 ps, 749 endpoints    met (+8.2 ps)
+   func, FF                -173.4 ps, 294 endpoints    -0.2 ps, 3 endpoints
+   shift, SS               -66.8 ps, 1 (core_rst_n)    met (+20.4 ps)
    shift, TT               met (+134.2 ps)             met (+8.2 ps)
-   func FF, shift SS, FF   not reported                not reported
+   shift, FF               not reported                not reported
    ======================  ==========================  ===================
 
 3,998 pins break the slew limit at SS in func mode. The worst setup path

@@ -63,7 +63,8 @@ The sign-off command judged the routed top of commit e43e525: placement,
 supplies, macros, routing and LVS pass. Its timing run had not ended when
 this revision was committed; its
 reports already written read setup at SS -438.7 ps on 3,450 endpoints
-(-449.8 ps on 3,748 in run 20), -274.3 ps at TT, hold met at SS and TT,
+(-449.8 ps on 3,748 in run 20), -274.3 ps at TT, hold met at SS and TT
+and 0.2 ps short on 3 endpoints at FF,
 and 3,998 pins over the 320 ps slew limit at SS, worst the scan enable
 tree's upper buffers (3.95 ns; its top net runs 800 um on M5) and then
 the stretches over two rows. The flow reads 165 ps less setup miss than
@@ -81,7 +82,7 @@ in `signoff/pending` with its figure.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | core clock at SS, routed, 5% OCV, 21 ps | 709 ps | slice -8.1 ps at sign-off on 4 endpoints (-8.9 ps in the flow); ECO slice -8.9 ps at sign-off (-13.4 ps in the flow); top -438.7 ps on 3,450 endpoints in the sign-off run's SS report (run not ended), -273.5 ps in the flow's report on extracted wires; flat -273.1 ps | a8e9b16, e43e525 | open |
-| hold at FF, routed | 0 ps | slice +3.6 ps at sign-off; top: FF not yet reported by the sign-off run, met at SS and TT; -4.9 ps in the flow's report (punt_ready); flat -2.4 ps on 6 endpoints | a8e9b16, e43e525 | open |
+| hold at FF, routed | 0 ps | slice +3.6 ps at sign-off; top -0.2 ps on 3 endpoints at FF in the sign-off run's report (run not ended), met at SS and TT; -4.9 ps in the flow's report (punt_ready); flat -2.4 ps on 6 endpoints | a8e9b16, e43e525 | open |
 | ring clock | 4 ns | met in the flow's final report | e43e525 | not judged by sign-off |
 | descriptor, result, punt, ring port budgets | 461, 320, 285, 2,000 ps | in the SDC; `signoff --early` passes | CI | constrained |
 | throughput, four lookups a chain | 1000 per 1,000 cycles | 1000 (window A), 1000 without option 82 (window B) | bench `test=workload` | met |
