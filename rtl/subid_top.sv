@@ -506,7 +506,14 @@ module subid_top #(
   // driven low here.
   assign scan_out[1:0] = 2'b00;
 
-  subid_slice u_slice0 (
+  // Every slice takes the top's ENGINES_PER_SLICE, which sets its engines,
+  // its credit_return width and its engine numbers (slice_id times the
+  // count, plus the local engine). The hardened slice is laid out with the
+  // value that the top is built with.
+
+  subid_slice #(
+    .ENGINES_PER_SLICE (ENGINES_PER_SLICE)
+  ) u_slice0 (
     .core_clk               (core_clk),
     .rst_n                  (slice_rst_n[0]),
     .slice_id               (3'd0),
@@ -543,7 +550,9 @@ module subid_top #(
     .scan_out               (scan_out[2 +: 4])
   );
 
-  subid_slice u_slice1 (
+  subid_slice #(
+    .ENGINES_PER_SLICE (ENGINES_PER_SLICE)
+  ) u_slice1 (
     .core_clk               (core_clk),
     .rst_n                  (slice_rst_n[1]),
     .slice_id               (3'd1),
@@ -580,7 +589,9 @@ module subid_top #(
     .scan_out               (scan_out[6 +: 4])
   );
 
-  subid_slice u_slice2 (
+  subid_slice #(
+    .ENGINES_PER_SLICE (ENGINES_PER_SLICE)
+  ) u_slice2 (
     .core_clk               (core_clk),
     .rst_n                  (slice_rst_n[2]),
     .slice_id               (3'd2),
@@ -617,7 +628,9 @@ module subid_top #(
     .scan_out               (scan_out[10 +: 4])
   );
 
-  subid_slice u_slice3 (
+  subid_slice #(
+    .ENGINES_PER_SLICE (ENGINES_PER_SLICE)
+  ) u_slice3 (
     .core_clk               (core_clk),
     .rst_n                  (slice_rst_n[3]),
     .slice_id               (3'd3),
@@ -654,7 +667,9 @@ module subid_top #(
     .scan_out               (scan_out[14 +: 4])
   );
 
-  subid_slice u_slice4 (
+  subid_slice #(
+    .ENGINES_PER_SLICE (ENGINES_PER_SLICE)
+  ) u_slice4 (
     .core_clk               (core_clk),
     .rst_n                  (slice_rst_n[4]),
     .slice_id               (3'd4),
@@ -691,7 +706,9 @@ module subid_top #(
     .scan_out               (scan_out[18 +: 4])
   );
 
-  subid_slice u_slice5 (
+  subid_slice #(
+    .ENGINES_PER_SLICE (ENGINES_PER_SLICE)
+  ) u_slice5 (
     .core_clk               (core_clk),
     .rst_n                  (slice_rst_n[5]),
     .slice_id               (3'd5),
@@ -728,7 +745,9 @@ module subid_top #(
     .scan_out               (scan_out[22 +: 4])
   );
 
-  subid_slice u_slice6 (
+  subid_slice #(
+    .ENGINES_PER_SLICE (ENGINES_PER_SLICE)
+  ) u_slice6 (
     .core_clk               (core_clk),
     .rst_n                  (slice_rst_n[6]),
     .slice_id               (3'd6),
@@ -765,7 +784,9 @@ module subid_top #(
     .scan_out               (scan_out[26 +: 4])
   );
 
-  subid_slice u_slice7 (
+  subid_slice #(
+    .ENGINES_PER_SLICE (ENGINES_PER_SLICE)
+  ) u_slice7 (
     .core_clk               (core_clk),
     .rst_n                  (slice_rst_n[7]),
     .slice_id               (3'd7),
