@@ -3,8 +3,10 @@
 # ============================================================================
 
 # The slices' chains run from the top's scan pins to the slice pins with no
-# register between, and each slice keeps half the period inside. The top
-# keeps 30% of the period outside and 20% for its own wiring.
+# register between, and each slice keeps half the period inside. The mode
+# sets scan_budget, the delay outside: in shift, 3,000 ps (30% of the 10 ns
+# shift period), which leaves the top 20% for its own wiring; in the
+# functional mode, 71 ps (10% of the period).
 
 # Chain 1 is the top's ring_clk chain. Chain 0 and the slices' chains run on
 # core_clk.

@@ -19,10 +19,9 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $results/final.v
 # Parasitics
 # ----------------------------------------------------------------------------
 # The kit has one set of extraction rules, so every corner takes the same
-# parasitics under its own name. The lowest pin of each upper SRAM lies
-# 48 nm from the obstruction of the SRAM below it, and its wire touches that
-# SRAM's ground, so extraction keeps its result despite these connection
-# faults, which the router's report lists.
+# parasitics under its own name. Extraction goes on past an open or a short,
+# so that the views and timing are still written for a route that the
+# router's report shows with faults; sign-off's LVS and DRC judge them.
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 foreach corner {slow fast typical} {

@@ -79,8 +79,8 @@ detailed_route \
 # to 100 ps more, so each round is routed and extracted again and a round
 # that leaves timing worse is undone. The hold margin was laid on the global
 # routes, so hold takes buffers here only at ends that miss it. Slew keeps a
-# tenth in hand for the nets that the router moves. The SRAM pin faults
-# named in final.tcl are let through.
+# tenth in hand for the nets that the router moves. Extraction goes on past
+# faults of the route, as in final.tcl.
 repair_on_routed_wires $platform/rcx_patterns.rules 6 $results/route.drc.rpt
 
 # ----------------------------------------------------------------------------
