@@ -4,7 +4,11 @@
 
 `timescale 1ns/1ps
 
-module subid_tb;
+module subid_tb #(
+  // Set only together with the design's own value, which the testbench
+  // never overrides
+  parameter int ENGINES_PER_SLICE = 3
+);
 
   import subid_model_pkg::*;
 
@@ -51,8 +55,14 @@ module subid_tb;
   localparam int          VERSION_WINDOW         = 16;
   localparam int          RING_RESET_LATENCY     = 5;
 
-  // 8 slices of 3 engines (the default ENGINES_PER_SLICE), 4 slots each
-  localparam int          SLOT_COUNT             = 96;
+  localparam int          ENGINE_COUNT           = 8 * ENGINES_PER_SLICE;
+  localparam int          SLOT_COUNT             = 4 * ENGINE_COUNT;
+
+  // Four-lookup traffic at full rate must reach this many descriptors per
+  // 1000 cycles. Two or more engines a slice take one a cycle. One engine a
+  // slice holds 32 packets against a packet life of 46 to 49 cycles, so it
+  // runs near 680.
+  localparam int          ENGINES_RATE_MINIMUM   = ENGINES_PER_SLICE == 1 ? 600 : 950;
 
   localparam int          BUCKET_EMPTY           = 0;
   localparam int          BUCKET_RICH            = 1;
@@ -1564,6 +1574,36 @@ module subid_tb;
   endtask
 
   // ==========================================================================
+  // engines: four-lookup traffic at full rate, at any ENGINES_PER_SLICE
+  // ==========================================================================
+
+  task automatic test_engines();
+    longint count;
+    int     rate;
+    load_four_lookup_table(16, 0);
+    four_ports         = 16;
+    check_lookup_count = 1;
+
+    // Steady window
+    traffic_mode = TRAFFIC_FOUR;
+    core_cycles(1000);
+    measure(10000, count);
+    rate = figure_per_kcycle(count, 10000);
+    $display("FIGURE descriptors_per_kcycle_engines_%0d %0d", ENGINES_PER_SLICE, rate);
+    drain(20000);
+
+    // One forward after four lookups for each descriptor
+    $display("engines: %0d a slice, %0d descriptors, %0d forward, %0d unknown, %0d four-lookup chains",
+             ENGINES_PER_SLICE, accepted_total, forward_total, unknown_total, lookup_histogram[4]);
+    if (forward_total != accepted_total || unknown_total != 0 || lookup_histogram[4] != accepted_total)
+      fail($sformatf("%0d descriptors gave %0d forwards, %0d unknown and %0d four-lookup chains", accepted_total,
+                     forward_total, unknown_total, lookup_histogram[4]));
+    if (rate < ENGINES_RATE_MINIMUM)
+      fail($sformatf("%0d descriptors per 1000 cycles with ENGINES_PER_SLICE %0d, at least %0d expected", rate,
+                     ENGINES_PER_SLICE, ENGINES_RATE_MINIMUM));
+  endtask
+
+  // ==========================================================================
   // random: mixed hits and misses under back-pressure
   // ==========================================================================
 
@@ -2548,7 +2588,7 @@ module subid_tb;
     // Sent alone, so each goes to the next engine in turn
     for (int i = 0; i < 8; i++)
       seen[i] = 0;
-    for (int round = 0; round < 3 * 24; round++) begin
+    for (int round = 0; round < 3 * ENGINE_COUNT; round++) begin
       send_alone(descriptor, latency);
       if (last_result[17:16] == MODEL_ACTION_FORWARD)
         outcome = int'(last_result[20:18]);
@@ -2953,6 +2993,7 @@ module subid_tb;
     #0.05;
     case (test_name)
       "workload": watchdog_cycles = 80000;
+      "engines":  watchdog_cycles = 60000;
       "random":   watchdog_cycles = 80000;
       "race":     watchdog_cycles = 80000;
       "reset":    watchdog_cycles = 120000;
@@ -2978,6 +3019,7 @@ module subid_tb;
 
     case (test_name)
       "workload": test_workload();
+      "engines":  test_engines();
       "random":   test_random();
       "race":     test_race();
       "reset":    test_reset();
