@@ -72,12 +72,13 @@ equivalence() {
 }
 
 # ----------------------------------------------------------------------------
-# Layout flow at full size: the slice routed, the top to its clock tree
+# Layout flow at full size: both levels routed
 # ----------------------------------------------------------------------------
 # The flow runs in the background. The slice's routed layout is then held to
 # its constraints, macros, supplies, routing and slack by the sign-off
-# command, and each level's last netlist is proved equal to the RTL. The
-# slice's checks run beside the top's flow.
+# command, beside the top's flow. Each level's routed netlist is proved equal
+# to the RTL (the top's through its placed netlist), its targets are checked
+# on the routed database, and scan shift runs on the routed netlists.
 slice_checks() {
   step slice_early signoff_step "$out/slice_early" signoff/subid_slice.toml \
     --early build/subid_slice/place.def --out "$out/signoff_slice_early"
@@ -89,16 +90,12 @@ layout() {
   step slice_flow make slice-gds slice-views
   slice_checks &
   local slice_job=$!
-  step top_flow make top-cts
+  step top_place make top-place
   step top_early signoff_step "$out/top_early" signoff/subid_top.toml \
     --early build/subid_top/place.def --out "$out/signoff_top_early" &
   step floorplan_check make check &
-  # The top is not routed here, so its routing-layer check, which fails a
-  # database without wires, runs in make signoff only.
-  step targets make targets TOP_CHECKS="slvt channels pin_sides" &
-  # The top's detailed route runs until a call of the router gains nothing,
-  # which takes about two hours on its own, so a landing builds the top
-  # through its clock tree and make signoff routes and judges it.
+  step top_flow make top-gds
+  step targets make targets &
   step equivalence equivalence
   wait
 }
@@ -117,6 +114,9 @@ step slice_function signoff_step "$out/slice_function" signoff/subid_slice.toml 
   --only lock,design,bench,coverage --out "$out/signoff_slice_function" -j 4
 step top_function signoff_step "$out/top_function" signoff/subid_top.toml \
   --only lock,design,bench,coverage --out "$out/signoff_top_function" -j 4
+
+# Full-rate four-lookup traffic with one and two engines a slice
+step bench_engines make -j 2 bench-engines
 
 # ----------------------------------------------------------------------------
 # Mutants of both levels
