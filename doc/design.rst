@@ -19,8 +19,10 @@ at 250 MHz. Ports, registers and every rule seen at them are given in the
 interface specification.
 
 The block has two levels. The eight slices are one hardened block placed
-eight times. A slice is instantiated with no parameter override, and its
-position arrives on the tied input slice_id.
+eight times. Each slice is instantiated with the top's ENGINES_PER_SLICE,
+and the hardened slice is built with the value that the top is built with
+(3 for the delivered layout). A slice's position arrives on the tied input
+slice_id.
 
 .. table:: Levels
 
@@ -149,18 +151,19 @@ round-robin choice, which keeps that choice within the period.
 
 Each descriptor needs at most four lookups. At one descriptor a cycle the
 eight banks see four lookups a cycle, 0.5 a bank, and each slice port sends
-0.5 a cycle. A packet spends about 2 cycles in dispatch, 4 x 9 in lookups and
-about 6 in the result chain and merge, some 44 cycles. By Little's law one
-descriptor a cycle needs 44 packets in flight. Sixteen engines of four slots
-hold 64, so contention may add about 20 cycles a packet before the input
-stalls. With one engine a slice, 32 slots give 32 / 44, about 0.73
-descriptors a cycle. The block is built with three engines a slice (96
+0.5 a cycle. A packet spends 4 x 9 cycles in lookups, and with dispatch, the
+result chain and the merge a four-lookup chain takes 46 to 49 cycles in an
+idle block with one engine a slice. By Little's law one descriptor a cycle
+needs about that many packets in flight. Sixteen engines of four slots hold
+64, so contention may add about 15 cycles a packet before the input stalls.
+With one engine a slice, 32 slots give 32 / 47, about 0.68 descriptors a
+cycle, as measured. The block is built with three engines a slice (96
 slots), the value whose slice comes nearest the planned size, so contention
 may add about 50 cycles.
 
-Traffic that repeats one key sends three of its four lookups to one bank,
-which serves one a cycle, so such traffic runs at about 0.33 descriptors a
-cycle.
+Traffic that repeats a key whose three lookups after the access interface
+share one bank runs at about 0.33 descriptors a cycle, since that bank
+serves one lookup a cycle (interface specification, section 11).
 
 5 Clocks and resets
 ===================
@@ -390,7 +393,7 @@ The chip's grid meets the top at its M7 straps. Its M8 straps run east to
 west, one VDD and one VSS strap in every 40 um, VDD 10 um and VSS 30 um
 above each multiple of 40 um from the die's south edge. Each crossing of
 such a strap with an M7 strap of the same net is a feed point of the top's
-static IR analysis, 620 for VDD and 589 for VSS. The points are written by
+static IR analysis, 651 for VDD and 651 for VSS. The points are written by
 ``flow/subid_top/power_sources.py`` from the top's DEF into
 ``signoff/subid_top.sources.toml``, which ``make signoff`` compares with the
 DEF. A chip grid with a coarser pitch needs the analysis again.

@@ -20,8 +20,7 @@ at SS, 0.63 V, 100 C, and hold is checked at FF.
 
 The block is delivered as the two levels listed below. The chip
 instantiates the top, which contains eight copies of the hardened slice.
-The outlines are those of the base build of commit 656c760 (run 14,
-section 6).
+The outlines are those of the present layout (section 10).
 
 .. table:: Levels
 
@@ -35,15 +34,13 @@ section 6).
 
 The layout is built with the default values of the top's parameters
 (ENGINES_PER_SLICE = 3, NODE_ID = 6'h01). A different ring node number
-therefore needs a new build of the top. Two revisions ship, the base
-revision and the ECO revision (section 7), with the same ports, pins and
-register map.
+therefore needs a new build of the top. Another ENGINES_PER_SLICE value
+needs new builds of both levels, because each slice takes the top's value.
+Two revisions ship, the base revision and the ECO revision (section 7),
+with the same ports, pins and register map.
 
-The block is not signed off (section 10), and routing of the top is not
-closed. The detailed route of the top was stopped after the router's first
-optimization pass with 166,895 violations (run 14, "the top's clock tree
-without fences, and routing", section 6). All routed figures of the top in
-this document come from that stopped route.
+The block is not signed off. The present layout, with the top of run 21,
+and the items that are still open are given in section 10.
 
 2 Pins and sides
 ================
@@ -172,9 +169,10 @@ A root buffer at the core_clk pin drives a buffered trunk along the spine.
 The trunk feeds the slice clock pins in the channels between rows 1 and 2
 and between rows 3 and 4. A tap in each band and channel feeds the
 registers of the top. The tree inside a slice adds 203 to 245 ps at SS
-(design specification, section 5). With the clock tree of the rebuild in
-run 14, the clock arrives at the top's registers between 650 and 685 ps at
-SS and at the slices' registers between 601 and 613 ps.
+(design specification, section 5). A chain of buffers before each slice's
+clock pin brings the middle of the slice's tree to the mean arrival at the
+top's registers at SS. The spread of the arrivals on the present layout
+is given in section 10.
 
 4.2 Resets
 ~~~~~~~~~~
@@ -237,10 +235,9 @@ strap 30 um above each multiple of 40 um from the south edge of the die.
 Each crossing of such a strap with an M7 strap of the same net is a feed
 point. ``make power-sources`` writes the feed points from the top's layout,
 and ``make signoff`` fails when the stored set differs from them. The
-stored set holds 620 VDD and 589 VSS points (design specification,
-section 7) and reaches only 770 um from the south edge. It predates the
-present outline and will change when it is written again. A chip grid with
-a coarser pitch needs the analysis to be run again.
+stored set was written from the top of run 21 and covers the whole die
+(design specification, section 7). A chip grid with a coarser pitch needs
+the analysis to be run again.
 
 Because the drops of the two levels add, the 3% limit on static IR drop
 for each rail is divided between them as listed below.
@@ -250,8 +247,8 @@ for each rail is divided between them as listed below.
    ===========  =============  ===================  ==========================================
    Level        Limit a rail   Load assumed         State
    ===========  =============  ===================  ==========================================
-   subid_slice  1.5%           2.5 mW each SRAM     passes at sign-off (build of run 14)
-   subid_top    1.5%           ..                   not judged, because it needs a clean route
+   subid_slice  1.5%           2.5 mW each SRAM     passes at sign-off (section 10)
+   subid_top    1.5%           ..                   open, not yet judged (section 10)
    ===========  =============  ===================  ==========================================
 
 6 Scan
@@ -297,9 +294,9 @@ below.
    =====  =======  =====================  ============================================
 
 ``make scan-shift`` shifts a pattern through all chains of both levels at
-100 MHz. All 34 top chains and the 4 slice chains passed on the netlists of
-run 13, and ``make scan-shift-eco`` passes on the ECO slice. Capture is not
-simulated, and no capture mode is constrained.
+100 MHz, and ``make scan-shift-eco`` through those of the ECO slice. Every
+chain passes on the present layout (section 10). Capture is not simulated,
+and no capture mode is constrained.
 
 7 Revisions
 ===========
@@ -307,10 +304,11 @@ simulated, and no capture mode is constrained.
 Both revisions ship. The ECO slice is made by the ECO script from the
 routed slice of the base, and it is proven against a copy of the RTL with
 both ECO patches applied. Both ECOs change the slice alone, which leaves
-the logic of the top the same in both revisions. The ECO top has not been
-built yet. In the base revision the strict bit (profile bit 3 of an
-access-interface entry) and the spare bit (bit 0 of each entry) are stored
-and returned but have no effect, and reason 3 is never given.
+the logic of the top the same in both revisions. The ECO top is the routed
+top of the base with the ECO slice in place of the base slice. In the base
+revision the strict bit (profile bit 3 of an access-interface entry) and
+the spare bit (bit 0 of each entry) are stored and returned but have no
+effect, and reason 3 is never given.
 
 7.1 ECO A
 ~~~~~~~~~
@@ -407,7 +405,9 @@ present GENERATION value of the bank, the steps are:
 
 1. Write each entry of the new set with bit 0 equal to not g, into free
    places of its four. These entries miss until the flip. An entry that
-   stays the same is written again with the new bit.
+   stays the same is written again with the new bit. Bank b's copy of each
+   access-interface entry belongs to the set, and is written again by a
+   write of bank b alone (broadcast clear) into a free place of its four.
 2. Write GENERATION[b] with not g and wait for the ok response. Each
    descriptor accepted after that sees only the new set.
 3. Write each place of the old set invalid, or keep it for the next swap.
@@ -432,22 +432,24 @@ below with the make target that builds each.
    ========  ===============================================  ===========================================  =========================
    GDS       routed slice, SRAMs as empty cells               top with the slices' GDS merged in           ``make slice-gds``,
                                                                                                            ``make top-gds``
-   LEF       abstract of the routed slice, M1 to M6 closed    not written by the flow                      ``make slice-views``
-   Liberty   SS, TT and FF, from the routed slice and its     not written by the flow                      ``make slice-views``
-             extraction, without port drivers
+   LEF       abstract of the routed slice, M1 to M6 closed    abstract of the routed top                   ``make slice-views``,
+                                                                                                           ``make top-views``
+   Liberty   SS, TT and FF, from the routed slice and its     SS and FF, from the routed top and its       ``make slice-views``,
+             extraction, without port drivers                 extraction, without port drivers             ``make top-views``
    netlist   routed netlist without fillers and taps          routed netlist, slices as subid_slice        final stage of each level
                                                               instances
    SPEF      slow, typical and fast                           slow and fast                                final stage of each level
-   SDC       functional constraints as the final stage        functional constraints with propagated       final stage of each level
-             writes them                                      clocks
+   SDC       func and shift, written from the routed slice    func and shift, written from the routed top  ``make mode-sdc``
+             with its extracted clock arrivals                with propagated clocks
    ========  ===============================================  ===========================================  =========================
 
 The PDK has one set of extraction rules, and the SPEF files of one level
-therefore hold the same wires under each corner name. The shift-mode
-constraints are those of the project's constraint set for each level. For
-the ECO revision, ``make slice-eco slice-eco-gds`` builds the GDS, netlist,
-SPEF and SDC of the slice in the same form as for the base. The LEF and
-Liberty of the ECO slice, and all views of the ECO top, are not built yet.
+therefore hold the same wires under each corner name. ``make handoff``
+takes the slow and fast Liberty and SPEF of each level. The views of the
+ECO slice are built in the same form from its routed database, and its LEF
+must equal the base's. The ECO top takes the netlist, SPEF and constraints
+of the base top. Its GDS merges the ECO slice's GDS, and its LEF and
+Liberty are written with the ECO slice's views.
 
 Several views are estimates. The table SRAM (fakeram_256x128) is an
 abstract model with no layout and a single typical timing view, which is
@@ -456,28 +458,49 @@ and each Liberty arc and each slack through an SRAM is therefore an estimate,
 at SS and FF alike. The GDS of both levels holds the SRAM as an empty
 cell, and DRC and LVS do not see inside it. Static IR analysis takes each
 SRAM at a fixed 2.5 mW, which makes the IR figures estimates as well. The
-top's netlist, SPEF, SDC timing and GDS come from the stopped detailed
-route of run 14 and are not a clean layout.
+top's views come from the present layout, which is not signed off
+(section 10).
 
-10 Open items
-=============
+10 Layout state and open items
+==============================
 
-The items below are open on the base build of run 14, section 6 (commit
-656c760). Each has its figure in the project's pending list.
+The present layout is made of the slice of run 19 (build of commit
+a8e9b16), the ECO slice of run 16 (build of commit 1b65892) on that base,
+and the top of run 21 (build of commit e43e525) with the slice of run 19.
+The block is not signed off. Its figures are listed below, from the
+sign-off command unless the flow is named. The top's timing figures were
+read from the reports of a sign-off run that had not ended. Each miss
+stands with its figure in the project's pending list.
 
-* Slice setup at SS fails by 47 ps at sign-off, with the worst path from
-  tap_data[407] into its descriptor tap register. The ECO slice fails by
-  62 ps, with the worst path on the generation path of ECO B (run 16,
-  section 7.6).
-* The scan_en tree of the slice exceeds the 320 ps slew limit on 7 pins at
-  SS, and 8 of 6,065 clock pins exceed the 60 ps clock slew limit at TT.
-* The detailed route of the top has not converged (run 14). On the stopped
-  route, sign-off reports a setup slack of -1,223 ps at SS, a hold slack of
-  -8.2 ps at FF on 245 scan inputs, and the reset input 433 ps over its
-  bound in shift mode. The punt_ready port and the ring inputs (91 ports)
-  connect to logic without a buffer. IR drop, DRC and LVS of the top are
-  not judged.
-* Flat timing across both levels and the clock arrival across the slice
-  edges fail on the routed databases of run 12 ("crossbar pins, four lanes
-  and the clock trunk"). The full sign-off of the ECO revision has not been
-  run.
+.. table:: State of the present layout
+
+   ==============================  ==========================  ===============================================  =====
+   Check                           subid_slice                 subid_top                                        State
+   ==============================  ==========================  ===============================================  =====
+   detailed route                  0 violations                0 violations                                     met
+   placement, supplies, macros,    pass                        pass                                             met
+   routing, LVS, power
+   equivalence to the RTL          proven                      proven through the placed netlist                met
+   scan shift                      4 chains pass               34 chains pass                                   met
+   setup at SS, func               -8.1 ps on 4 endpoints      -438.7 ps on 3,450 endpoints (-273.5 ps in the   open
+                                                               flow)
+   setup at TT and FF, func        pass                        -274.3 ps at TT, -173.4 ps at FF                 open
+   hold at FF, func                +3.6 ps                     -0.2 ps on 3 endpoints (-4.9 ps on punt_ready    open
+                                                               in the flow)
+   shift mode at SS                pass                        core_rst_n 66.8 ps short of setup                open
+   slew at SS (320 ps)             pass                        3,998 pins over, worst on the scan enable tree   open
+                                                               and the stretches over two rows of slices
+   port, clock, constraint and     pass                        not judged, the timing run had not ended         open
+   exception checks
+   flat timing and clock arrival   (flat design)               setup -273.1 ps, hold -2.4 ps on 6 endpoints,    open
+   across both levels                                          an arrival 73.1 ps from the mean at SS
+                                                               (limit 35.45 ps)
+   static IR drop (1.5%)           pass                        not judged                                       open
+   DRC                             pass                        not run                                          open
+   floorplan check                 ..                          fails its scan enable tree item (81 loads on a   open
+                                                               net, at most 16)
+   ==============================  ==========================  ===============================================  =====
+
+The ECO slice misses setup at SS by 8.9 ps. Its sign-off run passed every
+other check that it reached, and its mutants, gate-level runs and DRC had
+not ended.

@@ -148,7 +148,8 @@ shorter than its field is zero-padded at the end. Byte i of the circuit ID is
    ===============  ============  ================================================
 
 desc_ready is low while the core is in reset, while the table is not ready
-(section 7) and while no engine can take the descriptor. A descriptor that is
+(section 7) and while no engine can take the descriptor. With no descriptor
+in flight and the table ready, desc_ready is high. A descriptor that is
 accepted always produces exactly one result, unless a core reset comes first.
 
 4 Result
@@ -223,7 +224,7 @@ A table entry is 128 bits wide, as listed below. The compare word is
    ===============  ============  ================================================
 
 The profile of an access-interface entry (tag 0) is defined below. Bits 14:4
-are reserved and are returned unchanged in the result.
+are reserved. They are stored and have no effect.
 
 .. table:: Access-interface profile bits
 
@@ -286,7 +287,9 @@ after k steps (k = 1, 2, ...). Mask n is ``{draw(2n+1)[26:0], draw(2n+2)}``.
 Way w of a key with index hash h (9 bits) is word ``h[7:0]`` of SRAM
 ``4*h[8] + w`` of its bank. An access-interface entry (tag 0) is looked up in
 the engine's own slice's bank, whatever the bank hash gives, and is written to
-every bank with one broadcast write.
+every bank with one broadcast write. The choice of engine for a descriptor,
+and so of that bank, is free, so every access-interface entry must be kept
+equal in all eight banks.
 
 6.5 Chain
 ---------
@@ -318,7 +321,10 @@ An unknown packet is punted when the token bucket of its port holds at least
 one packet's worth (1024 units) and the punt queue is not full. It is then
 given action punt, its bucket loses 1024 units, and a punt record is queued.
 Otherwise it is given action drop and the drop counter is incremented. The
-result carries the reason in both cases.
+bucket and the punt queue are tested, and a drop is counted, when the result
+is loaded into the result port's output stage, before result_valid shows it.
+The punt record is queued at the same time. The result carries the reason in
+both cases.
 
 Each of the 64 buckets has a level (24 bits), a rate (16 bits) and a burst
 size (24 bits), in units of 1/1024 packet. One bucket is refilled in each
@@ -438,13 +444,17 @@ passes the node. A flit has the fields below.
    sequence         [63:58]       returned unchanged in the response
    ===============  ============  ================================================
 
+The status field of a request, and the data field of a read request, are
+ignored.
+
 A flit whose valid is high, whose kind is read or write and whose node equals
 NODE_ID is taken off the ring. Every other flit is passed on one ring cycle
 later, unchanged. The node completes a request in the core domain through a
-four-phase handshake and puts the response into the next free slot: one whose
-incoming valid is low, or one whose request it takes off. A response has kind
-3, node NODE_ID, the request's address and sequence, and the read data (or
-the write data for a write).
+four-phase handshake, and the response takes the next slot whose incoming
+valid is low. A response has kind 3, node NODE_ID, the request's address and
+sequence, and the read data (or the write data for a write). An access is
+pending from the slot in which the node takes its request until its response
+has left.
 
 A second request that arrives while one is pending is answered in its own
 slot with status busy and has no effect. A request that arrives while the
@@ -517,41 +527,55 @@ with status error and has no effect (section 8).
 
 core_rst_n is synchronized into core_clk and stretched to at least 32 cycles,
 so that a pulse of at least one core_clk period reaches every slice and the
-ring domain. A shorter pulse may be missed. While
-it lasts, and until the table is ready, desc_ready, result_valid and
-punt_valid are low. Descriptors accepted before the reset produce no result
-and no punt record. The core registers, the token buckets and the punt queue
-are cleared. The banks then write zero to every word of their SRAMs, all in
-parallel (256 cycles). desc_ready rises, and the table becomes ready, only
-after every bank's done flag has been seen low and then high. The ring node
-keeps forwarding flits and answers every request for this node with status
-error until the table is ready. On the core reset synchronized into ring_clk,
-a pending request is answered with status error, unless its completion has
-already been seen (also in the same ring cycle), in which case it is answered
-with its true status and data. An access answered with error for this reason
-may or may not have taken effect, and it is never performed twice.
+ring domain. A shorter pulse may be missed. While it lasts, and until the
+table is ready, desc_ready, result_valid and punt_valid are low. They are
+driven low at the fifth core_clk edge after core_rst_n falls, or the sixth
+where the synchronizer resolves late (two synchronizer stages, the stretch
+register, a distribution register and the output register). Transfers can
+still take place at that edge and the edges before it, and a descriptor
+accepted at one of them produces no result. Descriptors accepted before the
+reset produce no result and no punt record. The core registers, the token
+buckets and the punt queue are cleared. The banks then write zero to every
+word of their SRAMs, all in parallel (256 cycles). desc_ready rises, and the
+table becomes ready, only after every bank's done flag has been seen low and
+then high. The ring node keeps forwarding flits and answers every request for
+this node with status error until the table is ready. On the core reset
+synchronized into ring_clk, a pending request is answered with status error,
+unless its completion has already been seen (also in the same ring cycle), in
+which case it is answered with its true status and data. An access answered
+with error for this reason may or may not have taken effect, and it is never
+performed twice.
 
 10.2 Ring reset alone
 ---------------------
 
 ring_rst_n is synchronized into ring_clk. During the ring reset the node
-forwards no flit (ring_out_valid is low). Classification goes on. The core
-side of the handshake is cleared from the ring reset synchronized into
-core_clk. A register access in flight is completed or not, its response is
-lost, and it is never repeated. A table write or GENERATION write that the
-core has taken is completed, because its command stream on the
-configuration bus, its wait and its crossbar request take the core reset
-alone.
+forwards no flit (ring_out_valid is low). The node still forwards flits at the
+first three ring_clk edges after ring_rst_n falls. It drops every flit,
+requests for this node included, at the first three edges after ring_rst_n
+rises, so a request in one of those slots is lost with no answer. Each count
+is one more where the synchronizer resolves late. Software must send its first
+request after these slots. Classification goes on. The core side of the
+handshake is cleared from the ring reset synchronized into core_clk. A
+register access in flight is completed or not, its response is lost, and it is
+never repeated. A table write or GENERATION write that the core has taken is
+completed, because its command stream on the configuration bus, its wait and
+its crossbar request take the core reset alone.
 
 11 Performance
 ==============
 
 The block accepts one descriptor a cycle when every chain runs four lookups
-and keys are spread over the banks. A lookup's round trip, from the slice's
-request register to the next request of the same slot, is 9 cycles without
-contention, and at most 10. Traffic that repeats one key sends three of its
-four lookups to one bank, which serves one lookup a cycle, so such traffic
-runs at about 0.33 descriptors a cycle.
+and keys are spread over the banks, with two or three engines a slice. With
+one engine a slice it accepts at least 0.60 descriptors a cycle on the same
+traffic (0.68 measured by ``make bench-engines``). A lookup's round trip,
+from the slice's request register to the next request of the same slot, is
+9 cycles without contention, and at most 10. The bank hash takes the template tag (section
+6.4), so the three lookups after the access interface share one bank for
+about one key in 64. Traffic that repeats a key whose three lookups share one
+bank runs at about 0.33 descriptors a cycle, because that bank serves one
+lookup a cycle. Traffic that repeats a key whose lookups go to three banks
+runs at about 0.78.
 
 12 ECO revision
 ===============
@@ -648,7 +672,9 @@ as follows, where g is the bank's present GENERATION value.
 1. Write every entry of the new set with bit 0 equal to not g, into free
    places of its four. Lookups miss on these entries, because their bit 0
    differs from GENERATION[b]. An entry that stays unchanged is written
-   again with the new bit as well.
+   again with the new bit as well. Bank b's copy of each access-interface
+   entry belongs to the set, and is written again by a write of bank b
+   alone (broadcast clear) into a free place of its four.
 2. Write GENERATION[b] with not g, and wait for the ok response. Every
    descriptor accepted after it sees the new set alone, and a descriptor in
    flight sees the old set or the new one in each lookup.
