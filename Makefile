@@ -500,9 +500,9 @@ fill-bank:
 fill-bank-bad:
 	$(call run_bench,fill_bank_bad,+test=fill_bank +fill_corrupt=1000)
 
-# bench-engines builds the top and the testbench with one and with two
-# engines a slice, from the configurations in tests/bench_engines.sv, and
-# runs four-lookup traffic at full rate on each. Every result is checked
+# bench-engines builds both levels and the testbench with one and with two
+# engines a slice (SUBID_ENGINES_PER_SLICE, which sets subid_pkg's
+# SLICE_ENGINES), and runs four-lookup traffic at full rate on each. Every result is checked
 # against the model, and a run fails below the testbench's minimum rate.
 ENGINES_RUNS := bench-engines-1 bench-engines-2
 
@@ -513,10 +513,10 @@ bench-engines: $(ENGINES_RUNS)
 $(ENGINES_RUNS): bench-engines-%:
 	@mkdir -p $(BENCH_OUT)
 	@python3 -c "import json; d = json.load(open('designs/subid_top.json')); \
-	  print('\n'.join(['tb/models/ICGx1_ASAP7_75t_R.sv', 'tb/models/fakeram_256x128.sv'] + d['files'] + \
-	  d['bench']['files'] + ['tests/bench_engines.sv']))" > $(BENCH_OUT)/engines_$*.f
+	  print('\n'.join(['+define+SUBID_ENGINES_PER_SLICE=$*', 'tb/models/ICGx1_ASAP7_75t_R.sv', \
+	  'tb/models/fakeram_256x128.sv'] + d['files'] + d['bench']['files']))" > $(BENCH_OUT)/engines_$*.f
 	@echo "bench: engines_$*"
-	@$(call FOURSTATE_RUN,$(BENCH_OUT)/engines_$*.f,subid_tb_engines_$*) +test=engines +period_ns=0.709 \
+	@$(call FOURSTATE_RUN,$(BENCH_OUT)/engines_$*.f,subid_tb) +test=engines +period_ns=0.709 \
 	  > $(BENCH_OUT)/engines_$*.log 2>&1; \
 	  status=$$?; grep -E "^(engines|FIGURE|run |BENCH)" $(BENCH_OUT)/engines_$*.log; \
 	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH_OUT)/engines_$*.log)" = "BENCH PASS" ]

@@ -19,10 +19,11 @@ at 250 MHz. Ports, registers and every rule seen at them are given in the
 interface specification.
 
 The block has two levels. The eight slices are one hardened block placed
-eight times. Each slice is instantiated with the top's ENGINES_PER_SLICE,
-and the hardened slice is built with the value that the top is built with
-(3 for the delivered layout). A slice's position arrives on the tied input
-slice_id.
+eight times. A slice is instantiated with no parameter override, and its
+position arrives on the tied input slice_id. Both levels take the number of
+engines a slice from SLICE_ENGINES in subid_pkg (3 for the delivered
+layout), and the top's ENGINES_PER_SLICE must equal it, so that the
+dispatcher's engine numbers and the slices' credit_return bits agree.
 
 .. table:: Levels
 
@@ -452,4 +453,4 @@ engine, in each compare channel and in the slice.
    ==============  ===================  ======  =======  =====
 
 The 110 cells take 12.3 um2, 0.3% of the slice's cell area. With them the
-slice has 6,078 scan flip-flops in four chains of 1,519 or 1,520 each.
+slice has 6,065 scan flip-flops in four chains of 1,516 or 1,517 each.

@@ -34,8 +34,9 @@ The outlines are those of the present layout (section 10).
 
 The layout is built with the default values of the top's parameters
 (ENGINES_PER_SLICE = 3, NODE_ID = 6'h01). A different ring node number
-therefore needs a new build of the top. Another ENGINES_PER_SLICE value
-needs new builds of both levels, because each slice takes the top's value.
+therefore needs a new build of the top. Another number of engines a slice
+is set by SLICE_ENGINES in subid_pkg (or the macro SUBID_ENGINES_PER_SLICE),
+with ENGINES_PER_SLICE equal to it, and needs new builds of both levels.
 Two revisions ship, the base revision and the ECO revision (section 7),
 with the same ports, pins and register map.
 

@@ -29,7 +29,10 @@ core_clk cycle unless the ring is named.
 
 The ports of subid_top are listed in the table below. Parameters:
 ENGINES_PER_SLICE (1 to 3, default 3) and NODE_ID (the ring node number,
-default 6'h01).
+default 6'h01). ENGINES_PER_SLICE must equal SLICE_ENGINES of subid_pkg,
+which the slices are built with, and elaboration stops on any other value.
+SLICE_ENGINES is 3, or the value of the macro SUBID_ENGINES_PER_SLICE where
+that is defined.
 
 .. table:: Ports of subid_top
 
@@ -569,13 +572,13 @@ The block accepts one descriptor a cycle when every chain runs four lookups
 and keys are spread over the banks, with two or three engines a slice. With
 one engine a slice it accepts at least 0.60 descriptors a cycle on the same
 traffic (0.68 measured by ``make bench-engines``). A lookup's round trip,
-from the slice's request register to the next request of the same slot, is
-9 cycles without contention, and at most 10. The bank hash takes the template tag (section
-6.4), so the three lookups after the access interface share one bank for
-about one key in 64. Traffic that repeats a key whose three lookups share one
-bank runs at about 0.33 descriptors a cycle, because that bank serves one
-lookup a cycle. Traffic that repeats a key whose lookups go to three banks
-runs at about 0.78.
+from the slice's request register to the next request of the same slot, is 9
+cycles without contention, and at most 10. The bank hash takes the template
+tag (section 6.4), so the three lookups after the access interface share one
+bank for about one key in 64. Traffic that repeats a key whose three lookups
+share one bank runs at about 0.33 descriptors a cycle, because that bank
+serves one lookup a cycle. Traffic that repeats a key whose lookups go to
+three banks runs at about 0.78.
 
 12 ECO revision
 ===============

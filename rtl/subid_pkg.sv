@@ -8,6 +8,15 @@ package subid_pkg;
   // Sizes
   // --------------------------------------------------------------------------
   localparam int SLICES        = 8;
+
+  // Engines in each slice, read by both levels. The hardened slice takes no
+  // parameter from the top, so this is the one place that sets the count.
+`ifdef SUBID_ENGINES_PER_SLICE
+  localparam int SLICE_ENGINES = `SUBID_ENGINES_PER_SLICE;
+`else
+  localparam int SLICE_ENGINES = 3;
+`endif
+
   localparam int BANKS         = 8;
   localparam int WAYS          = 4;
   localparam int SLOTS         = 4;

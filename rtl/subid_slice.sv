@@ -5,7 +5,7 @@
 module subid_slice
   import subid_pkg::*;
 #(
-  parameter int ENGINES_PER_SLICE = 3
+  parameter int ENGINES_PER_SLICE = SLICE_ENGINES
 ) (
   input  logic                         core_clk,
   input  logic                         rst_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module subid_top #(
-  parameter int         ENGINES_PER_SLICE = 3,
+  parameter int         ENGINES_PER_SLICE = subid_pkg::SLICE_ENGINES,
   parameter logic [5:0] NODE_ID           = 6'h01
 ) (
   input  logic                          core_clk,
@@ -506,14 +506,15 @@ module subid_top #(
   // driven low here.
   assign scan_out[1:0] = 2'b00;
 
-  // Every slice takes the top's ENGINES_PER_SLICE, which sets its engines,
-  // its credit_return width and its engine numbers (slice_id times the
-  // count, plus the local engine). The hardened slice is laid out with the
-  // value that the top is built with.
+  // The slices are hardened and take no parameter override, so each one
+  // builds SLICE_ENGINES engines. The top's count must be the same, or the
+  // dispatcher's engine numbers and credit_return slices miss the slices'.
+  if (ENGINES_PER_SLICE != SLICE_ENGINES) begin : g_engines_mismatch
+    $error("ENGINES_PER_SLICE %0d differs from SLICE_ENGINES %0d of subid_pkg, which the slices are built with",
+           ENGINES_PER_SLICE, SLICE_ENGINES);
+  end
 
-  subid_slice #(
-    .ENGINES_PER_SLICE (ENGINES_PER_SLICE)
-  ) u_slice0 (
+  subid_slice u_slice0 (
     .core_clk               (core_clk),
     .rst_n                  (slice_rst_n[0]),
     .slice_id               (3'd0),
@@ -550,9 +551,7 @@ module subid_top #(
     .scan_out               (scan_out[2 +: 4])
   );
 
-  subid_slice #(
-    .ENGINES_PER_SLICE (ENGINES_PER_SLICE)
-  ) u_slice1 (
+  subid_slice u_slice1 (
     .core_clk               (core_clk),
     .rst_n                  (slice_rst_n[1]),
     .slice_id               (3'd1),
@@ -589,9 +588,7 @@ module subid_top #(
     .scan_out               (scan_out[6 +: 4])
   );
 
-  subid_slice #(
-    .ENGINES_PER_SLICE (ENGINES_PER_SLICE)
-  ) u_slice2 (
+  subid_slice u_slice2 (
     .core_clk               (core_clk),
     .rst_n                  (slice_rst_n[2]),
     .slice_id               (3'd2),
@@ -628,9 +625,7 @@ module subid_top #(
     .scan_out               (scan_out[10 +: 4])
   );
 
-  subid_slice #(
-    .ENGINES_PER_SLICE (ENGINES_PER_SLICE)
-  ) u_slice3 (
+  subid_slice u_slice3 (
     .core_clk               (core_clk),
     .rst_n                  (slice_rst_n[3]),
     .slice_id               (3'd3),
@@ -667,9 +662,7 @@ module subid_top #(
     .scan_out               (scan_out[14 +: 4])
   );
 
-  subid_slice #(
-    .ENGINES_PER_SLICE (ENGINES_PER_SLICE)
-  ) u_slice4 (
+  subid_slice u_slice4 (
     .core_clk               (core_clk),
     .rst_n                  (slice_rst_n[4]),
     .slice_id               (3'd4),
@@ -706,9 +699,7 @@ module subid_top #(
     .scan_out               (scan_out[18 +: 4])
   );
 
-  subid_slice #(
-    .ENGINES_PER_SLICE (ENGINES_PER_SLICE)
-  ) u_slice5 (
+  subid_slice u_slice5 (
     .core_clk               (core_clk),
     .rst_n                  (slice_rst_n[5]),
     .slice_id               (3'd5),
@@ -745,9 +736,7 @@ module subid_top #(
     .scan_out               (scan_out[22 +: 4])
   );
 
-  subid_slice #(
-    .ENGINES_PER_SLICE (ENGINES_PER_SLICE)
-  ) u_slice6 (
+  subid_slice u_slice6 (
     .core_clk               (core_clk),
     .rst_n                  (slice_rst_n[6]),
     .slice_id               (3'd6),
@@ -784,9 +773,7 @@ module subid_top #(
     .scan_out               (scan_out[26 +: 4])
   );
 
-  subid_slice #(
-    .ENGINES_PER_SLICE (ENGINES_PER_SLICE)
-  ) u_slice7 (
+  subid_slice u_slice7 (
     .core_clk               (core_clk),
     .rst_n                  (slice_rst_n[7]),
     .slice_id               (3'd7),

@@ -4,11 +4,7 @@
 
 `timescale 1ns/1ps
 
-module subid_tb #(
-  // Set only together with the design's own value, which the testbench
-  // never overrides
-  parameter int ENGINES_PER_SLICE = 3
-);
+module subid_tb;
 
   import subid_model_pkg::*;
 
@@ -55,6 +51,7 @@ module subid_tb #(
   localparam int          VERSION_WINDOW         = 16;
   localparam int          RING_RESET_LATENCY     = 5;
 
+  localparam int          ENGINES_PER_SLICE      = subid_pkg::SLICE_ENGINES;
   localparam int          ENGINE_COUNT           = 8 * ENGINES_PER_SLICE;
   localparam int          SLOT_COUNT             = 4 * ENGINE_COUNT;
 
