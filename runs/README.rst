@@ -32,7 +32,8 @@ count after its last call for trial C, and the final report on extracted
 wires for the kept flow. Run 21's rows give the stage figures after the
 tree for trial B, whose route the router gave up, and the final report on
 extracted wires for trial A, with the route stage's global overflow and the
-detailed router's count after its last call for both.
+detailed router's count after its last call for both. Run 22's row gives
+the same as trial A's for the top built again from an empty build folder.
 
 .. table:: Runs
 
@@ -124,6 +125,9 @@ detailed router's count after its last call for both.
    21   top: repeater every second row (A),     detailed     -273          -180.6      -4.9      46,869        0        12,886
         BUFx6f, scan enable branches, port      route,
         buffers, chain fix (kept)               extracted
+   22   top: scripts of c916b78 (scan enable    detailed     -330          -185.3      -8.8      44,381        0        12,933
+        tree of run 20, repairs in func         route,
+        mode), built again from empty           extracted
    ===  ======================================  ===========  ============  ==========  ========  ============  =======  ==============
 
 2 Records
@@ -179,3 +183,8 @@ detailed router's count after its last call for both.
   (slew repair on detours, slices clocked ahead of the top's registers),
   the chains before the slices' clock pins, and further router calls that
   take the top's route from 26,350 violations to 141.
+* ``21_top_repeaters.rst``: the routed top's equivalence (the core chain's
+  restitch), planned repeaters, scan enable branches and port buffers.
+* ``22_engines_rebuild.rst``: the engines a slice from one package
+  constant, both levels built again, and the sign-off checks of the routed
+  top.
