@@ -91,9 +91,11 @@ layout() {
   slice_checks &
   local slice_job=$!
   step top_place make top-place
+  # Two make calls side by side could both rewrite a stage's key, so the
+  # floorplan check runs before the top's flow goes on.
+  step floorplan_check make check
   step top_early signoff_step "$out/top_early" signoff/subid_top.toml \
     --early build/subid_top/place.def --out "$out/signoff_top_early" &
-  step floorplan_check make check &
   step top_flow make top-gds
   step targets make targets &
   step equivalence equivalence
