@@ -422,9 +422,11 @@ signoff-sources: $(TOP)/final.def
 	  (echo "signoff: signoff/subid_top.sources.toml differs from the top's DEF; run make power-sources"; exit 1)
 
 signoff-subid_slice:     slice-gds slice-views
-signoff-subid_top:       top-gds signoff-sources
+# The top counts each slice's power from the slice's own run under
+# build/signoff, so a top runs after its slice.
+signoff-subid_top:       top-gds signoff-sources signoff-subid_slice
 signoff-subid_slice_eco: slice-eco-gds slice-eco-views
-signoff-subid_top_eco:   top-eco-gds slice-eco-views
+signoff-subid_top_eco:   top-eco-gds slice-eco-views signoff-subid_slice_eco
 
 $(SIGNOFF_RUNS):
 	@mkdir -p $(SIGNOFF_OUT)

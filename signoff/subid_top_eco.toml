@@ -10,6 +10,11 @@ include = ["signoff/subid_top.limits.toml", "signoff/subid_top.sources.toml"]
 # views are the ECO slice's.
 design  = "designs/subid_top_eco.json"
 
+# The timing audit that the constraint, clock and exception checks share ran
+# past its time-out of 60 minutes at patience 3 on the routed top, in func
+# at SS and again in shift at SS (run 22).
+patience = 5
+
 # The slice's abstract and timing views, as its layout writes them
 [vars]
 slice_views = "build/subid_slice_eco"
