@@ -291,17 +291,16 @@ arrival from the mean, SS and FF        (flat design)   337 ps, 259 ps
 latest arrival, SS and FF               (flat design)   1,518 ps, 905 ps
 ======================================  ==============  ===================
 
-Run 21 repeated the flat checks on the routed top of commit e43e525 with
-the slice of commit a8e9b16, after the change above.
+Run 22 repeated the flat checks on the routed top and slice of that run.
 
 ======================================  ===================
 Figure                                  flat design
 ======================================  ===================
-flat setup WNS at SS                    -273.1 ps, 2,650 endpoints
-flat hold WNS at FF                     -2.4 ps, 6 endpoints
-drivers without parasitics (flat)       3,785
-arrival from the mean, SS and FF        73.1 ps, 40.6 ps
-unshared clock delay on a crossing,     1,049 ps, 672 ps
+flat setup WNS at SS                    -328.5 ps, 2,347 endpoints
+flat hold WNS at FF                     -6.4 ps, 16 endpoints
+drivers without parasitics (flat)       3,771
+arrival from the mean, SS and FF        75.1 ps, 42.0 ps
+unshared clock delay on a crossing,     1,061 ps, 687 ps
 SS and FF (bound 709 ps)
 ======================================  ===================
 

@@ -153,3 +153,53 @@ on test=workload at TT, 100% of 288,882 pins annotated; IR drop 0.996% on
 VDD and 1.151% on VSS (at most 1.5%). That run found no run of the slice's
 own under build/signoff, so each slice counted with no power of its own,
 and the drop is too low.
+
+Run again once the slice's whole run stood under build/signoff (the place
+where the command looks for a hardened block's own run), the same check
+counted each slice with its own power: 512.9 mW in all, 475.5 mW of it in
+the eight slices, and an IR drop of 1.1349% on VDD (at u_slice2) and
+1.3083% on VSS, at most 1.5%. The pending row of the top's IR drop had
+nothing left under it and is removed. ``make signoff`` now runs each top
+after its slice for that reason.
+
+The constraint, SDC, exception and clock checks share one timing audit,
+which ran past its time-out::
+
+   OPEN  sdc          0 of 1 items passed, 10867 s
+         error run: openroad had not finished after 60 minutes
+         (patience = 3 triples every time-out)
+
+It stopped in func at SS with 46,038 endpoint lines written of about
+46,490, and again in shift at SS. The configuration now sets patience 5,
+and no run with it has ended, so these four checks stay unjudged on their
+pending rows.
+
+``signoff run signoff/subid_top.toml --only
+placement,grid,macros,routing,lvs -j 2``::
+
+   PASS  placement    4 of 4 items passed, 314 s
+   PASS  lvs          7 of 7 items passed, 1510 s
+   PASS  grid         7 of 7 items passed, 1712 s
+   PASS  macros       7 of 7 items passed, 2198 s
+   PASS  routing      6 of 6 items passed, 3511 s
+
+``signoff run signoff/subid_top.toml --only drc -j 10`` (a first run at
+-j 4 was stopped at 160 windows to give it more jobs)::
+
+   FAIL  drc          3 of 4 items passed, 6726 s
+         fail pending/*: nothing fails under the pending row subid_top:drc:
+         remove the row
+         note: the deck ran on 555 of the die's 2772 windows
+         note: 334446 markers lie in 14 rules that stock blocks break too,
+         and are not judged
+
+The GDS holds every wire, via and cell of the database, and no marker lies
+in a rule beyond a stock block's, so the DRC row is removed.
+
+6 Not run
+=========
+
+The constraint, SDC, exception and clock checks with patience 5, the top's
+whole sign-off run, the ECO revision's sign-off runs on these layouts, and
+``make signoff`` from a clean checkout were not run. The top's worse timing
+against run 21's trial A was not traced to its paths.
