@@ -36,9 +36,9 @@ The count now comes from one constant, SLICE_ENGINES in subid_pkg (3, or
 the macro SUBID_ENGINES_PER_SLICE where it is defined). The slice's
 parameter and the top's parameter default to it, and a top whose
 ENGINES_PER_SLICE differs stops at elaboration: synthesis with
-ENGINES_PER_SLICE = 1 ended with ``ERROR: [SV-001] rtl/subid_top.sv:513:
-ENGINES_PER_SLICE 1 differs from SLICE_ENGINES 3 of subid_pkg``, and the
-simulator and Verilator report the same line.
+ENGINES_PER_SLICE = 1 stopped on the mismatch as an error at
+rtl/subid_top.sv line 513, and Verilator's lint reports the same line as a
+user error. The simulator was not run with a mismatch.
 
 ``make bench-engines`` builds both levels and the testbench with the macro
 set to 1 and to 2, and runs 10,000 cycles of window-A traffic (four lookups
