@@ -37,8 +37,8 @@ the macro SUBID_ENGINES_PER_SLICE where it is defined). The slice's
 parameter and the top's parameter default to it, and a top whose
 ENGINES_PER_SLICE differs stops at elaboration: synthesis with
 ENGINES_PER_SLICE = 1 stopped on the mismatch as an error at
-rtl/subid_top.sv line 513, and Verilator's lint reports the same line as a
-user error. The simulator was not run with a mismatch.
+rtl/subid_top.sv line 513, the simulator stops on it with the same line,
+and Verilator's lint reports it as a user error.
 
 ``make bench-engines`` builds both levels and the testbench with the macro
 set to 1 and to 2, and runs 10,000 cycles of window-A traffic (four lookups
