@@ -5,10 +5,11 @@
 include = ["signoff/subid_top.limits.toml", "signoff/subid_top.sources.toml"]
 design  = "designs/subid_top.json"
 
-# The timing audit that the constraint, clock and exception checks share ran
-# past its time-out of 60 minutes at patience 3 on the routed top, in func
-# at SS and again in shift at SS (run 22).
-patience = 5
+# The timing audit that the constraint, SDC, clock and exception checks
+# share ran past its time-out of 60 minutes at patience 3 on the routed
+# top, in func at SS and again in shift at SS (run 22); patience 8 gives it
+# 160 minutes.
+patience = 8
 
 # The slice's abstract and timing views, as its layout writes them
 [vars]

@@ -10,10 +10,11 @@ include = ["signoff/subid_top.limits.toml", "signoff/subid_top.sources.toml"]
 # views are the ECO slice's.
 design  = "designs/subid_top_eco.json"
 
-# The timing audit that the constraint, clock and exception checks share ran
-# past its time-out of 60 minutes at patience 3 on the routed top, in func
-# at SS and again in shift at SS (run 22).
-patience = 5
+# The timing audit that the constraint, SDC, clock and exception checks
+# share ran past its time-out of 60 minutes at patience 3 on the routed
+# top, in func at SS and again in shift at SS (run 22); patience 8 gives it
+# 160 minutes.
+patience = 8
 
 # The slice's abstract and timing views, as its layout writes them
 [vars]
@@ -25,12 +26,14 @@ def   = "build/subid_top_eco/final.def"
 gds   = "build/subid_top_eco/final.gds"
 
 # ----------------------------------------------------------------------------
-# Frozen against the base
+# No frozen table
 # ----------------------------------------------------------------------------
-[frozen]
-start  = "build/subid_top/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECOs change the slice alone, and the top's layout is the base's"
+# The top's layout is the base's: make copies the base's routed DEF, and only
+# the GDS and the timing views take the ECO slice. The sign-off command's
+# frozen check refuses a start that is the final layout itself, so the table
+# stands in the ECO slice's configuration, which judges what the ECOs change,
+# and make's LEF check (lef.check) holds the ECO slice's abstract equal to the
+# base's.
 
 # ----------------------------------------------------------------------------
 # Modes
