@@ -466,7 +466,8 @@ top's views come from the present layout, which is not signed off
 ==============================
 
 The present layout is made of the slice and the top of run 22 (layouts
-built at commit 014146e) and the ECO slice of run 16 on that slice. The
+built at commit 014146e) and the ECO slice built on that slice by the ECO
+stage of run 16. The
 block is not signed off. Its figures are listed below, from the sign-off
 command unless the flow is named. Each miss stands with its figure in the
 project's pending list.
@@ -491,8 +492,8 @@ project's pending list.
    slew at SS (320 ps)             pass                        3,918 pins over, worst on the scan enable tree   open
                                                                and the stretches over two rows of slices
    port buffers                    pass                        16 scan outputs driven straight by slice pins    open
-   constraint, SDC, exception      pass                        not judged: the shared timing audit ran past     open
-   and clock checks                                            its time-out
+   constraint, SDC, exception      pass                        pass                                             met
+   and clock checks
    flat timing and clock arrival   (flat design)               setup -328.5 ps, hold -6.4 ps on 16 endpoints,   open
    across both levels                                          an arrival 75.1 ps from the mean at SS
                                                                (limit 35.45 ps)
@@ -501,5 +502,10 @@ project's pending list.
    DRC                             pass                        pass (555 of 2,772 windows)                      met
    ==============================  ==========================  ===============================================  =====
 
-The ECO slice misses setup at SS by 8.9 ps (run 16). Its last sign-off run
-passed every other check that it reached.
+The ECO revision was judged on these layouts in run 23. The ECO slice
+misses setup at SS by 8.9 ps on 9 endpoints and passes every other check of
+its whole run but its record, whose row was written afterwards. The ECO
+top reads the base top's figures above, with one more miss: its minimum
+core clock period at SS is 13.4 ps over 709 ps at each slice, because the
+ECO slice's timing view takes an ECO A path from the flow's own timing
+(-13.4 ps there, -1.9 ps at the slice's sign-off).

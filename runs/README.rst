@@ -188,3 +188,6 @@ the same as trial A's for the top built again from an empty build folder.
 * ``22_engines_rebuild.rst``: the engines a slice from one package
   constant, both levels built again, and the sign-off checks of the routed
   top.
+* ``23_signoff_runs.rst``: the routed top's timing audit at patience 8,
+  whose four checks pass, the ECO revision judged on run 22's layouts, and
+  the sign-off records renewed; no layout was built.

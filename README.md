@@ -18,8 +18,9 @@ crossbars, the result chains and merge, the buckets and the ring node.
 The block is not signed off. Both levels and the ECO revision run from RTL
 through the clock tree, routing, extraction, the GDS merge and the hand-off
 views. The figures below come from the layouts built at commit 014146e
-(run 22), judged at commit 1cfe2a1, whose RTL gives the same synthesized
-netlists at both levels, unless a row names another run or commit.
+(run 22), unless a row names another run or commit. Run 22 judged them at
+commit 1cfe2a1, whose RTL gives the same synthesized netlists at both
+levels, and run 23 with the sign-off configurations of commit 8e50a0e.
 
 Both levels take the number of engines a slice from one constant of the
 package, SLICE_ENGINES (3), and the top's ENGINES_PER_SLICE must equal it,
@@ -47,11 +48,28 @@ driven by slice pins without a port buffer. Shift mode meets setup at every
 corner. Its static IR drop now counts each slice's power from the slice's
 own run (512.9 mW in all, 475.5 mW of it in the slices) and passes at
 1.13% on VDD and 1.31% on VSS. Placement, supplies, macros, routing and
-LVS pass at sign-off. The constraint, SDC, exception and clock checks share a timing
-audit that ran past its 60-minute time-out on this top, so they stay
-unjudged; the configuration now gives it more time.
+LVS pass at sign-off. The constraint, SDC, exception and clock checks,
+whose shared timing audit took 83 minutes a mode at SS (patience 8), pass
+on the routed top (run 23): 93,536 timed endpoints, 8 exceptions, each with
+its reason, and a port-register spread of 13.9 ps at SS.
 DRC passes at sign-off on 555 of the die's 2,772 windows: its 334,446
 markers lie in 14 rules that stock blocks break too.
+
+The ECO revision was judged on run 22's layouts in run 23. The ECO slice's
+whole run passes 28 checks and misses setup at SS by 8.9 ps on 9 endpoints,
+the figures of run 16; it failed its record check for want of a row in
+`runs/signoff.csv`, which a run with `--record` then wrote. The ECO top is
+the base top's routed DEF with the ECO slice inside. It reads the base
+top's timing and slew misses, and also misses the core clock's minimum
+period at SS by 13.4 ps at each slice, since the ECO slice's timing view
+asks 722.4 ps from the flow's own timing of an ECO A path (-1.9 ps at the
+slice's sign-off). Its constraint, SDC, exception and clock checks, DRC
+(555 windows), LVS, placement, supplies, macros, power and IR drop (1.31%
+on VSS), equivalence, bench (16 items), coverage (99.8% lines, 99.7%
+branches) and mutants (96.7%, 95.0%, the two survivors of the base that no
+port shows, runs/04) pass. Its frozen table was removed: the command refuses
+a start that is the final layout itself, and the ECO slice's frozen table
+(6 of 6 items pass) judges what the ECOs change.
 
 Flat timing across both levels reads setup -328.5 ps and hold -6.4 ps on
 16 endpoints, with 3,771 drivers left without parasitics in the flat
@@ -70,8 +88,8 @@ in `signoff/pending` with its figure.
 | descriptor, result, punt, ring port budgets | 461, 320, 285, 2,000 ps | in the SDC; `signoff --early` passes | CI | constrained |
 | throughput, four lookups a chain | 1000 per 1,000 cycles | 1000 (window A), 1000 without option 82 (window B); 680 with one engine a slice and 1000 with two (`make bench-engines`) | bench `test=workload`, run 22 | met |
 | lookup round trip without contention | at most 10 cycles | 9 cycles | bench `test=latency` | met |
-| mutants caught | sign-off's bars | slice passes in its whole run; top passes (1cfe2a1); ECO revision passed on 9280d2a (slice 96.7%, 95.0%) | run 22, 9280d2a | met at both levels |
-| line and branch coverage | 90% each | slice passes in its whole run; top 99.8% / 99.7% (656c760); ECO revision passed at sign-off (run 16) | run 22 | met |
+| mutants caught | sign-off's bars | slice passes in its whole run; top passes (1cfe2a1); ECO slice and ECO top 96.7%, 95.0% | run 22, run 23 | met at both levels |
+| line and branch coverage | 90% each | slice and ECO slice pass in their whole runs; top 99.8% / 99.7%, ECO top 99.8% / 99.7% | run 22, run 23 | met |
 | usable table capacity | stated by the model | 14,905 of 16,384 entries, p = 0.99; one bank filled to 1,863 of 2,048 places and every entry found | `make fill-test`, `make fill-bank` | stated |
 | SLVT share | at most 35% per level | slice 11.5%, top 11.1% | run 22 | met |
 | die area | slice 26,822 um2, top 277,000 um2 | slice 157.25 x 170.10 um (26,748 um2); top 327.35 x 838.62 um (274,520 um2) | run 22 | met |
@@ -89,7 +107,9 @@ in `signoff/pending` with its figure.
 Closed: the specification and review tables, the reference model and fill
 test, the RTL at full size with three engines a slice, the review findings
 Q1 and Q3 to Q6, the testbench and its mutant and coverage bars at both
-levels, constraints for both modes, synthesis, floorplan, scan, placement,
+levels, constraints for both modes (the sign-off command's constraint,
+SDC, exception and clock checks pass on the routed top of both revisions),
+synthesis, floorplan, scan, placement,
 the clock trees of both levels, routing of both levels with no router
 violation, extraction, GDS and hand-off views of both levels and both
 revisions, the spare cells, the ECO revision's specification, model
@@ -107,29 +127,31 @@ Open, each with its figure in `signoff/pending`:
   descriptor inputs (-11.7 ps on 371 endpoints), its slew (3,918 pins, the
   scan enable tree's upper nets and those stretches) and 16 scan outputs
   without a port buffer (runs/22, section 5);
-* the top's constraint, SDC, exception and clock checks, whose shared
-  timing audit ran past its time-out (60 minutes, patience 3) in run 22;
 * flat timing and clock arrival across both levels (setup -328.5 ps, an
   arrival 75.1 ps from the mean, 3,771 drivers without parasitics in the
   flat design);
 * the descriptor inputs' hold padding, because the north band's clock
   arrives late on routed wires (runs/20, section 6);
 * the slice's setup (-8.1 ps at sign-off) on four tap inputs (runs/19),
-  and the ECO slice's (-8.9 ps, run 16);
-* the ECO revision's sign-off was not run again on the layouts of run 22,
-  and the ECO top's views were built but not judged;
+  and the ECO slice's (-8.9 ps, runs 16 and 23);
+* the ECO top's setup, hold and slew (those of the base top) and its
+  minimum period at SS (-13.4 ps, from the ECO slice's timing view);
+* the sign-off record of both tops in `runs/signoff.csv`: the figures of
+  their constraint and exception checks, and the base top's power, slack
+  and wire length, were not recorded (run 23: the audit runs were made
+  without `--record`, and the base top's recording run was killed for
+  memory);
+* the tops' gate-level simulation (gatesim) was not run on these layouts,
+  nor a whole sign-off run of either top in one call;
 * finding Q2 (bank responses from rows 1 and 4) is not timed on a clean
   route;
 * the ECO layout's proof from any power-up state;
 * `make signoff` in one call from a clean checkout, and release 1.0.
 
-The integration run (`make ci`) took 74 minutes at the last landing that
-measured it (4,446 s, the top built through its clock tree). It now routes
-the top and proves its routed netlist, checks the top's targets on the
-routed database and shifts the chains of the routed netlists, and runs
-`make bench-engines`. The top's flow took 76 minutes on its own in run 22,
-so the integration run is expected to take about 100 minutes; that has not
-been measured yet.
+The integration run (`make ci`) took 73 minutes (4,366 s) at the landing
+of commit 44fd18c, the first that routes the top and proves its routed
+netlist, checks the top's targets on the routed database, shifts the chains
+of the routed netlists and runs `make bench-engines`.
 
 ## RTL freeze
 
