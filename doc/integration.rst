@@ -40,8 +40,8 @@ with ENGINES_PER_SLICE equal to it, and needs new builds of both levels.
 Two revisions ship, the base revision and the ECO revision (section 7),
 with the same ports, pins and register map.
 
-The block is not signed off. The present layout, with the top of run 21,
-and the items that are still open are given in section 10.
+The block is not signed off. The present layout and the items that are
+still open are given in section 10.
 
 2 Pins and sides
 ================
@@ -236,7 +236,7 @@ strap 30 um above each multiple of 40 um from the south edge of the die.
 Each crossing of such a strap with an M7 strap of the same net is a feed
 point. ``make power-sources`` writes the feed points from the top's layout,
 and ``make signoff`` fails when the stored set differs from them. The
-stored set was written from the top of run 21 and covers the whole die
+stored set matches the present top and covers the whole die
 (design specification, section 7). A chip grid with a coarser pitch needs
 the analysis to be run again.
 
@@ -249,7 +249,7 @@ for each rail is divided between them as listed below.
    Level        Limit a rail   Load assumed         State
    ===========  =============  ===================  ==========================================
    subid_slice  1.5%           2.5 mW each SRAM     passes at sign-off (section 10)
-   subid_top    1.5%           ..                   open, not yet judged (section 10)
+   subid_top    1.5%           ..                   passes at sign-off (section 10)
    ===========  =============  ===================  ==========================================
 
 6 Scan
