@@ -570,7 +570,7 @@ its crossbar request take the core reset alone.
 
 The block accepts one descriptor a cycle when every chain runs four lookups
 and keys are spread over the banks, with two or three engines a slice. With
-one engine a slice it accepts at least 0.60 descriptors a cycle on the same
+one engine a slice it accepts at least 0.66 descriptors a cycle on the same
 traffic (0.68 measured by ``make bench-engines``). A lookup's round trip,
 from the slice's request register to the next request of the same slot, is 9
 cycles without contention, and at most 10. The bank hash takes the template

@@ -59,7 +59,7 @@ module subid_tb;
   // 1000 cycles. Two or more engines a slice take one a cycle. One engine a
   // slice holds 32 packets against a packet life of 46 to 49 cycles, so it
   // runs near 680.
-  localparam int          ENGINES_RATE_MINIMUM   = ENGINES_PER_SLICE == 1 ? 600 : 950;
+  localparam int          ENGINES_RATE_MINIMUM   = ENGINES_PER_SLICE == 1 ? 660 : 950;
 
   localparam int          BUCKET_EMPTY           = 0;
   localparam int          BUCKET_RICH            = 1;
