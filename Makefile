@@ -253,8 +253,8 @@ $(BUILD)/%/place.check: $(BUILD)/%/place.odb tests/check_floorplan.tcl
 # final.odb where it exists, else the stage that CHECK_STAGE names.
 CHECK_STAGE ?= place
 CHECKS      := $(BUILD)/checks
-SLICE_CHECKS := slvt utilization pin_sides routing_layers
-TOP_CHECKS   := slvt channels pin_sides routing_layers
+SLICE_CHECKS := slvt utilization pin_sides routing_layers routed
+TOP_CHECKS   := slvt channels pin_sides routing_layers routed
 
 .PHONY: checks targets flat-timing clock-skew
 

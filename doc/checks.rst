@@ -30,6 +30,10 @@ check_pin_sides.tcl        both         every signal port on its edge and layer
 check_routing_layers.tcl   both         router limit at M6 (slice) or M7 (top), and no wire,
                                         via or port shape above it; a database without
                                         wires fails
+check_routed.tcl           both         no signal or clock net of two or more pins without
+                                        a wire, no open, dead end or ring in the wiring,
+                                        and no violation in the router's own rule check
+                                        of the final wires
 flat_timing.tcl            flat         setup slack at SS, hold slack at FF, not negative,
                                         and every driver annotated
 clock_skew.tcl             flat         every core_clk register and SRAM clock pin within
@@ -144,7 +148,8 @@ database. ``tests/cases/swap_gate_inputs.py`` copies the slice's layout
 netlist and swaps the A1 and B inputs of its first AO21 gate whose two nets
 differ, and ``make equivalence-bad`` proves that copy, which must fail.
 
-Each check was seen to fail once on a spoiled copy of a placed database.
+Each check was seen to fail once on a spoiled copy of a placed database,
+or of the routed slice for check_routed.tcl.
 ``tests/cases/bad_database.tcl`` writes the copy from ``FLOW_DATABASE`` to
 ``FLOW_OUT`` for the fault that ``FLOW_CASE`` names, and the check is then
 run with ``FLOW_DATABASE`` set to the copy. The runs and their results are
@@ -160,6 +165,10 @@ pin_moved          check_pin_sides       FAIL pin_sides, desc_data[0] on south M
 pin_outer          check_pin_sides,      FAIL pin_sides, bank_req_data[0] on north
                    slice                 M5, inner wanted
 (placed database)  check_routing_layers  FAIL routed, no signal or clock wires
+open_and_short     check_routed, routed  FAIL wired, 1 of 23,453 nets without a 
+                   slice                 wire; FAIL connected, 31 opens; FAIL
+                                         router_violations, 4 (metal spacing,
+                                         minimum area)
 (no routed views)  flat_timing           FAIL setup, no final.v                    
 (no clock tree)    clock_skew            FAIL skew, arrivals up to 121,824 ps from
                                          the mean

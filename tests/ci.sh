@@ -74,11 +74,16 @@ equivalence() {
 # ----------------------------------------------------------------------------
 # Layout flow at full size: both levels routed
 # ----------------------------------------------------------------------------
-# The flow runs in the background. The slice's routed layout is then held to
-# its constraints, macros, supplies, routing and slack by the sign-off
-# command, beside the top's flow. Each level's routed netlist is proved equal
-# to the RTL (the top's through its placed netlist), its targets are checked
-# on the routed database, and scan shift runs on the routed netlists.
+# The flow runs in the background. Both levels are judged on their placed
+# DEF by the sign-off command's early run. On the routed databases, the
+# target checks of both levels fail on a net without a wire, an open and a
+# violation of the router's own rule check, and the routed netlists of both
+# levels are proved equal to the RTL (the top's through its placed netlist)
+# and shift their chains. The routed slice is held to its constraints,
+# macros, supplies, routing and slack by the sign-off command, beside the
+# top's flow. The routed top is held to the sign-off command's slack check.
+# The command's routing check of the top takes one to three hours, so it
+# stays out of the landing and is listed in signoff/pending.
 slice_checks() {
   step slice_early signoff_step "$out/slice_early" signoff/subid_slice.toml \
     --early build/subid_slice/place.def --out "$out/signoff_slice_early"
@@ -98,6 +103,8 @@ layout() {
     --early build/subid_top/place.def --out "$out/signoff_top_early" &
   step top_flow make top-gds
   step targets make targets &
+  step top_routed signoff_step "$out/top_routed" signoff/subid_top.toml \
+    --only slack --out "$out/signoff_top_routed" -j 3 &
   step equivalence equivalence
   wait
 }

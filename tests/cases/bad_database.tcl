@@ -1,5 +1,5 @@
 # ============================================================================
-# bad_database.tcl : placed database spoiled for one target check
+# bad_database.tcl : database spoiled for one target check
 # ============================================================================
 # FLOW_CASE names the fault, FLOW_DATABASE the good input, FLOW_OUT the result.
 
@@ -68,6 +68,26 @@ switch $::env(FLOW_CASE) {
     set pin [odb::dbBPin_create $port]
     odb::dbBox_create $pin $layer $x $y [expr {$x + $width}] [expr {$y + $depth}]
     $pin setPlacementStatus PLACED
+  }
+  open_and_short {
+    # The first wired net with three or more pins loses its wire, and the
+    # first BUFx2 cell of a routed database moves one site east under its
+    # neighbours' wires.
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" && [llength [$net getITerms]] >= 3} {
+        odb::dbWire_destroy [$net getWire]
+        puts "unwired [$net getName]"
+        break
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_R"} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + 54}] $y
+        puts "moved [$inst getName]"
+        break
+      }
+    }
   }
   default {
     puts "unknown case $::env(FLOW_CASE)"
