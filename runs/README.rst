@@ -191,3 +191,7 @@ the same as trial A's for the top built again from an empty build folder.
 * ``23_signoff_runs.rst``: the routed top's timing audit at patience 8,
   whose four checks pass, the ECO revision judged on run 22's layouts, and
   the sign-off records renewed; no layout was built.
+* ``24_landing_checks.rst``: the landing's checks of the routed databases
+  (router rule check, opens and unwired nets at both levels, the top's
+  sign-off slack check), the checked rate with one engine a slice, and the
+  tops' sign-off records; no layout was built.

@@ -1,0 +1,103 @@
+.. ===========================================================================
+.. 24_landing_checks.rst : routed checks of the landing, top records
+.. ===========================================================================
+
+===================================================================
+Run 24: the landing judges both routed levels; the tops recorded
+===================================================================
+
+1 Run
+=====
+
+Run 24 builds no layout. It works on the layouts of run 22 (built at
+commit 014146e) with the scripts of commit 1bc290c. Times below are wall
+times on this machine.
+
+2 The routed top in the landing
+===============================
+
+Before this run, the landing routed the top but failed on nothing that the
+route left. The top's route stage ends after its last router call with
+whatever violations remain, the top's sign-off run in the landing was the
+early run on the placed DEF, and the routing-layer check counts only the
+layers that wires use. The routed slice was already held to the sign-off
+command's routing and slack checks.
+
+Two steps now judge the routed databases:
+
+* ``tests/check_routed.tcl``, one of the target checks of both levels
+  (``make targets``), fails on a signal or clock net of two or more pins
+  without a wire, on an open, dead end or ring of the wiring, and on any
+  violation of the router's own rule check (``drt::check_drc``, run as the
+  router checks) on the final wires. It reads final.odb, so a mend made
+  after the last routing call counts;
+* ``tests/ci.sh`` runs ``signoff run signoff/subid_top.toml --only slack``
+  on the routed top beside the top's target and equivalence checks. The
+  step passes only on a verdict line with exit code 0, so a miss that
+  ``signoff/pending`` does not list fails the landing.
+
+On run 22's layouts both levels pass the new check::
+
+   check: subid_slice/routed
+   PASS wired: 0 of 23453 nets with two or more pins have no wire
+   PASS connected: 0 opens, dead ends or rings in the wiring
+   PASS router_violations: 0 violations () in routed.drc.rpt
+   check: subid_top/routed
+   PASS wired: 0 of 69976 nets with two or more pins have no wire
+   PASS connected: 0 opens, dead ends or rings in the wiring
+   PASS router_violations: 0 violations () in routed.drc.rpt
+
+Note that the slice's last detailed-route report (route.drc.rpt) still
+lists one cut-spacing violation on V5. The router's clean-up after that
+call mended it ("1 markers left; solved"), and the check on the final
+wires finds none. ``make targets`` took 18 s for both levels.
+
+The check was seen to fail on a copy of the routed slice written by
+``tests/cases/bad_database.tcl`` with case ``open_and_short``, which takes
+the wire off net _0001_ and moves one BUFx2 cell a site east::
+
+   FAIL wired: 1 of 23453 nets with two or more pins have no wire _0001_
+   FAIL connected: 31 opens, dead ends or rings in the wiring
+   FAIL router_violations: 4 violations ({Metal Spacing} 2 {Min Area} 2)
+
+On the placed top it fails with all 64,638 nets unwired.
+
+The sign-off slack check of the routed top took 3,307 s (55 minutes wall,
+one core busy, 6.3 GB at most) with ``-j 3``, which ran one timing run at a
+time. It ends open on the listed setup and hold misses::
+
+   OPEN  slack        28 of 36 items passed, 3307 s
+   figures: period_ns=0.709 setup_slack_ns=-0.48255 hold_slack_ns=-0.011705
+
+The sign-off command's routing check of the top took 60 to 170 minutes on
+one core and about 8 GB in runs 22 and 23, which is too long for a
+landing. It stays out of it and is listed as ``ci_top_routing`` in
+``signoff/pending``; ``make signoff`` runs it.
+
+3 One engine a slice
+====================
+
+The interface specification promised at least 0.60 descriptors a cycle
+with one engine a slice, and the testbench checked 600 per 1,000 cycles,
+14% below the requirements' figure of about 0.7. Both now state 0.66
+(660). ``make bench-engines`` reads 680 and 1000, as before. A copy of the
+testbench with the minimum at 690 ended ``BENCH FAIL`` on the same 680.
+
+4 Records
+=========
+
+Two runs set out to write the figures that ``runs/signoff.csv`` lacks for
+both tops, one run for each top, side by side from 15:12:
+
+* ``signoff run signoff/subid_top.toml --only
+  power,slack,routing,constrained,exceptions --record -j 4``;
+* ``signoff run signoff/subid_top_eco.toml --only constrained,exceptions
+  --record -j 2``.
+
+Each run timed one mode and corner at a time, about 10 minutes each, before
+its timing audit began (16:24 and 16:29). The base top's slack check ended
+open after 4,322 s with the figures of section 2.
+
+Neither audit had ended when this record was written, so nothing was
+recorded, and the rows subid_top:record and subid_top_eco:record stand in
+``signoff/pending``.

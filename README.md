@@ -21,13 +21,16 @@ views. The figures below come from the layouts built at commit 014146e
 (run 22), unless a row names another run or commit. Run 22 judged them at
 commit 1cfe2a1, whose RTL gives the same synthesized netlists at both
 levels, and run 23 with the sign-off configurations of commit 8e50a0e.
+Run 24 held both routed levels to the landing's new checks with the scripts
+of commit 1bc290c.
 
 Both levels take the number of engines a slice from one constant of the
 package, SLICE_ENGINES (3), and the top's ENGINES_PER_SLICE must equal it,
 so that the dispatcher and the slices agree; any other top value stops at
 elaboration. `make bench-engines` simulates the RTL with one and with two
 engines a slice and runs full-rate four-lookup traffic: 680 and 1000
-descriptors per 1,000 cycles, exactly one result for each (run 22).
+descriptors per 1,000 cycles, exactly one result for each (run 22); the
+testbench fails a run with one engine a slice below 660.
 
 The slice's whole sign-off run ends open on setup alone (-8.1 ps on 4 tap
 inputs, run 19's layout, built again unchanged): 28 checks pass, DRC, LVS,
@@ -86,7 +89,7 @@ in `signoff/pending` with its figure.
 | hold at FF, routed | 0 ps | slice +3.6 ps at sign-off; top -11.7 ps on 371 descriptor inputs at FF and -3.9 ps on 20 at TT in both modes, met at SS; -8.8 ps in the flow's report; flat -6.4 ps on 16 endpoints | run 22 | open |
 | ring clock | 4 ns | met at sign-off in every corner | run 22 | met |
 | descriptor, result, punt, ring port budgets | 461, 320, 285, 2,000 ps | in the SDC; `signoff --early` passes | CI | constrained |
-| throughput, four lookups a chain | 1000 per 1,000 cycles | 1000 (window A), 1000 without option 82 (window B); 680 with one engine a slice and 1000 with two (`make bench-engines`) | bench `test=workload`, run 22 | met |
+| throughput, four lookups a chain | 1000 per 1,000 cycles | 1000 (window A), 1000 without option 82 (window B); 680 with one engine a slice (at least 660) and 1000 with two (`make bench-engines`) | bench `test=workload`, run 22 | met |
 | lookup round trip without contention | at most 10 cycles | 9 cycles | bench `test=latency` | met |
 | mutants caught | sign-off's bars | slice passes in its whole run; top passes (1cfe2a1); ECO slice and ECO top 96.7%, 95.0% | run 22, run 23 | met at both levels |
 | line and branch coverage | 90% each | slice and ECO slice pass in their whole runs; top 99.8% / 99.7%, ECO top 99.8% / 99.7% | run 22, run 23 | met |
@@ -94,7 +97,7 @@ in `signoff/pending` with its figure.
 | SLVT share | at most 35% per level | slice 11.5%, top 11.1% | run 22 | met |
 | die area | slice 26,822 um2, top 277,000 um2 | slice 157.25 x 170.10 um (26,748 um2); top 327.35 x 838.62 um (274,520 um2) | run 22 | met |
 | channels and spine | at most 12 um | 11.964 and 11.976 um | 12, `make check` | met |
-| routing congestion | no overflow | slice 0 router violations; top 0 router violations after two calls (135,786 after the first pass, 2,076 after the first call), its global route 2.76% over against its margins; routing passes at sign-off | run 22 | met at both levels in the flow |
+| routing congestion | no overflow | slice 0 router violations; top 0 router violations after two calls (135,786 after the first pass, 2,076 after the first call), its global route 2.76% over against its margins; routing passes at sign-off; on the final wires of both levels the router's rule check finds 0 violations, 0 opens and 0 nets without wires (`make targets`, run 24) | run 22 | met at both levels in the flow |
 | routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6, top on M2 to M7 | run 22 | met |
 | static IR drop | 1.5% per level, 2.5 mW per SRAM | slice 0.86% at sign-off; top 1.13% (VDD) and 1.31% (VSS) at 512.9 mW with each slice's own run's power | run 22 | met |
 | DRC and LVS | no class beyond a stock block's | slice passes both at sign-off; top passes both at sign-off (DRC on 555 of 2,772 windows, 334,446 markers in 14 stock rules) | run 22 | met |
@@ -146,12 +149,21 @@ Open, each with its figure in `signoff/pending`:
 * finding Q2 (bank responses from rows 1 and 4) is not timed on a clean
   route;
 * the ECO layout's proof from any power-up state;
-* `make signoff` in one call from a clean checkout, and release 1.0.
+* `make signoff` in one call from a clean checkout, and release 1.0;
+* the landing does not run the sign-off command's routing check on the
+  routed top (60 to 170 minutes on one core), only the router's own rule
+  check and the counts of opens and unwired nets (`ci_top_routing`).
 
 The integration run (`make ci`) took 73 minutes (4,366 s) at the landing
 of commit 44fd18c, the first that routes the top and proves its routed
 netlist, checks the top's targets on the routed database, shifts the chains
-of the routed netlists and runs `make bench-engines`.
+of the routed netlists and runs `make bench-engines`. Since commit 1bc290c
+the landing also fails on a net without a wire, an open or a router rule
+violation on the final wires of either level (`tests/check_routed.tcl`),
+and holds the routed top to the sign-off command's slack check, which took
+55 minutes on one core on run 22's top (run 24). That step runs beside the
+top's target and equivalence checks, so the landing is expected to take
+about 55 minutes longer; its time is not yet measured.
 
 ## RTL freeze
 
