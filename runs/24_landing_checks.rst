@@ -11,7 +11,7 @@ Run 24: the landing judges both routed levels; the tops recorded
 
 Run 24 builds no layout. It works on the layouts of run 22 (built at
 commit 014146e) with the scripts of commit 1bc290c. Times below are wall
-times on this machine.
+times on this machine, with up to three sign-off runs side by side.
 
 2 The routed top in the landing
 ===============================
@@ -86,7 +86,7 @@ testbench with the minimum at 690 ended ``BENCH FAIL`` on the same 680.
 4 Records
 =========
 
-Two runs set out to write the figures that ``runs/signoff.csv`` lacks for
+Two runs set out to write the figures that ``runs/signoff.csv`` lacked for
 both tops, one run for each top, side by side from 15:12:
 
 * ``signoff run signoff/subid_top.toml --only
@@ -98,6 +98,32 @@ Each run timed one mode and corner at a time, about 10 minutes each, before
 its timing audit began (16:24 and 16:29). The base top's slack check ended
 open after 4,322 s with the figures of section 2.
 
-Neither audit had ended when this record was written, so nothing was
-recorded, and the rows subid_top:record and subid_top_eco:record stand in
-``signoff/pending``.
+The ECO top's run ended at 18:50 after 12,676 s. Both checks pass, the
+four figures went into ``runs/signoff.csv``, and the record check failed
+only on its pending row, which is removed::
+
+   PASS  exceptions   3 of 3 items passed, 12676 s
+   PASS  constrained  19 of 19 items passed, 12676 s
+   FAIL  record       0 of 1 items passed, 0 s
+         fail pending/*: nothing fails under the pending row
+         subid_top_eco:record: remove the row
+         note: 4 figures were written to runs/signoff.csv, not compared
+   figures: timed_endpoints=93536 exceptions=8 excepted_endpoints=384
+   max_delays_ns=0.709
+
+The base top's run had not ended when this record was written: its slack
+check had ended, and its timing audit, power and routing checks were still
+running or waiting. Nothing of it was recorded, and the row subid_top:record
+stands in ``signoff/pending``.
+
+5 Gate-level runs of the tops
+=============================
+
+The sign-off command's gate-level check had not been run on the tops of
+run 22. ``signoff run signoff/subid_top.toml --only gatesim`` and the same
+for the ECO top ran beside the record runs. Each runs the testbench's tests
+on the synthesized and the routed netlist, from three random starts and
+from all ones::
+
+   PASS  gatesim      22 of 22 items passed, 3413 s      (subid_top)
+   PASS  gatesim      24 of 24 items passed, 3276 s      (subid_top_eco)

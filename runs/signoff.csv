@@ -63,9 +63,13 @@ subid_top_eco,bench_window_b_start_ns,23887
 subid_top_eco,cell_area_um2,12933
 subid_top_eco,core_area_um2,273443
 subid_top_eco,die_area_um2,274521
+subid_top_eco,excepted_endpoints,384
+subid_top_eco,exceptions,8
 subid_top_eco,hold_slack_ns,-0.011705
+subid_top_eco,max_delays_ns,0.709
 subid_top_eco,period_ns,0.709
 subid_top_eco,power_mw,512.884
 subid_top_eco,setup_slack_ns,-0.482576
 subid_top_eco,synth_cells,48269
+subid_top_eco,timed_endpoints,93536
 subid_top_eco,wire_length_um,2.60842e+06

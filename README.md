@@ -56,7 +56,9 @@ whose shared timing audit took 83 minutes a mode at SS (patience 8), pass
 on the routed top (run 23): 93,536 timed endpoints, 8 exceptions, each with
 its reason, and a port-register spread of 13.9 ps at SS.
 DRC passes at sign-off on 555 of the die's 2,772 windows: its 334,446
-markers lie in 14 rules that stock blocks break too.
+markers lie in 14 rules that stock blocks break too. Its gate-level runs
+pass (run 24): 11 tests on the synthesized and the routed netlist, each
+from three random starts and from all ones (22 items, 3,413 s).
 
 The ECO revision was judged on run 22's layouts in run 23. The ECO slice's
 whole run passes 28 checks and misses setup at SS by 8.9 ps on 9 endpoints,
@@ -70,8 +72,9 @@ slice's sign-off). Its constraint, SDC, exception and clock checks, DRC
 (555 windows), LVS, placement, supplies, macros, power and IR drop (1.31%
 on VSS), equivalence, bench (16 items), coverage (99.8% lines, 99.7%
 branches) and mutants (96.7%, 95.0%, the two survivors of the base that no
-port shows, runs/04) pass. Its frozen table was removed: the command refuses
-a start that is the final layout itself, and the ECO slice's frozen table
+port shows, runs/04) pass, and so do its gate-level runs (24 items, run
+24). Its frozen table was removed: the command refuses a start that is the
+final layout itself, and the ECO slice's frozen table
 (6 of 6 items pass) judges what the ECOs change.
 
 Flat timing across both levels reads setup -328.5 ps and hold -6.4 ps on
@@ -139,13 +142,11 @@ Open, each with its figure in `signoff/pending`:
   and the ECO slice's (-8.9 ps, runs 16 and 23);
 * the ECO top's setup, hold and slew (those of the base top) and its
   minimum period at SS (-13.4 ps, from the ECO slice's timing view);
-* the sign-off record of both tops in `runs/signoff.csv`: the figures of
-  their constraint and exception checks, and the base top's power, slack
-  and wire length, were not recorded (run 23: the audit runs were made
-  without `--record`, and the base top's recording run was killed for
-  memory);
-* the tops' gate-level simulation (gatesim) was not run on these layouts,
-  nor a whole sign-off run of either top in one call;
+* the base top's sign-off record in `runs/signoff.csv`: the figures of
+  its constraint and exception checks, power, slack and wire length were
+  not recorded (run 23's recording run was killed for memory, and run
+  24's had not ended; the ECO top's were recorded in run 24);
+* a whole sign-off run of either top in one call;
 * finding Q2 (bank responses from rows 1 and 4) is not timed on a clean
   route;
 * the ECO layout's proof from any power-up state;
