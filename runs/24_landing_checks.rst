@@ -111,10 +111,26 @@ only on its pending row, which is removed::
    figures: timed_endpoints=93536 exceptions=8 excepted_endpoints=384
    max_delays_ns=0.709
 
-The base top's run had not ended when this record was written: its slack
-check had ended, and its timing audit, power and routing checks were still
-running or waiting. Nothing of it was recorded, and the row subid_top:record
-stands in ``signoff/pending``.
+The base top's run ended at 19:25 after 15,084 s. Its checks pass but for
+the listed slack, nine figures went into ``runs/signoff.csv`` (among them
+the wire length of run 22's top, 2,608,420 um, in place of an older
+layout's 2,693,250 um), and the record check failed only on its pending
+row, which is removed::
+
+   OPEN  slack        28 of 36 items passed, 4322 s
+   PASS  exceptions   3 of 3 items passed, 13651 s
+   PASS  constrained  19 of 19 items passed, 13652 s
+   PASS  power        4 of 4 items passed, 14500 s
+   PASS  routing      6 of 6 items passed, 15084 s
+   FAIL  record       0 of 1 items passed, 0 s
+         fail pending/*: nothing fails under the pending row
+         subid_top:record: remove the row
+   figures: wire_length_um=2.6084e+06 power_mw=512.86 period_ns=0.709
+   setup_slack_ns=-0.48255 hold_slack_ns=-0.011705 timed_endpoints=93536
+   exceptions=8 excepted_endpoints=384 max_delays_ns=0.709
+
+The routing check ended last, 15,084 s after the run began; the run gives
+no separate time for it.
 
 5 Gate-level runs of the tops
 =============================

@@ -50,8 +50,16 @@ subid_top,bench_window_b_start_ns,23887
 subid_top,cell_area_um2,12933
 subid_top,core_area_um2,273443
 subid_top,die_area_um2,274521
+subid_top,excepted_endpoints,384
+subid_top,exceptions,8
+subid_top,hold_slack_ns,-0.011705
+subid_top,max_delays_ns,0.709
+subid_top,period_ns,0.709
+subid_top,power_mw,512.859
+subid_top,setup_slack_ns,-0.482545
 subid_top,synth_cells,48269
-subid_top,wire_length_um,2.69325e+06
+subid_top,timed_endpoints,93536
+subid_top,wire_length_um,2.60842e+06
 subid_top_eco,bench_descriptors_per_kcycle,1000
 subid_top_eco,bench_descriptors_per_kcycle_without_option82,1000
 subid_top_eco,bench_fill_entries,1100

@@ -121,7 +121,8 @@ violation, extraction, GDS and hand-off views of both levels and both
 revisions, the spare cells, the ECO revision's specification, model
 switch, patches, bench runs and layout stage with its counts, equivalence
 of every netlist to the RTL (the routed top's through its placed netlist), the scan shift and
-four-state reset simulations, the top's IR feed points and the crossing
+four-state reset simulations, the gate-level runs and sign-off records of
+both tops (run 24), the top's IR feed points and the crossing
 clock bound of the clock-arrival check (709 ps of unshared clock delay,
 checks document section 3). The layout scripts keep to OpenROAD's
 commands, with the layout tool's own commands behind hooks in `tools/`.
@@ -142,10 +143,6 @@ Open, each with its figure in `signoff/pending`:
   and the ECO slice's (-8.9 ps, runs 16 and 23);
 * the ECO top's setup, hold and slew (those of the base top) and its
   minimum period at SS (-13.4 ps, from the ECO slice's timing view);
-* the base top's sign-off record in `runs/signoff.csv`: the figures of
-  its constraint and exception checks, power, slack and wire length were
-  not recorded (run 23's recording run was killed for memory, and run
-  24's had not ended; the ECO top's were recorded in run 24);
 * a whole sign-off run of either top in one call;
 * finding Q2 (bank responses from rows 1 and 4) is not timed on a clean
   route;
