@@ -200,21 +200,18 @@ $(TOP)/final.v $(TOP)/final.def $(TOP)/final_slow.spef $(TOP)/final_fast.spef: $
 # ----------------------------------------------------------------------------
 # Top GDS
 # ----------------------------------------------------------------------------
-# The slices take their drawing from the slice's GDS. Until that exists they
-# stay empty cells and the merge says so. The kit has no layout for the
-# table SRAM inside them.
-SLICE_GDS := $(wildcard $(SLICE)/final.gds)
-
+# The slices take their drawing from the slice's GDS, which is built first.
+# The kit has no layout for the table SRAM inside them.
 top-gds: $(TOP)/final.gds
 
-$(TOP)/final.gds: $(TOP)/final.def $(SLICE_GDS) flow/common/gds.py
-	@echo "gds: subid_top$(if $(SLICE_GDS),, without the slice's GDS)"
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds $(SLICE)/subid_slice.lef flow/common/gds.py
+	@echo "gds: subid_top"
 	@$(PYTHON) flow/common/gds.py \
 	  --def $(TOP)/final.def \
 	  --tech $(PLATFORM)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(abspath $(SLICE)/subid_slice.lef) \
-	  --gds $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(SLICE_GDS) \
-	  --allow-empty fakeram_256x128 $(if $(SLICE_GDS),,subid_slice) \
+	  --gds $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(SLICE)/final.gds \
+	  --allow-empty fakeram_256x128 \
 	  --out $@ > $(TOP)/gds.log 2>&1 || (tail -n 20 $(TOP)/gds.log; exit 1)
 
 # ----------------------------------------------------------------------------
@@ -406,7 +403,7 @@ SIGNOFF_THREADS ?= 4
 SIGNOFF_RUNS := $(addprefix signoff-,$(SIGNOFF_LEVELS))
 OWN_CHECKS := targets flat-timing clock-skew equivalence scan-shift fourstate eco-counts
 
-.PHONY: signoff power-sources signoff-sources $(SIGNOFF_RUNS)
+.PHONY: signoff signoff-checks power-sources signoff-sources $(SIGNOFF_RUNS)
 
 # The top's feed points, where the chip's M8 straps cross its M7 straps, are
 # a committed include of its sign-off configuration. power-sources writes
@@ -421,12 +418,14 @@ signoff-sources: $(TOP)/final.def
 	@cmp -s $(SIGNOFF_OUT)/subid_top.sources.toml signoff/subid_top.sources.toml || \
 	  (echo "signoff: signoff/subid_top.sources.toml differs from the top's DEF; run make power-sources"; exit 1)
 
+# The ECO revision's design files are the patched sources in build/eco, which
+# its synthesis writes, and its size and equivalence checks read that
+# synthesis. The top counts each slice's power from the slice's own run
+# under build/signoff, so a top runs after its slice.
 signoff-subid_slice:     slice-gds slice-views
-# The top counts each slice's power from the slice's own run under
-# build/signoff, so a top runs after its slice.
 signoff-subid_top:       top-gds signoff-sources signoff-subid_slice
-signoff-subid_slice_eco: slice-eco-gds slice-eco-views
-signoff-subid_top_eco:   top-eco-gds slice-eco-views signoff-subid_slice_eco
+signoff-subid_slice_eco: slice-eco-gds slice-eco-views slice-eco-synth
+signoff-subid_top_eco:   top-eco-gds slice-eco-views slice-eco-synth signoff-subid_slice_eco
 
 $(SIGNOFF_RUNS):
 	@mkdir -p $(SIGNOFF_OUT)
@@ -436,9 +435,15 @@ $(SIGNOFF_RUNS):
 	  status=$$?; echo "signoff: $(@:signoff-%=%) ended $$(date -u +%H:%M): $$(tail -n 1 $(SIGNOFF_OUT)/$(@:signoff-%=%).log)"; \
 	  exit $$status
 
+# The own checks take each level's last netlist, the routed one where it
+# exists as make starts, so they run in a make of their own once every
+# layout, view and hand-off file is built.
+signoff-checks: handoff $(SLICE_VIEWS) $(SLICE_ECO_VIEWS)
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
 signoff:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS) handoff $(OWN_CHECKS); \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS) signoff-checks; \
 	status=$$?; \
 	echo "signoff: $$(( ($$(date +%s) - start + 59) / 60 )) minutes of wall time"; \
 	exit $$status
@@ -579,9 +584,11 @@ slice-eco:       $(SLICE_ECO)/final.odb
 slice-eco-synth: $(SLICE_ECO_NETLIST)
 slice-eco-gds:   $(SLICE_ECO)/final.gds
 
+# The key holds the base RTL and the patches that make the ECO sources, which
+# the recipe writes again before it reads them.
 $(SYNTHDIR)/subid_slice_eco/synth.key: $(ECO_LAYOUT_PATCHES) FORCE
 	@$(MAKE) --no-print-directory eco-sources ECO_PATCHES="$(ECO_LAYOUT_PATCHES) eco/tb.patch"
-	$(call write_key,tools/synth.tcl designs/subid_slice_eco.json $(wildcard $(ECO)/rtl/*.sv) $(wildcard constraints/subid_slice/*.sdc))
+	$(call write_key,tools/synth.tcl designs/subid_slice_eco.json $(wildcard rtl/*.sv) $(ECO_LAYOUT_PATCHES) $(wildcard constraints/subid_slice/*.sdc))
 
 $(SLICE_ECO_NETLIST): $(SYNTHDIR)/subid_slice_eco/synth.key
 	@echo "synthesis: subid_slice_eco"
@@ -773,9 +780,7 @@ endef
 
 copy_view = @mkdir -p $(@D) && cp $< $@
 
-# The top's merge leaves the slices empty when the slice's GDS was missing as
-# make started, and a later make does not redo it if the top's GDS is the
-# newer file. A GDS is handed off only where the slice has a drawing.
+# A top's GDS is handed off only where the slice has a drawing in it.
 define copy_gds
 	@mkdir -p $(@D) && cp $< $@
 	@$(PYTHON) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
