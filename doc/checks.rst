@@ -318,8 +318,11 @@ SS and FF (bound 709 ps)
 
 ``make equivalence`` proves four netlists equal to the RTL: the synthesized
 netlist of each level, and the last layout netlist of each level. That is
-the routed ``final.v`` where the route has written one, and otherwise a
-netlist written from ``place.odb`` without taps, fillers and decaps.
+the routed ``final.v`` where the route has written one as make starts, and
+otherwise a netlist written from ``place.odb`` without taps, fillers and
+decaps. ``make signoff`` runs this and the other checks of this document in
+a make of its own once every layout is built, so it takes the routed
+netlists.
 
 The top's routed netlist is proven in two steps: the placed netlist equal
 to the RTL, and the routed netlist equal to the placed one, which keeps
@@ -376,8 +379,8 @@ that commit.
 levels in the simulator, in shift mode. The placement stage writes each
 level's chain list to ``build/LEVEL/chains.txt``, one line a chain with its
 name, scan input, scan output, clock and flip-flop count. The test takes each
-level's last netlist, ``final.v`` where it exists, else a netlist written from
-``place.odb``. The top runs with the slice's netlist, so every chain through
+level's last netlist, ``final.v`` where it exists as make starts, else a
+netlist written from ``place.odb``. The top runs with the slice's netlist, so every chain through
 a slice is shifted from the top's scan input to the top's scan output.
 
 The testbench holds scan_en high, runs core_clk and ring_clk at 100 MHz

@@ -33,7 +33,8 @@ wires for the kept flow. Run 21's rows give the stage figures after the
 tree for trial B, whose route the router gave up, and the final report on
 extracted wires for trial A, with the route stage's global overflow and the
 detailed router's count after its last call for both. Run 22's row gives
-the same as trial A's for the top built again from an empty build folder.
+the same as trial A's for the top built again from an empty build folder. Run 25's row gives the same for the top built by ``make
+signoff``.
 
 .. table:: Runs
 
@@ -128,6 +129,9 @@ the same as trial A's for the top built again from an empty build folder.
    22   top: scripts of c916b78 (scan enable    detailed     -330          -185.3      -8.8      44,381        0        12,933
         tree of run 20, repairs in func         route,
         mode), built again from empty           extracted
+   25   every level of both revisions built     detailed     -330          -185.3      -8.8      44,381        0        12,933
+        again from empty by make signoff        route,
+                                                extracted
    ===  ======================================  ===========  ============  ==========  ========  ============  =======  ==============
 
 2 Records
@@ -195,3 +199,7 @@ the same as trial A's for the top built again from an empty build folder.
   (router rule check, opens and unwired nets at both levels, the top's
   sign-off slack check), the checked rate with one engine a slice, and the
   tops' sign-off records; no layout was built.
+* ``25_clean_signoff.rst``: ``make signoff`` from an empty build folder,
+  after the Makefile's faults that left the ECO sources and the slices'
+  GDS out of a clean build; the layouts of run 22 again, both slices open
+  on setup alone, and the top's LVS.

@@ -22,7 +22,9 @@ views. The figures below come from the layouts built at commit 014146e
 commit 1cfe2a1, whose RTL gives the same synthesized netlists at both
 levels, and run 23 with the sign-off configurations of commit 8e50a0e.
 Run 24 held both routed levels to the landing's new checks with the scripts
-of commit 1bc290c.
+of commit 1bc290c. Run 25 built every level of both revisions again from an
+empty build folder with `make signoff` at commit 65b4e2a, and got the same
+layouts and figures.
 
 Both levels take the number of engines a slice from one constant of the
 package, SLICE_ENGINES (3), and the top's ENGINES_PER_SLICE must equal it,
@@ -82,9 +84,13 @@ Flat timing across both levels reads setup -328.5 ps and hold -6.4 ps on
 design, and an arrival 75.1 ps from the mean at SS (at most 35.45 ps).
 
 `make signoff` runs the four sign-off runs, the hand-off and the own
-checks side by side and prints its wall time. It was not run from a clean
-checkout in this revision, and release 1.0 is not tagged. Every miss stands
-in `signoff/pending` with its figure.
+checks side by side and prints its wall time. From an empty build folder
+(run 25) it built every layout and the hand-off in 50 minutes. The own
+checks pass except flat timing and clock arrival, and the whole runs of
+both slices end open on their setup rows alone (73 and 78 minutes). The
+whole runs of both tops had not ended when this revision was committed. The
+top's LVS passes in a run of its own. Release 1.0 is not tagged. Every miss
+stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -147,7 +153,8 @@ Open, each with its figure in `signoff/pending`:
 * finding Q2 (bank responses from rows 1 and 4) is not timed on a clean
   route;
 * the ECO layout's proof from any power-up state;
-* `make signoff` in one call from a clean checkout, and release 1.0;
+* a `make signoff` run to its end: in run 25 the whole runs of both tops
+  had not ended; release 1.0;
 * the landing does not run the sign-off command's routing check on the
   routed top (60 to 170 minutes on one core), only the router's own rule
   check and the counts of opens and unwired nets (`ci_top_routing`).
@@ -160,8 +167,8 @@ the landing also fails on a net without a wire, an open or a router rule
 violation on the final wires of either level (`tests/check_routed.tcl`),
 and holds the routed top to the sign-off command's slack check, which took
 55 minutes on one core on run 22's top (run 24). That step runs beside the
-top's target and equivalence checks, so the landing is expected to take
-about 55 minutes longer; its time is not yet measured.
+top's target and equivalence checks. The landing of commit 0d686af, the
+first with these steps, took 130 minutes (7,829 s).
 
 ## RTL freeze
 
