@@ -98,5 +98,22 @@ The separate run ``signoff run signoff/subid_top.toml --only lvs,drc -j 6``
 on the routed top::
 
    PASS  lvs          7 of 7 items passed, 1162 s
+   PASS  drc          3 of 3 items passed, 5649 s
+         note: the deck ran on 555 of the die's 2772 windows; --seed draws others
+         note: 334446 markers lie in 14 rules that stock blocks break too, and are not judged
 
-The GDS's cells now match the database, and the connections were traced.
+The GDS's cells now match the database, the connections were traced, and
+the DRC markers are those of run 22.
+
+The tops' whole runs in ``make signoff`` started at 21:50 (base) and 21:56
+(ECO). At 01:50, when this record was written, each had passed 18 checks
+(lock, size, structure, design, equiv, rtl, crossings, placement, grid,
+macros, lvs, bench, coverage, gatesim, parasitics, corners, power and
+mutants) and was open on slack and electrical with the figures of their
+pending rows (base top setup at SS -482.55 ps on 3,156 of 46,490
+endpoints; ECO top also min_period -13.4 ps at each slice; 3,918 pins over
+the slew limit at SS). The ECO top's LVS passes with the ECO slice drawn.
+Their IR drop, routing, DRC, timing audit (sdc, constrained, exceptions,
+clocks), record, levels and goals checks had not ended, and the runs were
+stopped at 01:50, so ``make signoff`` did not reach its end and
+printed no wall time.

@@ -88,8 +88,11 @@ checks side by side and prints its wall time. From an empty build folder
 (run 25) it built every layout and the hand-off in 50 minutes. The own
 checks pass except flat timing and clock arrival, and the whole runs of
 both slices end open on their setup rows alone (73 and 78 minutes). The
-whole runs of both tops had not ended when this revision was committed. The
-top's LVS passes in a run of its own. Release 1.0 is not tagged. Every miss
+whole runs of both tops passed 18 checks each, LVS, gate-level runs, power
+and mutants among them, and were open on their pending slack and slew rows,
+when they were stopped after four hours with their IR drop, routing, DRC,
+timing audit and record checks not ended. The top's LVS and DRC pass in a
+run of its own. Release 1.0 is not tagged. Every miss
 stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run | State |
@@ -154,7 +157,7 @@ Open, each with its figure in `signoff/pending`:
   route;
 * the ECO layout's proof from any power-up state;
 * a `make signoff` run to its end: in run 25 the whole runs of both tops
-  had not ended; release 1.0;
+  were stopped after four hours; release 1.0;
 * the landing does not run the sign-off command's routing check on the
   routed top (60 to 170 minutes on one core), only the router's own rule
   check and the counts of opens and unwired nets (`ci_top_routing`).
